@@ -1,0 +1,42 @@
+# fhr_port: the port partition, placed eight times in fhr_top
+kind = "block"
+kit = "asap7"
+
+# twice the planned 23,000 cells
+cells = 46000
+
+# the partition's share of the 3% static drop a rail
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# 850 MHz, setup uncertainty 3% of the period, hold 8 ps
+[[timing.clock]]
+name = ["core_clk*"]
+modes = ["func25", "func10", "shift"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.0353]
+
+# 390.625 MHz, also its mux output port_clk_25_mux
+[[timing.clock]]
+name = ["port_clk_25*"]
+modes = ["func25", "func10", "shift"]
+period_ns = 2.56
+uncertainty_ns = [0.008, 0.0768]
+
+# 156.25 MHz, also its mux output port_clk_10_mux
+[[timing.clock]]
+name = ["port_clk_10*"]
+modes = ["func25", "func10", "shift"]
+period_ns = 6.4
+uncertainty_ns = [0.008, 0.192]
+
+# 100 MHz shift clock
+[[timing.clock]]
+name = ["scan_clk*"]
+modes = ["func25", "func10", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
