@@ -9,73 +9,81 @@ module fhr_clock_mux_rate (
 );
 
   logic fast_rst_n;
-  logic slow_rst_n;
+  logic fast_select_slow;
+  logic slow_acknowledge_seen;
+  logic want_slow;
+  logic grant_slow;
   logic fast_enable;
+  logic slow_rst_n;
+  logic slow_granted;
+  logic slow_hold;
   logic slow_enable;
-  logic fast_enable_next;
-  logic slow_enable_next;
-  logic fast_enable_seen;
-  logic slow_enable_seen;
+  logic slow_acknowledge;
   logic fast_clk_gated;
   logic slow_clk_gated;
 
-  fhr_reset_sync u_fast_reset (
+  // The reset reaches the mux only through synchronizers and selects the
+  // fast clock, so a port running at 25G keeps its clock through a reset.
+  // No flop here has an asynchronous reset for that reason.
+  fhr_sync_bit u_fast_reset (
     .clk(clk_fast),
-    .arst_n(rst_n),
-    .rst_n(fast_rst_n)
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(fast_rst_n)
   );
 
-  fhr_reset_sync u_slow_reset (
+  fhr_sync_bit u_slow_reset (
     .clk(clk_slow),
-    .arst_n(rst_n),
-    .rst_n(slow_rst_n)
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(slow_rst_n)
   );
 
-  // Each side enables itself only after the other side's enable has been
-  // seen low in its own clock, so the output never carries both clocks.
-  fhr_sync_bit u_slow_seen (
+  // fast side
+  fhr_sync_bit u_fast_select (
     .clk(clk_fast),
-    .rst_n(fast_rst_n),
-    .d(slow_enable),
-    .q(slow_enable_seen)
-  );
-
-  fhr_sync_bit u_fast_seen (
-    .clk(clk_slow),
-    .rst_n(slow_rst_n),
-    .d(fast_enable),
-    .q(fast_enable_seen)
-  );
-
-  fhr_sync_bit #(.WIDTH(1), .STAGES(2)) u_fast_select (
-    .clk(clk_fast),
-    .rst_n(fast_rst_n),
-    .d(~select_slow),
-    .q(fast_enable_next)
-  );
-
-  fhr_sync_bit #(.WIDTH(1), .STAGES(2)) u_slow_select (
-    .clk(clk_slow),
-    .rst_n(slow_rst_n),
+    .rst_n(1'b1),
     .d(select_slow),
-    .q(slow_enable_next)
+    .q(fast_select_slow)
   );
 
-  // enable registers
-  always_ff @(posedge clk_fast or negedge fast_rst_n) begin
-    if (!fast_rst_n) begin
-      fast_enable <= 1'b0;
+  fhr_sync_bit u_acknowledge_seen (
+    .clk(clk_fast),
+    .rst_n(1'b1),
+    .d(slow_acknowledge),
+    .q(slow_acknowledge_seen)
+  );
+
+  assign want_slow = fast_select_slow & fast_rst_n;
+
+  // A grant is dropped only after the slow side has acknowledged it, so no
+  // grant is in flight when the fast clock starts, however the select moves.
+  // A running fast clock ignores the acknowledge because no grant has been
+  // raised since it started.
+  always_ff @(posedge clk_fast) begin
+    if (grant_slow) begin
+      grant_slow <= want_slow | ~slow_acknowledge_seen;
     end else begin
-      fast_enable <= fast_enable_next & ~slow_enable_seen;
+      grant_slow <= want_slow & ~slow_acknowledge_seen;
     end
+    fast_enable <= ~want_slow & ~grant_slow & (fast_enable | ~slow_acknowledge_seen);
   end
 
-  always_ff @(posedge clk_slow or negedge slow_rst_n) begin
-    if (!slow_rst_n) begin
-      slow_enable <= 1'b0;
-    end else begin
-      slow_enable <= slow_enable_next & ~fast_enable_seen;
-    end
+  // slow side
+  fhr_sync_bit u_grant_seen (
+    .clk(clk_slow),
+    .rst_n(1'b1),
+    .d(grant_slow),
+    .q(slow_granted)
+  );
+
+  // A reset holds the slow clock off until the grant is seen low, and the
+  // held side acknowledges as if granted. This also settles the mux from an
+  // unknown start, and a reset at 10G stops the clock until it ends.
+  always_ff @(posedge clk_slow) begin
+    slow_hold <= ~slow_rst_n | (slow_hold & slow_granted);
+    slow_enable <= slow_granted & ~slow_hold;
+    slow_acknowledge <= slow_granted | slow_hold;
   end
 
   // gate and merge

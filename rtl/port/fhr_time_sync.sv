@@ -1,0 +1,87 @@
+// Core time into the port domain
+
+module fhr_time_sync (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic [31:0] time_q,
+  input  logic        time_valid_q,
+  input  logic        port_clk,
+  input  logic        port_rst_n,
+  output logic [31:0] port_time,
+  output logic        port_time_valid
+);
+
+  // A switch from 25G to 10G stops the port clock for up to about 24 ns, so
+  // the time may advance by up to four ticks in the port cycle after it.
+  // Outside such a pause it steps by zero or one.
+  localparam int MAX_STEP = 4;
+
+  logic [31:0] core_gray;
+  logic        core_valid;
+  logic [31:0] port_gray;
+  logic        port_valid_seen;
+  logic [31:0] port_binary;
+  logic [2:0]  valid_history;
+
+  // core half
+
+  // The Gray register loads only while the time is valid and is never reset,
+  // so a reset or a loss of time drops the valid bit without moving the code.
+  always_ff @(posedge core_clk) begin
+    if (time_valid_q) begin
+      core_gray <= time_q ^ (time_q >> 1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_valid <= 1'b0;
+    end else begin
+      core_valid <= time_valid_q;
+    end
+  end
+
+  // port half
+
+  fhr_sync_bit #(.WIDTH(33)) u_time_seen (
+    .clk(port_clk),
+    .rst_n(1'b1),
+    .d({core_valid, core_gray}),
+    .q({port_valid_seen, port_gray})
+  );
+
+  // convert back to binary by a prefix XOR from the top bit down
+  always_comb begin
+    port_binary = port_gray;
+    for (int span = 1; span < 32; span *= 2) begin
+      for (int i = 0; i + span < 32; i++) begin
+        port_binary[i] = port_binary[i] ^ port_binary[i + span];
+      end
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    port_time <= port_binary;
+  end
+
+  // A load moves many Gray bits at once, so the time counts as valid only
+  // after the synchronized valid has been high for three port cycles.
+  always_ff @(posedge port_clk) begin
+    if (!port_rst_n || !port_valid_seen) begin
+      valid_history <= '0;
+    end else begin
+      valid_history <= {valid_history[1:0], 1'b1};
+    end
+  end
+
+  assign port_time_valid = valid_history[2];
+
+  // check the step of the port time while it stays valid
+  property time_steps_forward;
+    @(posedge port_clk) disable iff (!port_rst_n)
+      port_time_valid && $past(port_time_valid) |-> (port_time - $past(port_time)) <= 32'(MAX_STEP);
+  endproperty
+
+  assert property (time_steps_forward);
+
+endmodule
