@@ -234,8 +234,10 @@ A fragment is discarded, one count per beat in ``DISCARD_COUNT``, when:
   last set.
 
 If a section had words written to its ring before its fragments began to be
-discarded, the ring gets an abort mark at that point. The section is then read
-up to the mark and sent as an aborted frame.
+discarded, the ring gets an abort mark at that point. A write that disables
+the entry marks the ring at once, when it takes effect, and the rest of the
+section is discarded even if the entry is enabled again. The section is then
+read up to the mark and sent as an aborted frame.
 
 Ring
 ~~~~
@@ -433,8 +435,10 @@ Offsets from 0x1000 + 0x100 * p.
      - sections dropped as late, wraps
 
 The five Ethernet registers are written only while every eAxC of the port is
-disabled and its ring is empty; otherwise the write is REFUSED. A section's
-Ethernet header is therefore never mixed from two settings.
+disabled and its ring is empty; otherwise the write is REFUSED. An accepted
+write takes effect, and is answered, only once the port has built the header
+of every frame whose words have left the ring. A section's Ethernet header is
+therefore never mixed from two settings.
 
 LATE_COUNT is a copy of the port-domain counter that the core side refreshes
 continuously through a handshake. A read returns the copy at once and never
@@ -565,8 +569,9 @@ of egress bytes over the eight ports, 95% of line rate.
 Time
 ----
 
-The time domain counts time_clk ticks in a free-running 32-bit register. When
-``time_ref_valid`` rises, the difference between ``time_ref_symbol`` and that
+The time domain counts time_clk ticks in a free-running 32-bit register. In the
+first cycle with ``time_ref_valid`` high after a reset, or after
+``time_ref_valid`` was low, the difference between ``time_ref_symbol`` and that
 count is taken as the offset and sent to the core domain by handshake. The core
 domain loads the offset only while its time is invalid. ``core_time`` is the
 count, passed to the core as a Gray code, plus the offset. It is valid from the
@@ -589,22 +594,26 @@ have seen it.
      - Minimum low time
      - What it clears
    * - core_rst_n
-     - 40 ns
+     - 50 ns
      - the top's core logic, the rings' pointers, all registers but RATE_SELECT
        and LATE_COUNT, each partition's core side and the core half of every
        crossing, with the port half of the egress FIFO and late-count crossings
    * - time_rst_n
-     - 40 ns
+     - 30 ns
      - the tick count and offset handshake; core_time becomes invalid
    * - port_rst_n_N
-     - 40 ns
+     - 50 ns
      - port N's egress, gate, RATE_SELECT, LATE_COUNT and the port half of its
        crossings, with their core halves
 
-The minimum covers four edges of the slowest clock that a reset must reach
-(time_clk, 8.14 ns, for core_rst_n and time_rst_n) plus one rate switch of the
-port clock (up to 9 ns): every synchronous-reset register behind a synchronizer
-then sees at least two clock edges in reset.
+A reset reaches the far side of each crossing through a plain two-stage
+synchronizer, so it must stay low for three edges of the slowest clock on that
+far side. For core_rst_n and port_rst_n_N this is a port clock that is being
+switched into 10G, which pauses for up to 24.2 ns before its first 6.4 ns
+period, giving 43.4 ns, rounded up to 50 ns. time_rst_n reaches only the time
+and core domains, and three time_clk edges take 24.4 ns, rounded up to 30 ns.
+Every synchronous-reset register behind a synchronizer then sees at least two
+clock edges in reset.
 
 During a reset of one domain alone:
 
@@ -613,8 +622,12 @@ During a reset of one domain alone:
   until new sections arrive. The port clocks keep their rates.
 * time_rst_n: core_time is invalid, so no section is released or counted late.
   Traffic otherwise continues, and sections wait in the rings and the FIFOs.
-* port_rst_n_N: ``egressN_tvalid`` is low and the port's clock returns to 25G.
-  Fragments for port N are discarded at the ingest and sections that its
+* port_rst_n_N: ``egressN_tvalid`` is low and RATE_SELECT returns to 25G. A
+  port at 25G keeps its clock through the reset. A port at 10G gets two or
+  three slow edges in reset, then its clock stops until the reset ends and
+  restarts at 25G. Both port clocks must run when the reset is released. A
+  frame cut by the port reset gets no abort beat, because the MAC that drives
+  the reset discards it. Fragments for port N are discarded at the ingest and sections that its
   scheduler reads are dropped at the egress FIFO's write side. After the reset
   the FIFO accepts data again only from the start of a section, and the
   scheduler continues with the sections still in the rings.
@@ -752,5 +765,6 @@ A read request registered at edge ``k`` has its data on ``ring_rd_data`` for
 the partition's input register at edge ``k + 3``. The top sends notices,
 ring resets and configuration requests from one ordered queue per column, so
 the partition sees them in stream order. A ring reset is applied once the eAxC
-is disabled and every read issued on its ring has returned, and is then
-acknowledged by ``ring_free_reset``. The ring then holds no word on either side.
+is disabled, every read issued on its ring has returned and the section being
+read from it, if any, has ended, and is then acknowledged by
+``ring_free_reset``. The ring then holds no word on either side.

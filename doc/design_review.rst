@@ -1,0 +1,195 @@
+Lucerne-FHR design review
+=========================
+
+The design plan was reviewed against the requirements before design work
+began. Each finding below was shown with a concrete failing case, and the plan
+and the interface specification were then fixed. The first table holds the
+review of the architecture (D1 to D11), and the second the cases that a later
+review worked through the interface specification (R1 to R6). Runs are named
+by their plusargs in ``tb/runs.txt``.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A 273-PRB section needs 206 ring words but its ring holds 32. Once the
+       ring is full the whole ingest waits on that one port, which drains about
+       0.1 word a cycle at W = 9, and the other seven ports run dry. The
+       workload falls far below 190 Gb/s.
+     - critical
+     - Sections longer than 16 words arrive as fragments of at most 16 beats,
+       interleaved across ports in transmit order, with first and last flags
+       and the eAxC ID in TUSER.
+     - test=workload (``bench_egress_gbps`` at least 190)
+   * - D2
+     - An eAxC is disabled and then receives two sections (24 and 12 words).
+       Nothing reads a disabled ring, so the second section fills it, and the
+       RING_RESET and enable that would free it wait behind the stalled beat.
+       Ingest stops for all 64 eAxC.
+     - critical
+     - Beats for an unknown or disabled entry or a port in reset are
+       discarded and counted, so only an enabled entry's full ring can hold
+       the ingest. Configuration takes effect in stream order.
+     - test=discard
+   * - D3
+     - The SRAM inputs need 50 ps of hold plus derate and uncertainty, and a
+       write register at the fast corner gives about 45 ps. Clocking the pair
+       later than its registers, as a balanced tree tends to, makes the
+       shortfall larger and calls for hold buffers on over 4,000 inputs.
+     - critical
+     - Each pair is clocked 25 to 35 ps earlier than its write and arbiter
+       registers, within the 80 ps skew, using the write side's spare setup.
+     - hold at the fast corner in sign-off, and the skew report of each
+       pair's offset
+   * - D4
+     - Port 2 is reading a 48-PRB section of eAxC 5 when eAxC 1's section for
+       the same symbol arrives. A word-level grant gives eAxC 1 the next word,
+       so PRB 9 of the first section is compressed with eAxC 1's header word
+       and both frames are corrupt. Holding the grant instead makes a later
+       section with an earlier window wait and go late.
+     - major
+     - The grant is locked to a section from its header word to its last
+       word. The precedence matrix chooses only between section starts, and
+       a header word is eligible from ``open - L``.
+     - test=order and the pipeline model
+   * - D5
+     - An egress FIFO empty at both pointers equal to 12 has its write side
+       reset alone. Two Gray bits flip at once, and the read side can see
+       stale entries as data and send them again. A port reset alone leaves a
+       frame without tlast.
+     - major
+     - Every crossing is reset as a unit, with each reset synchronized into
+       the far side, and the minimum reset length covers that round trip. A
+       cut frame ends with tlast and the abort flag. RATE_SELECT is reset by
+       its port's reset only.
+     - test=reset_alone and test=reset_min
+   * - D6
+     - After a time reset, core_time is loaded with a new value. A jump from 0
+       to 0x0123_4567 flips 15 Gray bits, and a synchronizer that catches one
+       of them decodes a time millions of ticks ahead, so every held section
+       is dropped as late.
+     - major
+     - Only a free-running binary tick count crosses as a Gray code. The
+       offset crosses by handshake and loads only while the time is invalid,
+       and the port sees valid time three cycles after the last load.
+     - test=time and the step assertions in the time crossings
+   * - D7
+     - The top applies a ring-pointer reset while the partition, which has not
+       yet seen the disable, has granted two words of that ring. The words
+       return after the reset, and the two pointers disagree by two words, so
+       the partition reads stale words.
+     - major
+     - The ring reset travels in order with the notices. The partition applies
+       it once the eAxC is disabled, its reads have returned and its lock is
+       released, and acknowledges on the free channel. The top clears its
+       pointer and responds only then.
+     - test=ring_reset and the message model
+   * - D8
+     - The kit's model of ``fakeram7_256x256`` ORs each write into the old word.
+       With 24-PRB sections the second section reuses words 0 to 5 of the
+       ring, and word 0 reads as the OR of two sections, so every run fails
+       from the second section on.
+     - major
+     - Every simulation uses the project's own model of the macro, which
+       overwrites the word.
+     - every bench run, because every run reuses each ring
+   * - D9
+     - At a column pitch of about 96 um, a 66.5 um SRAM pair leaves 29.4 um in
+       its column, so either the ring channel or the gap to the next pair is
+       wider than the 12 um limit.
+     - major
+     - Ring channels and gaps of 12 um give a 712 um SRAM row, centred under
+       the partitions, with the end pairs about 16 um off their partitions'
+       centres.
+     - the floorplan check of every top channel width
+   * - D10
+     - Read from the ideal clock edge, the 530 and 590 ps port budgets leave
+       too little for a 595 ps tree. This is not a fault, because the budgets
+       count from the mean clock arrival at the port's registers.
+     - none
+     - The plan states the reference point. The port registers form one group
+       within 30 ps of their mean on one branch.
+     - sign-off timing of the routed top
+   * - D11
+     - A port at W = 9 needs only about 1.6 REs a cycle, so a larger
+       RE_PER_CYCLE chosen to reach a cell count could look like logic added
+       for size.
+     - minor
+     - The value sets the narrowest width that keeps line rate (4 bits at
+       four REs a cycle), which the specification states.
+     - test=narrow and the cell counts in the run record
+
+Interface review
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two long sections of eAxC 0 and eAxC 3 on port 4 arrive with their
+       fragments interleaved. The scheduler is locked on eAxC 0's section and
+       waits for its next fragment, which sits behind an eAxC 3 fragment that
+       waits for room in a full ring. The ingest deadlocks.
+     - critical
+     - Fragments interleave only between ports. Every fragment of a section
+       arrives before any fragment of another section of the same port, a
+       rule of the specification.
+     - test=workload (the stimulus keeps the rule), and the message model's
+       liveness properties
+   * - R2
+     - Discarding single beats of a section, for example after a port reset
+       in mid-section, leaves a ring with the section's head and later
+       fragments but no middle. The frame is sent cut and never ends.
+     - major
+     - Discarding lasts through the fragment with last set. A section with
+       words already in the ring gets an abort mark and is sent as an aborted
+       frame. After a port reset the egress FIFO accepts data again only at
+       the start of a section.
+     - test=discard and test=reset_alone
+   * - R3
+     - The MAC samples the egress stream on ``port_clk_25_N`` while the port
+       has switched to 10G. Beats are then taken twice or not at all.
+     - major
+     - The partition drives ``egressN_clk``, the rate mux output, and the MAC
+       must use it for the egress stream.
+     - test=rate_switch
+   * - R4
+     - A MANTISSA_WIDTH write arrives while earlier sections of that eAxC are
+       still in the ring, and they are compressed at the new width. An
+       Ethernet write during traffic gives a frame a header mixed from two
+       settings.
+     - major
+     - The width and the window are taken into the section at its header
+       word's notice, in stream order. Ethernet writes are accepted only while
+       the port's entries are disabled and their rings empty, and they take
+       effect once no frame header is still to be built.
+     - test=order and test=config
+   * - R5
+     - A read of LATE_COUNT of a port in reset waits for the port domain
+       forever, and so do every later configuration packet and the ingest
+       behind it.
+     - major
+     - The core side keeps a copy of the counter, refreshed by a handshake.
+       A read returns the copy at once.
+     - test=config and test=reset_alone
+   * - R6
+     - A RING_RESET of an enabled eAxC waits for a disable that can only come
+       in a later packet, which waits behind it. The ingest stops.
+     - major
+     - A ring reset of an enabled entry is REFUSED at once.
+     - test=ring_reset and test=config
