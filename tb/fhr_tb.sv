@@ -1,0 +1,1357 @@
+// Lucerne-FHR top-level testbench
+
+module fhr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fhr_frame_pkg::*;
+  import fhr_scoreboard_pkg::*;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic time_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic port_clk_25[8];
+  logic port_clk_10[8];
+  logic core_rst_n = 1'b0;
+  logic time_rst_n = 1'b0;
+  logic port_rst_n[8];
+  bit clocks_started = 0;
+  realtime core_period = 1.176;
+  realtime phase_core;
+  realtime phase_time;
+  realtime phase_scan;
+  realtime phase_25[8];
+  realtime phase_10[8];
+
+  // Ingest and response
+  logic [511:0] ingest_tdata;
+  logic [63:0] ingest_tkeep;
+  logic [18:0] ingest_tuser;
+  logic ingest_tlast;
+  logic ingest_tvalid;
+  logic ingest_tready;
+  logic [31:0] resp_tdata;
+  logic [3:0] resp_tkeep;
+  logic resp_tlast;
+  logic resp_tvalid;
+  logic resp_tready;
+
+  // Time reference
+  logic time_ref_valid = 1'b0;
+  logic [31:0] time_ref_symbol = '0;
+  logic [31:0] ref_count = '0;
+
+  // Egress
+  logic egress_clk[8];
+  logic [63:0] egress_tdata[8];
+  logic [7:0] egress_tkeep[8];
+  logic egress_tuser[8];
+  logic egress_tlast[8];
+  logic egress_tvalid[8];
+  logic egress_tready[8];
+
+  // Test
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
+
+  fhr_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ingest_tdata(ingest_tdata),
+    .ingest_tkeep(ingest_tkeep),
+    .ingest_tuser(ingest_tuser),
+    .ingest_tlast(ingest_tlast),
+    .ingest_tvalid(ingest_tvalid),
+    .ingest_tready(ingest_tready),
+    .resp_tdata(resp_tdata),
+    .resp_tkeep(resp_tkeep),
+    .resp_tlast(resp_tlast),
+    .resp_tvalid(resp_tvalid),
+    .resp_tready(resp_tready),
+    .time_clk(time_clk),
+    .time_rst_n(time_rst_n),
+    .time_ref_valid(time_ref_valid),
+    .time_ref_symbol(time_ref_symbol),
+    .port_clk_25_0(port_clk_25[0]),
+    .port_clk_10_0(port_clk_10[0]),
+    .port_rst_n_0(port_rst_n[0]),
+    .egress0_clk(egress_clk[0]),
+    .egress0_tdata(egress_tdata[0]),
+    .egress0_tkeep(egress_tkeep[0]),
+    .egress0_tuser(egress_tuser[0]),
+    .egress0_tlast(egress_tlast[0]),
+    .egress0_tvalid(egress_tvalid[0]),
+    .egress0_tready(egress_tready[0]),
+    .port_clk_25_1(port_clk_25[1]),
+    .port_clk_10_1(port_clk_10[1]),
+    .port_rst_n_1(port_rst_n[1]),
+    .egress1_clk(egress_clk[1]),
+    .egress1_tdata(egress_tdata[1]),
+    .egress1_tkeep(egress_tkeep[1]),
+    .egress1_tuser(egress_tuser[1]),
+    .egress1_tlast(egress_tlast[1]),
+    .egress1_tvalid(egress_tvalid[1]),
+    .egress1_tready(egress_tready[1]),
+    .port_clk_25_2(port_clk_25[2]),
+    .port_clk_10_2(port_clk_10[2]),
+    .port_rst_n_2(port_rst_n[2]),
+    .egress2_clk(egress_clk[2]),
+    .egress2_tdata(egress_tdata[2]),
+    .egress2_tkeep(egress_tkeep[2]),
+    .egress2_tuser(egress_tuser[2]),
+    .egress2_tlast(egress_tlast[2]),
+    .egress2_tvalid(egress_tvalid[2]),
+    .egress2_tready(egress_tready[2]),
+    .port_clk_25_3(port_clk_25[3]),
+    .port_clk_10_3(port_clk_10[3]),
+    .port_rst_n_3(port_rst_n[3]),
+    .egress3_clk(egress_clk[3]),
+    .egress3_tdata(egress_tdata[3]),
+    .egress3_tkeep(egress_tkeep[3]),
+    .egress3_tuser(egress_tuser[3]),
+    .egress3_tlast(egress_tlast[3]),
+    .egress3_tvalid(egress_tvalid[3]),
+    .egress3_tready(egress_tready[3]),
+    .port_clk_25_4(port_clk_25[4]),
+    .port_clk_10_4(port_clk_10[4]),
+    .port_rst_n_4(port_rst_n[4]),
+    .egress4_clk(egress_clk[4]),
+    .egress4_tdata(egress_tdata[4]),
+    .egress4_tkeep(egress_tkeep[4]),
+    .egress4_tuser(egress_tuser[4]),
+    .egress4_tlast(egress_tlast[4]),
+    .egress4_tvalid(egress_tvalid[4]),
+    .egress4_tready(egress_tready[4]),
+    .port_clk_25_5(port_clk_25[5]),
+    .port_clk_10_5(port_clk_10[5]),
+    .port_rst_n_5(port_rst_n[5]),
+    .egress5_clk(egress_clk[5]),
+    .egress5_tdata(egress_tdata[5]),
+    .egress5_tkeep(egress_tkeep[5]),
+    .egress5_tuser(egress_tuser[5]),
+    .egress5_tlast(egress_tlast[5]),
+    .egress5_tvalid(egress_tvalid[5]),
+    .egress5_tready(egress_tready[5]),
+    .port_clk_25_6(port_clk_25[6]),
+    .port_clk_10_6(port_clk_10[6]),
+    .port_rst_n_6(port_rst_n[6]),
+    .egress6_clk(egress_clk[6]),
+    .egress6_tdata(egress_tdata[6]),
+    .egress6_tkeep(egress_tkeep[6]),
+    .egress6_tuser(egress_tuser[6]),
+    .egress6_tlast(egress_tlast[6]),
+    .egress6_tvalid(egress_tvalid[6]),
+    .egress6_tready(egress_tready[6]),
+    .port_clk_25_7(port_clk_25[7]),
+    .port_clk_10_7(port_clk_10[7]),
+    .port_rst_n_7(port_rst_n[7]),
+    .egress7_clk(egress_clk[7]),
+    .egress7_tdata(egress_tdata[7]),
+    .egress7_tkeep(egress_tkeep[7]),
+    .egress7_tuser(egress_tuser[7]),
+    .egress7_tlast(egress_tlast[7]),
+    .egress7_tvalid(egress_tvalid[7]),
+    .egress7_tready(egress_tready[7]),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  fhr_ingest_driver u_ingest (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .tdata(ingest_tdata),
+    .tkeep(ingest_tkeep),
+    .tuser(ingest_tuser),
+    .tlast(ingest_tlast),
+    .tvalid(ingest_tvalid),
+    .tready(ingest_tready)
+  );
+
+  fhr_response_monitor u_response (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .tdata(resp_tdata),
+    .tkeep(resp_tkeep),
+    .tlast(resp_tlast),
+    .tvalid(resp_tvalid),
+    .tready(resp_tready)
+  );
+
+  for (genvar p = 0; p < 8; p++) begin : gen_port
+    fhr_egress_monitor #(
+      .PORT(p)
+    ) u_egress (
+      .clk(egress_clk[p]),
+      .port_clk_25(port_clk_25[p]),
+      .rst_n(port_rst_n[p]),
+      .tdata(egress_tdata[p]),
+      .tkeep(egress_tkeep[p]),
+      .tuser(egress_tuser[p]),
+      .tlast(egress_tlast[p]),
+      .tvalid(egress_tvalid[p]),
+      .tready(egress_tready[p])
+    );
+
+    // Run the port clocks
+    initial begin
+      port_clk_25[p] = 1'b0;
+      port_clk_10[p] = 1'b0;
+      port_rst_n[p] = 1'b0;
+    end
+
+    initial begin
+      wait (clocks_started);
+      #(phase_25[p]);
+      forever #(1.28) port_clk_25[p] = ~port_clk_25[p];
+    end
+
+    initial begin
+      wait (clocks_started);
+      #(phase_10[p]);
+      forever #(3.2) port_clk_10[p] = ~port_clk_10[p];
+    end
+  end
+
+  // Run the shared clocks
+  initial begin
+    wait (clocks_started);
+    #(phase_core);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    wait (clocks_started);
+    #(phase_time);
+    forever #(4.069) time_clk = ~time_clk;
+  end
+
+  initial begin
+    wait (clocks_started);
+    #(phase_scan);
+    forever #(5.0) scan_clk = ~scan_clk;
+  end
+
+  // Count reference ticks
+  always @(posedge time_clk) begin
+    ref_count = ref_count + 32'd1;
+    board.ref_time = ref_count;
+    time_ref_symbol <= ref_count + 32'd1;
+  end
+
+  // Run state
+  string test_name;
+  int seed;
+  realtime watchdog_ns;
+  int tag_count;
+  int section_serial;
+  int last_serial;
+
+  // Background traffic
+  bit traffic_on = 0;
+  logic [7:0] traffic_ports = '0;
+  int traffic_prbs[$];
+  int traffic_eaxc = 2;
+  int traffic_frag_max = 16;
+  bit traffic_frag_random = 0;
+  int traffic_backlog = 3;
+  logic [31:0] traffic_ahead = 32'h4000;
+  int traffic_turn = 0;
+  int port_eaxc_turn[8];
+  fhr_packet port_fragments[8][$];
+  bit traffic_paced = 0;
+  longint fed_words[8];
+  real port_bytes_per_word[8];
+
+  function automatic logic [15:0] entry_id(int entry);
+    return 16'h0100 + 16'(entry * 7);
+  endfunction
+
+  function automatic logic [31:0] port_register(int port, int offset);
+    return 32'h1000 + 32'(port * 'h100 + offset);
+  endfunction
+
+  // Configuration packets
+
+  function automatic fhr_packet config_packet(logic [7:0] opcode, logic [31:0] address, logic [31:0] data);
+    fhr_packet packet;
+    logic [511:0] beat;
+    packet = new(19'h1);
+    packet.tag = tag_count;
+    tag_count = (tag_count + 1) % 65536;
+    board.response_status.delete(packet.tag);
+    beat = '0;
+    beat[7:0] = opcode;
+    beat[31:16] = 16'(packet.tag);
+    beat[63:32] = address;
+    beat[95:64] = data;
+    packet.beats.push_back(beat);
+    return packet;
+  endfunction
+
+  task automatic cfg_write(logic [31:0] address, logic [31:0] data);
+    ingest_queue.push_back(config_packet(8'h01, address, data));
+  endtask
+
+  task automatic cfg_expect(logic [7:0] opcode, logic [31:0] address, logic [31:0] data, int status,
+                            logic [31:0] expect_data = '0, logic [31:0] expect_mask = '0);
+    fhr_packet packet;
+    packet = config_packet(opcode, address, data);
+    packet.override = 1;
+    packet.expect_status = status;
+    packet.expect_data = expect_data;
+    packet.expect_mask = expect_mask;
+    ingest_queue.push_back(packet);
+  endtask
+
+  task automatic wait_tag(int tag, output logic [31:0] data);
+    int cycles;
+    cycles = 0;
+    while (!board.response_status.exists(tag)) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles == 60000) begin
+        board.fail($sformatf("no response for tag %04h", tag));
+        data = '0;
+        return;
+      end
+    end
+    data = board.response_data[tag];
+    board.response_status.delete(tag);
+  endtask
+
+  task automatic cfg_read(logic [31:0] address, output logic [31:0] data);
+    fhr_packet packet;
+    packet = config_packet(8'h02, address, '0);
+    ingest_queue.push_back(packet);
+    wait_tag(packet.tag, data);
+  endtask
+
+  task automatic cfg_read_nowait(logic [31:0] address);
+    ingest_queue.push_back(config_packet(8'h02, address, '0));
+  endtask
+
+  task automatic cfg_read_expect(logic [31:0] address, logic [31:0] value, logic [31:0] mask = '1);
+    fhr_packet packet;
+    logic [31:0] data;
+    packet = config_packet(8'h02, address, '0);
+    packet.override = 1;
+    packet.expect_status = STATUS_OK;
+    packet.expect_data = value;
+    packet.expect_mask = mask;
+    ingest_queue.push_back(packet);
+    wait_tag(packet.tag, data);
+  endtask
+
+  // Wait until every configuration packet handed to the ingest has its response
+  task automatic cfg_sync();
+    int cycles;
+    bit waiting;
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      waiting = board.expected.size() > 0 || (u_ingest.current != null && u_ingest.current.user[0]);
+      foreach (ingest_queue[k]) waiting |= ingest_queue[k].user[0];
+      cycles++;
+      if (cycles == 100000) begin
+        board.fail($sformatf("configuration did not complete, %0d responses owed", board.expected.size()));
+        return;
+      end
+    end while (waiting);
+  endtask
+
+  // Sections
+
+  function automatic int iq_sample(int style);
+    int scale;
+    case (style)
+      0: return 0;
+      1: return $signed(16'($urandom));
+      2: return ($urandom_range(1)) ? 32767 : -32768;
+      default: begin
+        scale = style - 3;
+        return $signed(16'($urandom)) >>> (15 - scale);
+      end
+    endcase
+  endfunction
+
+  // Build a section and split it into fragments, cut short at word_limit if given
+  function automatic int build_section(logic [15:0] id, int prbs, logic [31:0] symbol, int word_limit,
+                                       output fhr_packet out[$]);
+    logic [511:0] words[$];
+    logic [511:0] word;
+    logic [31:0] section_field;
+    int serial;
+    int count;
+    int style;
+    int re;
+    int first;
+    int size;
+
+    serial = section_serial++;
+    word = '0;
+    word[31:0] = symbol;
+    word[39:32] = 8'h10;
+    word[47:40] = 8'h00;
+    word[63:48] = 16'($urandom);
+    word[71:64] = id[15:8];
+    word[79:72] = id[7:0];
+    word[95:80] = 16'($urandom);
+    word[103:96] = 8'h10;
+    word[111:104] = 8'(serial);
+    word[119:112] = 8'(serial >> 8);
+    word[127:120] = 8'(serial >> 16);
+    section_field = {12'(serial), 1'b0, 1'b0, 10'($urandom), (prbs == 273) ? 8'd0 : 8'(prbs)};
+    for (int b = 0; b < 4; b++) word[8*(16+b) +: 8] = section_field[8*(3-b) +: 8];
+    words.push_back(word);
+
+    count = section_words(prbs);
+    for (int w = 1; w < count; w++) begin
+      for (int k = 0; k < 16; k++) word[32*k +: 32] = $urandom;
+      words.push_back(word);
+    end
+
+    // Give each PRB its own scale and leave noise in unused lanes
+    for (int prb = 0; prb < prbs; prb++) begin
+      style = (prb % 7 == 0) ? $urandom_range(2) : $urandom_range(19);
+      for (int k = 0; k < 24; k++) begin
+        re = 12 * prb + k / 2;
+        words[1 + re / 16][32*(re % 16) + 16*(k % 2) +: 16] = 16'(iq_sample(style));
+      end
+    end
+
+    if (word_limit > 0 && word_limit < count) count = word_limit;
+    first = 0;
+    while (first < count) begin
+      fhr_packet packet;
+      size = traffic_frag_random ? $urandom_range(1, traffic_frag_max) : traffic_frag_max;
+      if (first + size > count) size = count - first;
+      packet = new({id, 1'(first + size == count), 1'(first == 0), 1'b0});
+      for (int w = first; w < first + size; w++) packet.beats.push_back(words[w]);
+      out.push_back(packet);
+      first += size;
+    end
+    last_serial = serial;
+    return serial;
+  endfunction
+
+  task automatic send_section(int entry, int prbs, logic [31:0] ahead, int word_limit = 0);
+    fhr_packet fragments[$];
+    void'(build_section(entry_id(entry), prbs, board.ref_time + ahead, word_limit, fragments));
+    foreach (fragments[k]) ingest_queue.push_back(fragments[k]);
+  endtask
+
+  // Pick the next port to feed
+  function automatic int next_port();
+    int best;
+    real best_owed;
+    real owed;
+    best = -1;
+    best_owed = 0.0;
+    for (int tries = 0; tries < 8; tries++) begin
+      automatic int p = (traffic_turn + tries) % 8;
+      if (port_fragments[p].size() == 0) begin
+        if (!traffic_on || !traffic_ports[p] || !core_rst_n) continue;
+        if (board.port_state[p] != STATE_RUNNING || board.port_outstanding(p) >= traffic_backlog) continue;
+      end
+      if (!traffic_paced) return p;
+
+      // Feed the port with the fewest words ahead of its egress, and none beyond its ring.
+      owed = real'(fed_words[p]) - real'(board.egress_bytes[p]) / port_bytes_per_word[p];
+      if (owed > 40.0) continue;
+      if (best < 0 || owed < best_owed) begin
+        best = p;
+        best_owed = owed;
+      end
+    end
+    return best;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (ingest_queue.size() < 2) begin
+      automatic int p = next_port();
+      if (p >= 0) begin
+        traffic_turn = (p + 1) % 8;
+        if (port_fragments[p].size() == 0) begin
+          automatic int entry = 8 * p + port_eaxc_turn[p];
+          automatic int prbs = traffic_prbs[$urandom_range(traffic_prbs.size() - 1)];
+          port_eaxc_turn[p] = (port_eaxc_turn[p] + 1) % traffic_eaxc;
+          port_bytes_per_word[p] = real'(frame_length(prbs, width_of(board.config_value[p].width[entry % 8]))) /
+                                   real'(section_words(prbs));
+          void'(build_section(entry_id(entry), prbs, board.ref_time + traffic_ahead, 0, port_fragments[p]));
+        end
+        fed_words[p] += port_fragments[p][0].beats.size();
+        ingest_queue.push_back(port_fragments[p].pop_front());
+      end
+    end
+  end
+
+  task automatic wait_ingest_idle();
+    bit busy;
+    do begin
+      @(posedge core_clk);
+      busy = ingest_queue.size() > 0 || u_ingest.current != null;
+      for (int p = 0; p < 8; p++) busy |= port_fragments[p].size() > 0;
+    end while (busy);
+  endtask
+
+  task automatic drain(realtime limit_ns = 60000.0);
+    realtime start;
+    traffic_on = 0;
+    wait_ingest_idle();
+    start = $realtime;
+    while (board.outstanding() > 0 && $realtime < start + limit_ns) #(100.0);
+    #(200.0);
+    board.report_missing();
+  endtask
+
+  task automatic wait_port_idle(int port);
+    while (board.port_outstanding(port) > 0) #(100.0);
+  endtask
+
+  task automatic wait_port_busy(int port);
+    longint start;
+    start = board.egress_bytes[port];
+    while (board.egress_bytes[port] == start) @(posedge core_clk);
+  endtask
+
+  // Resets and time
+
+  task automatic time_valid_on();
+    logic [31:0] status;
+    int polls;
+    @(negedge time_clk);
+    time_ref_valid = 1'b1;
+    board.time_state = STATE_UNSURE;
+    board.time_back_ns = $realtime;
+    polls = 0;
+    do begin
+      #(50.0);
+      cfg_read(32'h0401, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 100);
+    if (status[0] !== 1'b1) board.fail("TIME_STATUS never showed valid time");
+    board.time_state = STATE_RUNNING;
+  endtask
+
+  task automatic time_lost();
+    board.time_state = STATE_UNSURE;
+    board.time_lost_ns = $realtime;
+    fork
+      begin
+        #(200.0);
+        if (board.time_lost_ns > board.time_back_ns) board.time_state = STATE_RESET;
+      end
+    join_none
+  endtask
+
+  task automatic hold_port_reset(int port, realtime length);
+    port_rst_n[port] = 1'b0;
+    board.port_state[port] = STATE_UNSURE;
+    board.port_reset(port);
+    if (length >= 200.0) begin
+      fork
+        begin
+          #(100.0);
+          if (!port_rst_n[port]) board.port_state[port] = STATE_RESET;
+        end
+      join_none
+    end
+    #(length);
+    port_rst_n[port] = 1'b1;
+    board.port_state[port] = STATE_UNSURE;
+    fork
+      begin
+        #(150.0);
+        if (port_rst_n[port]) board.port_state[port] = STATE_RUNNING;
+      end
+    join_none
+  endtask
+
+  task automatic begin_core_reset();
+    core_rst_n = 1'b0;
+    ingest_queue.delete();
+    for (int p = 0; p < 8; p++) port_fragments[p].delete();
+    board.core_reset();
+  endtask
+
+  // Program Ethernet, windows, widths and entries
+  task automatic configure_all(logic [7:0] ports, int eaxc_count, logic [3:0] width, bit full_header = 0);
+    for (int p = 0; p < 8; p++) begin
+      if (!ports[p]) continue;
+      if (full_header) begin
+        cfg_write(port_register(p, 'h01), {16'h0, 8'h02, 8'(p)});
+        cfg_write(port_register(p, 'h03), {16'h0, 8'h02, 8'($urandom)});
+        cfg_write(port_register(p, 'h04), $urandom);
+      end
+      cfg_write(port_register(p, 'h02), $urandom);
+      cfg_write(port_register(p, 'h05), {16'h0, 3'($urandom), 1'b0, 12'(p + 1)});
+      for (int e = 0; e < eaxc_count; e++) begin
+        cfg_write(port_register(p, 'h10 + e), 32'hFFFF);
+        cfg_write(port_register(p, 'h18 + e), 32'h0);
+        if (width != 4'd9) cfg_write(port_register(p, 'h08 + e), 32'(width));
+      end
+      for (int e = 0; e < eaxc_count; e++) cfg_write(32'(8 * p + e), {15'h0, 1'b1, entry_id(8 * p + e)});
+    end
+    cfg_sync();
+  endtask
+
+  // Every clock runs by 10 ns, and the reset length counts from there.
+  task automatic bring_up(realtime reset_ns = 60.0, logic [31:0] ref_start = 32'hFFFF_F000, int spread_ps = 20000);
+    ref_count = ref_start;
+    time_ref_symbol = ref_start;
+    clocks_started = 1;
+    #(10.0 + reset_ns);
+    board.judging = 1;
+    fork
+      begin
+        #($urandom_range(0, spread_ps) * 1ps);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #($urandom_range(0, spread_ps) * 1ps);
+        time_rst_n = 1'b1;
+      end
+      for (int p = 0; p < 8; p++) begin
+        automatic int q = p;
+        fork
+          begin
+            #($urandom_range(0, spread_ps) * 1ps);
+            port_rst_n[q] = 1'b1;
+          end
+        join_none
+      end
+    join
+    #(25.0);
+    for (int p = 0; p < 8; p++) board.port_state[p] = STATE_UNSURE;
+    #(150.0);
+    for (int p = 0; p < 8; p++) board.port_state[p] = STATE_RUNNING;
+    time_valid_on();
+    $display("[%t] out of reset, time valid", $realtime);
+  endtask
+
+  // Verdict
+  task automatic finish_bench();
+    $display("frames checked %0d, responses checked %0d, sections dropped %0d", board.frames_checked,
+             board.responses_checked, board.sections_dropped[0] + board.sections_dropped[1] +
+             board.sections_dropped[2] + board.sections_dropped[3] + board.sections_dropped[4] +
+             board.sections_dropped[5] + board.sections_dropped[6] + board.sections_dropped[7]);
+    if (board.frames_checked == 0 && test_name != "config") board.fail("no frame was checked");
+    if (board.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d checks failed in %s", board.errors, test_name);
+    $finish;
+  endtask
+
+  // Stop on too many failures or at the watchdog
+  initial begin
+    forever begin
+      #(100.0);
+      if (board.errors >= board.max_errors) begin
+        $display("stopping after %0d failed checks", board.errors);
+        $display("BENCH FAIL: %0d checks failed in %s", board.errors, test_name);
+        $finish;
+      end
+      if ($realtime > watchdog_ns) begin
+        $display("watchdog expired at %0t in %s", $realtime, test_name);
+        board.report_missing();
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+  end
+
+  // Tests
+
+  logic [543:0] ingest_records[4096];
+  logic [79:0] frame_records[16384];
+
+  task automatic measure(logic [7:0] ports, realtime window, output real total_gbps, output real port_gbps[8]);
+    longint start_bytes[8];
+    realtime start;
+    longint total;
+    for (int p = 0; p < 8; p++) start_bytes[p] = board.egress_bytes[p];
+    start = $realtime;
+    #(window);
+    total = 0;
+    for (int p = 0; p < 8; p++) begin
+      port_gbps[p] = real'(board.egress_bytes[p] - start_bytes[p]) * 8.0 / ($realtime - start);
+      if (ports[p]) total += board.egress_bytes[p] - start_bytes[p];
+    end
+    total_gbps = real'(total) * 8.0 / ($realtime - start);
+  endtask
+
+  task automatic test_workload();
+    longint stalls;
+    longint busy;
+    real warmup;
+    real window;
+    real total;
+    real per_port[8];
+    watchdog_ns = 60000.0;
+    bring_up();
+    configure_all(8'hFF, 2, 4'd9, 1);
+    $display("[%t] sustained workload: 8 ports at 25G, W=9, 24/106/273 PRBs", $realtime);
+    traffic_ports = 8'hFF;
+    traffic_prbs = '{24, 106, 273};
+    traffic_backlog = 3;
+    traffic_paced = 1;
+    traffic_on = 1;
+    warmup = 1000.0;
+    window = 3000.0;
+    #(warmup);
+    $display("[%t] measuring", $realtime);
+    stalls = u_ingest.stall_cycles;
+    busy = u_ingest.busy_cycles;
+    measure(8'hFF, window, total, per_port);
+    $display("ingest offered a beat in %0.1f%% of core cycles and was stalled in %0.1f%%",
+             100.0 * real'(u_ingest.busy_cycles - busy) * core_period / window,
+             100.0 * real'(u_ingest.stall_cycles - stalls) * core_period / window);
+    for (int p = 0; p < 8; p++) $display("port %0d: %0.2f Gb/s", p, per_port[p]);
+    $display("FIGURE egress_gbps %0.2f", total);
+    $display("[%t] draining", $realtime);
+    drain();
+  endtask
+
+  task automatic test_narrow();
+    real total;
+    real per_port[8];
+    watchdog_ns = 40000.0;
+    bring_up();
+    configure_all(8'h81, 2, 4'd4);
+    $display("[%t] ports 0 and 7 at W=4", $realtime);
+    traffic_ports = 8'h81;
+    traffic_prbs = '{106, 273};
+    traffic_backlog = 2;
+    traffic_paced = 1;
+    traffic_on = 1;
+    #(800.0);
+    measure(8'h81, 2000.0, total, per_port);
+    for (int p = 0; p < 8; p += 7) begin
+      $display("port %0d: %0.2f Gb/s at W=4", p, per_port[p]);
+      if (per_port[p] < 23.75) board.fail($sformatf("port %0d reached %0.2f Gb/s at W=4, below 95%% of 25G", p,
+                                                     per_port[p]));
+    end
+    drain();
+  endtask
+
+  task automatic test_config();
+    int port;
+    logic [31:0] data;
+    logic [31:0] address;
+    fhr_packet packet;
+    logic [31:0] bad_addresses[16] = '{32'h0040, 32'h0100, 32'h01FF, 32'h0240, 32'h0340, 32'h0404, 32'h0FFF,
+                                       32'h2000, 32'h1800, 32'h1F00, 32'h1007, 32'h1028, 32'h102F, 32'h1031,
+                                       32'h10FF, 32'hF000};
+    logic [31:0] read_only[10] = '{32'h0300, 32'h0321, 32'h0400, 32'h0401, 32'h0402, 32'h0403, 32'h1020,
+                                   32'h1427, 32'h1030, 32'h1730};
+    logic [7:0] bad_opcodes[4] = '{8'h00, 8'h03, 8'h81, 8'hFF};
+    watchdog_ns = 60000.0;
+    bring_up();
+
+    $display("[%t] reset values", $realtime);
+    cfg_read_expect(32'h0000, 32'h0);
+    cfg_read_expect(32'h003F, 32'h0);
+    cfg_read_expect(32'h0300, 32'h0);
+    cfg_read_expect(32'h033F, 32'h0);
+    cfg_read_expect(32'h0400, 32'h0);
+    cfg_read_expect(32'h0401, 32'h1);
+    cfg_read_expect(32'h0403, 32'h4648_0001);
+    port = $urandom_range(7);
+    for (int p = 0; p < 8; p++) begin
+      for (int offset = 0; offset < 'h20; offset++) begin
+        if (offset != 'h07 && (p == port || offset % 8 == p)) cfg_read_nowait(port_register(p, offset));
+      end
+      cfg_read_expect(port_register(p, 'h20 + p), 32'h0);
+      cfg_read_expect(port_register(p, 'h30), 32'h0);
+    end
+
+    $display("[%t] write and read back every kind", $realtime);
+    for (int i = 0; i < 64; i += 9) begin
+      cfg_write(32'(i), $urandom);
+      cfg_read_nowait(32'(i));
+      cfg_write(32'(i), 32'h0);
+    end
+    for (int p = 0; p < 8; p++) begin
+      for (int offset = 0; offset < 'h20; offset++) begin
+        if (offset == 'h07 || (p != port && offset % 8 != (p + 3) % 8)) continue;
+        address = port_register(p, offset);
+        cfg_write(address, $urandom);
+        cfg_read_nowait(address);
+      end
+      cfg_write(port_register(p, 'h00), 32'h0);
+    end
+    data = $urandom;
+    cfg_read(32'h0402, data);
+    $display("CORE_TIME %08h at reference %08h", data, ref_count);
+    if (!time_before(data, ref_count + 32'd1) || time_before(data, ref_count - 32'd64))
+      board.fail($sformatf("CORE_TIME %08h is far from the reference %08h", data, ref_count));
+
+    $display("[%t] bad addresses and read-only writes", $realtime);
+    foreach (bad_addresses[k]) begin
+      cfg_write(bad_addresses[k], $urandom);
+      cfg_read_nowait(bad_addresses[k]);
+    end
+    foreach (read_only[k]) cfg_write(read_only[k], $urandom);
+    cfg_read_expect(32'h0403, 32'h4648_0001);
+
+    $display("[%t] refused writes", $realtime);
+    cfg_write(32'd9, {15'h0, 1'b1, entry_id(9)});
+    cfg_write(32'h0209, 32'h0);
+    cfg_write(port_register(1, 'h01), 32'h1234);
+    cfg_write(port_register(1, 'h05), 32'h0ABC);
+    cfg_read(port_register(1, 'h01), data);
+    cfg_write(32'd9, 32'h0);
+    cfg_write(port_register(1, 'h01), 32'h1234);
+    cfg_write(32'h0209, 32'h0);
+    cfg_read_expect(32'h0309, 32'h0);
+    cfg_read(port_register(1, 'h01), data);
+
+    $display("[%t] malformed packets", $realtime);
+    packet = config_packet(8'h01, 32'h0005, 32'h1_0055);
+    packet.beats.push_back(packet.beats[0]);
+    ingest_queue.push_back(packet);
+    packet = config_packet(8'h02, 32'h0403, 32'h0);
+    packet.beats.push_back('0);
+    packet.beats.push_back('0);
+    ingest_queue.push_back(packet);
+    foreach (bad_opcodes[k]) begin
+      packet = config_packet(bad_opcodes[k], 32'h0006, 32'h1_0066);
+      ingest_queue.push_back(packet);
+    end
+    cfg_read_expect(32'h0005, 32'h0);
+    cfg_read_expect(32'h0006, 32'h0);
+
+    $display("[%t] response backpressure", $realtime);
+    board.response_ready_percent = 0;
+    for (int k = 0; k < 16; k++) cfg_write(port_register(k % 8, 'h06), 32'(k));
+    #(500.0);
+    if (board.expected.size() == 0) board.fail("responses completed while resp_tready was low");
+    if (u_ingest.stall_cycles == 0) board.fail("the ingest never stalled behind held responses");
+    $display("ingest stalled for %0d cycles behind held responses", u_ingest.stall_cycles);
+    board.response_ready_percent = 30;
+    for (int k = 0; k < 16; k++) cfg_read_nowait(port_register(k % 8, 'h06));
+    board.response_ready_percent = 100;
+    cfg_sync();
+
+    $display("[%t] one frame after the register checks", $realtime);
+    configure_all(8'h01, 1, 4'd9);
+    send_section(0, 24, 32'h4000);
+    drain();
+    cfg_read_expect(port_register(0, 'h20), 32'h1);
+  endtask
+
+  task automatic test_discard();
+    logic [31:0] data;
+    fhr_packet fragments[$];
+    int words;
+    watchdog_ns = 60000.0;
+    bring_up();
+    configure_all(8'h0F, 2, 4'd9);
+
+    $display("[%t] unknown and disabled eAxC", $realtime);
+    traffic_frag_max = 8;
+    void'(build_section(16'hBEEF, 30, board.ref_time + 32'h4000, 0, fragments));
+    foreach (fragments[k]) ingest_queue.push_back(fragments[k]);
+    fragments.delete();
+    cfg_write(32'd2, {15'h0, 1'b0, entry_id(2)});
+    send_section(2, 24, 32'h4000);
+    send_section(1, 24, 32'h4000);
+    cfg_sync();
+    wait_ingest_idle();
+    cfg_read(32'h0400, data);
+
+    $display("[%t] fragment with no open section", $realtime);
+    void'(build_section(entry_id(1), 24, board.ref_time + 32'h4000, 0, fragments));
+    ingest_queue.push_back(fragments[fragments.size() - 1]);
+    fragments.delete();
+    cfg_read(32'h0400, data);
+
+    $display("[%t] sections held in a disabled eAxC", $realtime);
+    cfg_write(port_register(2, 'h10 + 5), 32'h0000);
+    cfg_write(32'd21, {15'h0, 1'b1, entry_id(21)});
+    cfg_write(32'd16, 32'h0);
+    cfg_write(32'd17, 32'h0);
+    send_section(21, 24, 32'h7000);
+    send_section(21, 14, 32'h7000);
+    cfg_write(32'd21, {15'h0, 1'b0, entry_id(21)});
+    send_section(21, 24, 32'h7000);
+    send_section(21, 14, 32'h7000);
+    send_section(21, 24, 32'h7000);
+    cfg_write(port_register(2, 'h02), 32'h5555_AAAA);
+    cfg_read_expect(32'h0315, 32'h0000_0200 | 32'd31);
+    cfg_write(32'h0215, 32'h0);
+    cfg_read_expect(32'h0315, 32'h0);
+    cfg_write(port_register(2, 'h02), 32'h5555_AAAA);
+    cfg_write(port_register(2, 'h10 + 5), 32'hFFFF);
+    cfg_write(32'd21, {15'h0, 1'b1, entry_id(21)});
+    send_section(21, 24, 32'h4000);
+    cfg_read(32'h0400, data);
+    cfg_sync();
+
+    $display("[%t] eAxC disabled in the middle of a section", $realtime);
+    wait_port_idle(0);
+    void'(build_section(entry_id(0), 273, board.ref_time + 32'h4000, 0, fragments));
+    for (int k = 0; k < 5; k++) ingest_queue.push_back(fragments.pop_front());
+    wait_port_busy(0);
+    #(200.0);
+    cfg_write(32'd0, {15'h0, 1'b0, entry_id(0)});
+    foreach (fragments[k]) ingest_queue.push_back(fragments[k]);
+    fragments.delete();
+    send_section(1, 106, 32'h4000);
+    send_section(1, 24, 32'h4000);
+
+    $display("[%t] section shorter than its PRB count", $realtime);
+    send_section(24, 24, 32'h4000, 10);
+    send_section(25, 106, 32'h4000, 1);
+    send_section(24, 24, 32'h4000);
+
+    $display("[%t] port 3 in reset", $realtime);
+    wait_ingest_idle();
+    wait_port_idle(3);
+    fork
+      hold_port_reset(3, 700.0);
+    join_none
+    #(150.0);
+    send_section(24, 24, 32'h4000);
+    send_section(25, 24, 32'h4000);
+    wait_ingest_idle();
+    #(800.0);
+    send_section(24, 24, 32'h4000);
+    send_section(9, 24, 32'h4000);
+    drain();
+    cfg_read(32'h0400, data);
+    $display("DISCARD_COUNT %0d", data);
+    cfg_read_expect(port_register(0, 'h20), 32'(board.frames_sent[0]));
+    cfg_read_expect(port_register(0, 'h21), 32'(board.frames_sent[1]));
+    if (board.frames_aborted[0] == 0 || board.frames_aborted[3] < 2) board.fail("the aborted frames were not seen");
+  endtask
+
+  task automatic test_order();
+    int serial_a;
+    int serial_x;
+    int serial_y;
+    int log_size;
+    watchdog_ns = 60000.0;
+    bring_up();
+    configure_all(8'h07, 4, 4'd9);
+
+    $display("[%t] earlier window arrives while a section is read", $realtime);
+    send_section(0, 106, 32'h3000);
+    serial_a = last_serial;
+    wait_ingest_idle();
+    send_section(2, 24, 32'h3800);
+    serial_x = last_serial;
+    send_section(3, 24, 32'h3400);
+    serial_y = last_serial;
+
+    $display("[%t] late sections on port 1", $realtime);
+    send_section(8, 24, 32'h3000);
+    send_section(8, 24, -32'h200);
+    send_section(9, 106, 32'h3000);
+    send_section(8, 24, -32'h300);
+    send_section(9, 24, -32'h100);
+    send_section(8, 24, 32'h3000);
+
+    $display("[%t] width and window writes between sections on port 2", $realtime);
+    send_section(17, 106, 32'h2000);
+    send_section(16, 24, 32'h3000);
+    cfg_write(port_register(2, 'h08), 32'd5);
+    send_section(16, 24, 32'h3000);
+    cfg_write(port_register(2, 'h08), 32'd0);
+    cfg_write(port_register(2, 'h06), 32'd40);
+    send_section(16, 24, 32'h3000);
+    cfg_write(port_register(2, 'h18), 32'h7000);
+    send_section(16, 24, 32'h3000);
+    cfg_write(port_register(2, 'h18), 32'h0000);
+    cfg_write(port_register(2, 'h08), 32'd1);
+    send_section(16, 24, 32'h3000);
+    cfg_write(port_register(2, 'h08), 32'd15);
+    send_section(16, 24, 32'h3000);
+    drain();
+
+    log_size = board.port_log[0].size();
+    if (log_size < 3) board.fail("port 0 sent fewer than three frames");
+    else if (board.port_log[0][0] != serial_a || board.port_log[0][1] != serial_y ||
+             board.port_log[0][2] != serial_x)
+      board.fail($sformatf("port 0 sent sections %0d, %0d, %0d; expected %0d, %0d, %0d", board.port_log[0][0],
+                           board.port_log[0][1], board.port_log[0][2], serial_a, serial_y, serial_x));
+    #(500.0);
+    cfg_read_expect(port_register(1, 'h30), 32'd3);
+    cfg_read_expect(port_register(2, 'h30), 32'd1);
+    cfg_read_expect(port_register(0, 'h30), 32'd0);
+  endtask
+
+  task automatic test_ring_reset();
+    watchdog_ns = 60000.0;
+    bring_up();
+    configure_all(8'hA8, 2, 4'd9);
+    traffic_ports = 8'hA0;
+    traffic_prbs = '{24};
+    traffic_backlog = 2;
+    traffic_frag_random = 1;
+    traffic_on = 1;
+    #(300.0);
+
+    for (int round = 0; round < 2; round++) begin
+      $display("[%t] ring reset of entry 25 with reads in flight, round %0d", $realtime, round);
+      send_section(25, 24, 32'h4000);
+      send_section(25, 106, 32'h4000);
+      send_section(24, 24, 32'h4000);
+      wait_port_busy(3);
+      #(round * 200.0);
+      cfg_write(32'd25, {15'h0, 1'b0, entry_id(25)});
+      cfg_write(32'h0219, 32'h0);
+      cfg_read_expect(32'h0319, 32'h0);
+      cfg_write(32'd25, {15'h0, 1'b1, entry_id(25)});
+      send_section(25, 24, 32'h4000);
+      send_section(25, 24, 32'h4000);
+      wait_port_idle(3);
+    end
+
+    $display("[%t] ring reset of an enabled entry", $realtime);
+    cfg_write(32'h0228, 32'h0);
+    cfg_write(32'h0239, 32'h0);
+    #(300.0);
+    drain();
+  endtask
+
+  task automatic test_reset_alone();
+    watchdog_ns = 60000.0;
+    bring_up();
+    configure_all(8'hFF, 2, 4'd9);
+    traffic_ports = 8'hFF;
+    traffic_prbs = '{24};
+    traffic_backlog = 2;
+    traffic_frag_random = 1;
+    traffic_on = 1;
+    #(300.0);
+
+    $display("[%t] core reset alone", $realtime);
+    @(negedge core_clk);
+    begin_core_reset();
+    #(60.0);
+    cfg_expect(8'h02, 32'h0403, 32'h0, STATUS_OK, 32'h4648_0001, '1);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    cfg_sync();
+    cfg_read_expect(32'h0000, 32'h0);
+    configure_all(8'hFF, 2, 4'd9);
+    #(300.0);
+
+    $display("[%t] time reset alone", $realtime);
+    traffic_on = 0;
+    wait_ingest_idle();
+    @(negedge time_clk);
+    time_rst_n = 1'b0;
+    time_ref_valid = 1'b0;
+    time_lost();
+    #(300.0);
+    cfg_read_expect(32'h0401, 32'h0);
+    @(negedge time_clk);
+    time_rst_n = 1'b1;
+    time_valid_on_now();
+    traffic_on = 1;
+    #(200.0);
+
+    for (int p = 0; p < 8; p++) begin
+      $display("[%t] port %0d reset alone", $realtime, p);
+      hold_port_reset_access(p, 60.0);
+    end
+    drain();
+  endtask
+
+  // Raise valid in the first time_clk cycle after the reset
+  task automatic time_valid_on_now();
+    logic [31:0] status;
+    int polls;
+    time_ref_valid = 1'b1;
+    board.time_state = STATE_UNSURE;
+    board.time_back_ns = $realtime;
+    polls = 0;
+    do begin
+      #(50.0);
+      cfg_read(32'h0401, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 100);
+    if (status[0] !== 1'b1) board.fail("TIME_STATUS never showed valid time after the time reset");
+    board.time_state = STATE_RUNNING;
+  endtask
+
+  // Port reset with a RATE_SELECT read offered as it ends
+  task automatic hold_port_reset_access(int port, realtime length);
+    fork
+      hold_port_reset(port, length);
+    join_none
+    #(length - 5.0);
+    cfg_read_nowait(port_register(port, 'h00));
+    #(100.0);
+    cfg_write(port_register(port, 'h00), 32'h1);
+    cfg_read_nowait(port_register(port, 'h00));
+    cfg_write(port_register(port, 'h00), 32'h0);
+    #(50.0);
+  endtask
+
+  task automatic test_reset_min();
+    realtime step;
+    int which;
+    watchdog_ns = 80000.0;
+    $display("[%t] every reset together for 40 ns from the start", $realtime);
+    bring_up(40.0, 32'hFFFF_F000, 0);
+    configure_all(8'hFF, 2, 4'd9);
+    traffic_ports = 8'hFF;
+    traffic_prbs = '{24};
+    traffic_backlog = 2;
+    traffic_frag_random = 1;
+    traffic_on = 1;
+    #(300.0);
+
+    for (int k = 0; k < 10; k++) begin
+      which = k % 10;
+      if (which == 0) begin
+        @(posedge core_clk);
+        #(k * 0.117 + 0.011);
+        $display("[%t] core reset for 40 ns", $realtime);
+        begin_core_reset();
+        #(40.0);
+        core_rst_n = 1'b1;
+        configure_all(8'hFF, 2, 4'd9);
+      end else if (which == 1) begin
+        @(posedge time_clk);
+        #(k * 0.813 + 0.011);
+        $display("[%t] time reset for 40 ns", $realtime);
+        time_rst_n = 1'b0;
+        time_ref_valid = 1'b0;
+        time_lost();
+        #(40.0);
+        time_rst_n = 1'b1;
+        time_valid_on_now();
+      end else begin
+        @(posedge port_clk_25[which - 2]);
+        #(k * 0.256 + 0.011);
+        $display("[%t] port %0d reset for 40 ns", $realtime, which - 2);
+        hold_port_reset(which - 2, 40.0);
+      end
+      #(100.0);
+    end
+
+    $display("[%t] every reset together for 40 ns in traffic", $realtime);
+    fork
+      begin
+        begin_core_reset();
+        time_rst_n = 1'b0;
+        time_ref_valid = 1'b0;
+        time_lost();
+        #(40.0);
+        core_rst_n = 1'b1;
+        time_rst_n = 1'b1;
+      end
+      for (int p = 0; p < 8; p++) begin
+        automatic int q = p;
+        fork
+          hold_port_reset(q, 40.0);
+        join_none
+      end
+    join
+    #(200.0);
+    time_valid_on_now();
+    configure_all(8'hFF, 2, 4'd9);
+    #(300.0);
+    drain();
+  endtask
+
+  task automatic test_time();
+    watchdog_ns = 60000.0;
+    bring_up();
+    configure_all(8'hFF, 2, 4'd9);
+    traffic_ports = 8'hFF;
+    traffic_prbs = '{24, 106};
+    traffic_backlog = 2;
+    traffic_on = 1;
+    #(500.0);
+
+    // Sections wait in the rings while time is invalid, so the stream must hold no fragment that could stall.
+    $display("[%t] reference lost", $realtime);
+    traffic_on = 0;
+    wait_ingest_idle();
+    @(negedge time_clk);
+    time_ref_valid = 1'b0;
+    time_lost();
+    #(400.0);
+    cfg_read_expect(32'h0401, 32'h0);
+    #(400.0);
+    time_valid_on();
+    traffic_on = 1;
+    #(500.0);
+
+    $display("[%t] time reset", $realtime);
+    traffic_on = 0;
+    wait_ingest_idle();
+    @(negedge time_clk);
+    time_rst_n = 1'b0;
+    time_ref_valid = 1'b0;
+    time_lost();
+    #(400.0);
+    cfg_read_expect(32'h0401, 32'h0);
+    @(negedge time_clk);
+    time_rst_n = 1'b1;
+    time_valid_on_now();
+    traffic_on = 1;
+    #(300.0);
+    drain();
+    for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h30), 32'h0);
+  endtask
+
+  task automatic test_rate();
+    int port;
+    logic rate[8];
+    int switches[8];
+    watchdog_ns = 80000.0;
+    bring_up();
+    configure_all(8'hFF, 2, 4'd9);
+    traffic_ports = 8'hFF;
+    traffic_prbs = '{24};
+    traffic_backlog = 2;
+    traffic_frag_random = 1;
+    traffic_on = 1;
+    for (int p = 0; p < 8; p++) begin
+      rate[p] = 1'b0;
+      switches[p] = 0;
+    end
+    #(500.0);
+
+    $display("[%t] switching rates under traffic", $realtime);
+    for (int k = 0; k < 26; k++) begin
+      port = (k < 24) ? k % 8 : $urandom_range(7);
+      rate[port] = !rate[port];
+      switches[port]++;
+      cfg_write(port_register(port, 'h00), 32'(rate[port]));
+      #($urandom_range(40, 120) * 1.0);
+    end
+    for (int p = 0; p < 8; p++) begin
+      cfg_read_expect(port_register(p, 'h00), 32'(rate[p]));
+      if (rate[p]) cfg_write(port_register(p, 'h00), 32'h0);
+    end
+    drain();
+    for (int p = 0; p < 8; p++) begin
+      $display("port %0d: %0d switches, shortest egress clock pulse %0.3f ns", p, switches[p],
+               board.shortest_pulse[p]);
+    end
+  endtask
+
+  task automatic test_backpressure();
+    logic [31:0] data;
+    longint stalls;
+    watchdog_ns = 80000.0;
+    bring_up();
+    configure_all(8'hFF, 2, 4'd9);
+    for (int p = 0; p < 8; p++) board.egress_ready_percent[p] = $urandom_range(50, 90);
+    board.egress_ready_percent[0] = 40;
+    board.ingest_gap_percent = 15;
+    board.response_ready_percent = 50;
+    traffic_ports = 8'hFF;
+    traffic_prbs = '{24, 106};
+    traffic_backlog = 2;
+    traffic_frag_random = 1;
+    traffic_on = 1;
+    stalls = u_ingest.stall_cycles;
+
+    $display("[%t] random egress ready, reads in the stream", $realtime);
+    for (int k = 0; k < 10; k++) begin
+      cfg_read(32'h0300 + 32'($urandom_range(63)), data);
+      #(80.0);
+    end
+    if (u_ingest.stall_cycles == stalls) board.fail("ingest_tready never fell with the rings full");
+    $display("ingest stalled for %0d cycles", u_ingest.stall_cycles - stalls);
+
+    $display("[%t] responses held", $realtime);
+    board.response_ready_percent = 0;
+    for (int k = 0; k < 8; k++) cfg_write(port_register(k, 'h06), 32'd16);
+    #(500.0);
+    board.response_ready_percent = 50;
+    #(300.0);
+    drain(80000.0);
+  endtask
+
+  task automatic test_vectors();
+    logic [543:0] record;
+    fhr_packet packet;
+    int count;
+    int frames;
+    watchdog_ns = 60000.0;
+    $readmemh("tests/cases/fhr_ingest.hex", ingest_records);
+    $readmemh("tests/cases/fhr_egress.hex", frame_records);
+    count = int'(ingest_records[0][31:0]);
+    frames = int'(frame_records[0][31:0]);
+    $display("vectors: %0d ingest beats, %0d egress beats", count, frames);
+    if (count == 0 || frames == 0) board.fail("the vector files are empty");
+    for (int k = 1; k <= frames; k++) board.vector_expect[int'(frame_records[k][78:76])].push_back(frame_records[k]);
+    board.vector_check = 1;
+    bring_up(60.0, ingest_records[0][63:32]);
+
+    packet = null;
+    for (int k = 1; k <= count; k++) begin
+      record = ingest_records[k];
+      if (packet == null) packet = new(record[530:512]);
+      packet.beats.push_back(record[511:0]);
+      if (record[531]) begin
+        ingest_queue.push_back(packet);
+        packet = null;
+      end
+    end
+    drain();
+    for (int p = 0; p < 8; p++) begin
+      if (board.vector_expect[p].size() != 0)
+        board.fail($sformatf("port %0d sent %0d fewer egress beats than the vectors hold", p,
+                             board.vector_expect[p].size()));
+    end
+  endtask
+
+  // Main
+  initial begin
+    real period;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    board.verbose = $test$plusargs("verbose");
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    void'($urandom(seed));
+    watchdog_ns = 100000.0;
+    tag_count = $urandom_range(65535);
+    section_serial = $urandom_range(1000);
+    traffic_prbs = '{24, 106, 273};
+    for (int p = 0; p < 8; p++) begin
+      phase_25[p] = $urandom_range(1, 2559) * 1ps;
+      phase_10[p] = $urandom_range(1, 6399) * 1ps;
+      port_eaxc_turn[p] = 0;
+      fed_words[p] = 0;
+      port_bytes_per_word[p] = 37.0;
+    end
+    phase_core = $urandom_range(1, 1175) * 1ps;
+    phase_time = $urandom_range(1, 8137) * 1ps;
+    phase_scan = $urandom_range(1, 9999) * 1ps;
+    $timeformat(-9, 1, " ns", 12);
+    $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
+
+    case (test_name)
+      "workload": test_workload();
+      "narrow": test_narrow();
+      "config": test_config();
+      "discard": test_discard();
+      "order": test_order();
+      "ring_reset": test_ring_reset();
+      "reset_alone": test_reset_alone();
+      "reset_min": test_reset_min();
+      "time": test_time();
+      "rate": test_rate();
+      "backpressure": test_backpressure();
+      "vectors": test_vectors();
+      default: board.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+endmodule
