@@ -1,0 +1,4 @@
+# fhr_port, Scan shift mode
+
+set mode shift
+source [file join [file dirname [info script]] fhr_port.sdc]

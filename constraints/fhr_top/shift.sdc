@@ -1,0 +1,4 @@
+# fhr_top shift mode
+
+set fhr_mode shift
+source constraints/fhr_top/fhr_top.sdc

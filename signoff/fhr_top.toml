@@ -1,0 +1,78 @@
+# fhr_top sign-off
+
+include = "signoff/fhr_top.limits.toml"
+design = "designs/fhr_top.json"
+
+[files]
+synth = "build/fhr_top/synth/synth.v"
+def = "build/fhr_top/3_3_place.def"
+gds = "build/fhr_top/6_final.gds"
+
+# Board drive and load of every port, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# The tester's budget in shift, 40% of the scan_clk period on every data port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[mode]]
+name = "func25"
+sdc = ["constraints/fhr_top/func25.sdc"]
+
+[[mode]]
+name = "func10"
+sdc = ["constraints/fhr_top/func10.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhr_top/shift.sdc"]
+
+# The partition's views are written by the top's flow from its layout.
+[[macro]]
+name = "fhr_port"
+lef = "build/fhr_top/views/fhr_port.lef"
+gds = "build/fhr_port/6_final.gds"
+lib = { slow = "build/fhr_top/views/fhr_port_slow.lib", typical = "build/fhr_top/views/fhr_port_typical.lib", fast = "build/fhr_top/views/fhr_port_fast.lib" }
+
+# The kit's model ORs each write into the old word, so the project's own
+# model with plain overwrite stands in for it.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan chains are stitched after placement, and its scan outputs are tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "time_rst_n"]
+reason = "outside pins, asserted asynchronously and released through a reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["port_rst_n_*"]
+reason = "outside pins that pass straight to the partition, which synchronizes them in each of its clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_unit.count_gray", "u_time_unit.reference_valid", "u_time_unit.request"]
+reason = "the tick count crosses as a Gray code that steps by one; the reference valid level and the offset request are single bits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_unit.acknowledge"]
+reason = "the offset acknowledge returns to the time domain as a single bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_time_unit.offset"]
+reason = "the offset is held while the request is up and is loaded only once the synchronized request is seen"
