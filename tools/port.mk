@@ -126,3 +126,27 @@ early-port: $(PORT_PLACED_DEF)
 	signoff run signoff/fhr_port.toml --early $(PORT_PLACED_DEF) --out $(PORT_SIGNOFF_OUT) -j $(PORT_CHECK_THREADS)
 
 include scripts/check_floorplan.mk
+
+# Placed-stage gate in every mode
+# It fails on a constraint that matches nothing, an unconstrained endpoint,
+# an open supply pin or a misplaced macro.
+.PHONY: gate-port gate-port-bad
+gate-port: $(PORT_PLACED_DEF)
+	@for mode in $(PORT_MODES); do \
+	  echo "gate-port: $$mode"; \
+	  MODE=$$mode PLACED_DEF=$(PORT_PLACED_DEF) SDC_FILE=$(PORT_SDC_DIR)/$$mode.sdc \
+	    laypnr -threads $(PORT_CHECK_THREADS) -exit tools/stage_gate.tcl > $(PORT_LOGS)/gate_$$mode.log 2>&1; \
+	  status=$$?; grep -h "^gate:" $(PORT_LOGS)/gate_$$mode.log; \
+	  [ $$status -eq 0 ] || { echo "gate-port: $$mode failed"; exit 1; }; \
+	done
+
+# Planted faults that the gate must catch
+gate-port-bad: $(PORT_PLACED_DEF)
+	@for case in unmatched open_reset; do \
+	  echo "gate-port-bad: $$case, expected to fail"; \
+	  if MODE=func25 PLACED_DEF=$(PORT_PLACED_DEF) SDC_FILE=tests/cases/fhr_port_gate_$$case.sdc \
+	    laypnr -threads $(PORT_CHECK_THREADS) -exit tools/stage_gate.tcl > $(PORT_LOGS)/gate_bad_$$case.log 2>&1; then \
+	    echo "gate-port-bad: $$case passed the gate"; exit 1; \
+	  fi; \
+	  grep -h "^gate: .*\(matches nothing\|unconstrained\)" $(PORT_LOGS)/gate_bad_$$case.log; \
+	done
