@@ -22,7 +22,7 @@ set site asap7sc7p5t
 
 # Floorplan
 set core_utilization 0.58
-set core_aspect_ratio 0.75
+set core_aspect_ratio 0.9
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
