@@ -28,6 +28,7 @@ module fhr_egress (
   logic [7:0]  beat_keep;
   logic        beat_last;
   logic        beat_abort;
+  logic        out_valid;
   logic        skid_valid;
   logic [63:0] skid_data;
   logic [7:0]  skid_keep;
@@ -61,20 +62,24 @@ module fhr_egress (
     end
   end
 
-  assign out_free = ~egress_tvalid | egress_tready;
+  assign out_free = ~out_valid | egress_tready;
 
   // output register and one skid entry, so tready reaches no further
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      egress_tvalid <= 1'b0;
+      out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
-      egress_tvalid <= skid_valid | load;
+      out_valid <= skid_valid | load;
       skid_valid <= 1'b0;
     end else if (load) begin
       skid_valid <= 1'b1;
     end
   end
+
+  // Mask tvalid with the reset itself because a port that starts in reset at
+  // 10G can have no clock edge until the reset has ended.
+  assign egress_tvalid = out_valid & rst_n;
 
   always_ff @(posedge clk) begin
     if (out_free) begin

@@ -13,6 +13,7 @@ module fhr_egress_fifo (
   input  logic        write_abort,
   input  logic        read_clk,
   input  logic        read_rst_n,
+  input  logic        read_sync_rst_n,
   output logic        read_valid,
   input  logic        read_ready,
   output logic        read_desc,
@@ -102,9 +103,11 @@ module fhr_egress_fifo (
 
   // read side
 
+  // Clear the synchronized write pointer with the port reset, so the read
+  // side never starts from a stale pointer after few port edges in reset.
   fhr_sync_bit #(.WIDTH(POINTER_BITS)) u_write_seen (
     .clk(read_clk),
-    .rst_n(1'b1),
+    .rst_n(read_sync_rst_n),
     .d(write_gray),
     .q(write_gray_seen)
   );

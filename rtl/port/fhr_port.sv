@@ -212,6 +212,7 @@ module fhr_port #(
     .write_abort(fifo_wr_abort),
     .read_clk(port_clock),
     .read_rst_n(port_side_reset_n),
+    .read_sync_rst_n(port_reset_n),
     .read_valid(head_valid),
     .read_ready(head_ready),
     .read_desc(head_desc),

@@ -184,9 +184,10 @@ module fhr_time_unit (
     end
   end
 
-  // check that the synchronized count steps by 0 or 1
+  // The raw reset also disables the check, because the synchronizer output
+  // is only cleared by the first core_clk edge after a start in reset.
   count_step: assert property (
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (!crossing_rst_n || !core_reset_n)
     (count_core - $past(count_core)) inside {32'd0, 32'd1}
   );
 
