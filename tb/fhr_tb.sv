@@ -14,8 +14,8 @@ module fhr_tb;
   logic scan_clk = 1'b0;
   logic port_clk_25[8];
   logic port_clk_10[8];
-  logic core_rst_n = 1'b0;
-  logic time_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic time_rst_n = 1'b1;
   logic port_rst_n[8];
   bit clocks_started = 0;
   realtime core_period = 1.176;
@@ -203,7 +203,7 @@ module fhr_tb;
     initial begin
       port_clk_25[p] = 1'b0;
       port_clk_10[p] = 1'b0;
-      port_rst_n[p] = 1'b0;
+      port_rst_n[p] = 1'b1;
     end
 
     initial begin
@@ -607,7 +607,13 @@ module fhr_tb;
     ref_count = ref_start;
     time_ref_symbol = ref_start;
     clocks_started = 1;
-    #(10.0 + reset_ns);
+    #(10.0);
+
+    // Assert every reset with an edge, since a start value of 0 gives none
+    core_rst_n = 1'b0;
+    time_rst_n = 1'b0;
+    for (int p = 0; p < 8; p++) port_rst_n[p] = 1'b0;
+    #(reset_ns);
     board.judging = 1;
     fork
       begin
@@ -1063,6 +1069,17 @@ module fhr_tb;
       $display("[%t] port %0d reset alone", $realtime, p);
       hold_port_reset_access(p, 60.0);
     end
+
+    // Read the late count of a port held in reset
+    $display("[%t] LATE_COUNT read while port 5 is in reset", $realtime);
+    fork
+      hold_port_reset(5, 900.0);
+    join_none
+    #(300.0);
+    cfg_read_expect(port_register(5, 'h30), 32'h0);
+    if (port_rst_n[5] !== 1'b0) board.fail("the LATE_COUNT read of a port in reset was answered only after the reset");
+    cfg_read_expect(32'h0403, 32'h4648_0001);
+    #(700.0);
     drain();
   endtask
 
@@ -1101,8 +1118,8 @@ module fhr_tb;
     realtime step;
     int which;
     watchdog_ns = 80000.0;
-    $display("[%t] every reset together for 40 ns from the start", $realtime);
-    bring_up(40.0, 32'hFFFF_F000, 0);
+    $display("[%t] every reset together for 50 ns from the start", $realtime);
+    bring_up(50.0, 32'hFFFF_F000, 0);
     configure_all(8'hFF, 2, 4'd9);
     traffic_ports = 8'hFF;
     traffic_prbs = '{24};
@@ -1116,45 +1133,46 @@ module fhr_tb;
       if (which == 0) begin
         @(posedge core_clk);
         #(k * 0.117 + 0.011);
-        $display("[%t] core reset for 40 ns", $realtime);
+        $display("[%t] core reset for 50 ns", $realtime);
         begin_core_reset();
-        #(40.0);
+        #(50.0);
         core_rst_n = 1'b1;
         configure_all(8'hFF, 2, 4'd9);
       end else if (which == 1) begin
         @(posedge time_clk);
         #(k * 0.813 + 0.011);
-        $display("[%t] time reset for 40 ns", $realtime);
+        $display("[%t] time reset for 30 ns", $realtime);
         time_rst_n = 1'b0;
         time_ref_valid = 1'b0;
         time_lost();
-        #(40.0);
+        #(30.0);
         time_rst_n = 1'b1;
         time_valid_on_now();
       end else begin
         @(posedge port_clk_25[which - 2]);
         #(k * 0.256 + 0.011);
-        $display("[%t] port %0d reset for 40 ns", $realtime, which - 2);
-        hold_port_reset(which - 2, 40.0);
+        $display("[%t] port %0d reset for 50 ns", $realtime, which - 2);
+        hold_port_reset(which - 2, 50.0);
       end
       #(100.0);
     end
 
-    $display("[%t] every reset together for 40 ns in traffic", $realtime);
+    $display("[%t] every reset together at its minimum length in traffic", $realtime);
     fork
       begin
         begin_core_reset();
         time_rst_n = 1'b0;
         time_ref_valid = 1'b0;
         time_lost();
-        #(40.0);
-        core_rst_n = 1'b1;
+        #(30.0);
         time_rst_n = 1'b1;
+        #(20.0);
+        core_rst_n = 1'b1;
       end
       for (int p = 0; p < 8; p++) begin
         automatic int q = p;
         fork
-          hold_port_reset(q, 40.0);
+          hold_port_reset(q, 50.0);
         join_none
       end
     join
