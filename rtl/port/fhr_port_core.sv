@@ -129,6 +129,7 @@ module fhr_port_core #(
   logic             word_freed;
   logic [2:0]       word_freed_eaxc;
   logic             word_freed_first;
+  logic             ring_writing;
 
   fhr_section_tracker u_tracker (
     .clk(clk),
@@ -167,7 +168,8 @@ module fhr_port_core #(
     .ring_free_valid(ring_free_valid),
     .ring_free_eaxc(ring_free_eaxc),
     .ring_free_first(ring_free_first),
-    .ring_free_reset(ring_free_reset)
+    .ring_free_reset(ring_free_reset),
+    .ring_writing(ring_writing)
   );
 
   // scheduler
@@ -203,6 +205,7 @@ module fhr_port_core #(
     .lock_word(lock_word),
     .lock_last(lock_last),
     .lock_abort(lock_abort),
+    .ring_writing(ring_writing),
     .header_grant(header_grant),
     .lock_ring(lock_ring),
     .lock_open(lock_open),

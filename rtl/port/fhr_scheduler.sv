@@ -21,6 +21,7 @@ module fhr_scheduler (
   input  logic             lock_word,
   input  logic             lock_last,
   input  logic             lock_abort,
+  input  logic             ring_writing,
   output logic [7:0]       header_grant,
   output logic [7:0]       lock_ring,
   output logic [7:0]       lock_open,
@@ -211,8 +212,8 @@ module fhr_scheduler (
   assign lock_final_word = lock_ended && lock_words == 6'd1;
   assign lock_open = lock_ring & {RINGS{!lock_ended && !lock_aborted}};
 
-  assign header_grant = wins & {RINGS{credit_ok && !lock_active}};
-  assign word_grant = credit_ok && lock_active && lock_has_word;
+  assign header_grant = wins & {RINGS{credit_ok && !lock_active && !ring_writing}};
+  assign word_grant = credit_ok && lock_active && lock_has_word && !ring_writing;
   assign token_grant = credit_ok && lock_active && !lock_has_word && lock_aborted;
   assign any_grant = (|header_grant) || word_grant || token_grant;
   assign issue_ring = lock_active ? lock_ring : header_grant;

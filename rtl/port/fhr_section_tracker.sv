@@ -37,7 +37,8 @@ module fhr_section_tracker (
   output logic             ring_free_valid,
   output logic [2:0]       ring_free_eaxc,
   output logic             ring_free_first,
-  output logic             ring_free_reset
+  output logic             ring_free_reset,
+  output logic             ring_writing
 );
 
   import fhr_pkg::*;
@@ -97,6 +98,11 @@ module fhr_section_tracker (
     notice_last <= ring_wr_last;
     notice_time <= ring_wr_time;
   end
+
+  // A word notice shows that the column is writing a fragment. The scheduler
+  // holds its reads meanwhile, because a read that meets a write pushes the
+  // write back and stalls the whole ingest stream.
+  assign ring_writing = notice_valid && notice_kind == NOTICE_WORD;
 
   // Look up the window table one cycle after the notice. A configuration
   // write in the same cycle as a notice therefore counts as the later one.
