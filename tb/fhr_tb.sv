@@ -607,9 +607,10 @@ module fhr_tb;
     ref_count = ref_start;
     time_ref_symbol = ref_start;
     clocks_started = 1;
-    #(10.0);
 
-    // Assert every reset with an edge, since a start value of 0 gives none
+    // Assert every reset with an edge before the first clock edge, since a
+    // start value of 0 gives the asynchronous clear no edge
+    #(0.1);
     core_rst_n = 1'b0;
     time_rst_n = 1'b0;
     for (int p = 0; p < 8; p++) port_rst_n[p] = 1'b0;
