@@ -167,7 +167,7 @@ Interface review
      - major
      - The partition drives ``egressN_clk``, the rate mux output, and the MAC
        must use it for the egress stream.
-     - test=rate_switch
+     - test=rate
    * - R4
      - A MANTISSA_WIDTH write arrives while earlier sections of that eAxC are
        still in the ring, and they are compressed at the new width. An

@@ -468,6 +468,15 @@ corrects them.
    * - aspect ratio
      - 760 / 169 = 4.5
 
+The first placed partition corrected these estimates. Synthesis gave 30,628
+cells with 5,149 um2 of cell area, 1.3 times the planned count, so at 58% with
+scan the partition core is 106.4 x 95.9 um and its die 108.5 x 98.0 um. The
+core is drawn at 0.9 height to width, because a flatter partition stretches
+the partition row far beyond the SRAM row. With the SRAM row at 707 um and
+every channel at 11.68 um or less, the outline is 918.0 x 199.5 um (4.6:1), and
+the end pairs stand 80 um off their partitions' centres instead of 15.75 um.
+Runs 03 and 04 in the run records hold these figures.
+
 The SRAM row is centred under the partition row. Because the pair pitch
 (90.5 um) is shorter than the column pitch (95 um), pair ``N`` sits
 ``15.75 - 4.5 N`` um east of its partition's centre, so the end pairs are
@@ -784,7 +793,7 @@ egress byte against its own scoreboard. Each run is one line of
        each cycle of a clock crossing
    * - test=time
      - time_rst_n and a loss of time_ref_valid in mid-traffic
-   * - test=rate_switch
+   * - test=rate
      - rate switches under traffic on every port, with monitors for pulses
        shorter than 1280 ps and for lost or repeated beats
    * - test=backpressure
