@@ -9,6 +9,7 @@ CHECK_THREADS ?= 4
 include tb/bench.mk
 include model/model.mk
 include tools/port.mk
+include tools/port_route.mk
 include tools/top.mk
 
 .PHONY: help ci lock reference-model function-top function-port
