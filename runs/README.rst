@@ -1,0 +1,107 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack is at the slow corner in func25, with scan flops, clock gates,
+5% OCV and the setup uncertainty in. Up to detailed placement the clocks are
+ideal and the parasitics estimated from placement; run 07 has a built tree and
+extracted wires, with hold at the fast corner. Every run lives under
+``build/`` and is rebuilt by its make target. Runs 06 and 07 are of commit
+45d41a9, whose RTL and constraints the landing commit keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - core_clk WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - 01
+     - fhr_port
+     - detailed placement
+     - +150.8 ps
+     - 0
+     - -6.5 ps
+     - not routed
+     - not routed
+     - core 116.5 x 87.5 um, 33,733 cells
+   * - 02
+     - fhr_top
+     - detailed placement
+     - +137.2 ps
+     - 0
+     - +3.8 ps
+     - not routed
+     - not routed
+     - outline 997.5 x 191.4 um (5.2:1)
+   * - 03
+     - fhr_port
+     - detailed placement
+     - +100.9 ps
+     - 0
+     - -8.4 ps
+     - not routed
+     - not routed
+     - core 106.4 x 95.9 um, 33,737 cells
+   * - 04
+     - fhr_top
+     - detailed placement
+     - +93.7 ps
+     - 0
+     - +4.3 ps
+     - not routed
+     - not routed
+     - outline 918.0 x 199.5 um (4.6:1), 45,861 cells
+   * - 05
+     - fhr_top
+     - function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 11 of 12 runs pass, 182.03 Gb/s; fixed to 12 of 12, 198.99 Gb/s
+   * - 06
+     - fhr_port
+     - detailed placement
+     - +105.2 ps
+     - 0
+     - -8.4 ps
+     - not routed
+     - not routed
+     - 30,542 cells synthesized, 33,572 placed, 61%
+   * - 06
+     - fhr_top
+     - detailed placement
+     - +106.3 ps
+     - 0
+     - +4.3 ps
+     - not routed
+     - not routed
+     - outline 918.0 x 199.5 um (4.6:1), 25,913 cells synthesized, 46,231 placed
+   * - 07
+     - fhr_port
+     - filled, extracted
+     - +153.0 ps
+     - 0
+     - +5.8 ps (fast corner)
+     - 0
+     - 0
+     - 6,665 um2 of cells, 65%
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   01_port_first_placement
+   02_top_first_placement
+   03_square_partition
+   05_function_checks
+   07_port_route
