@@ -1,0 +1,41 @@
+# fhr_top clock tree and routing targets
+
+TOP_ROUTE_THREADS ?= 8
+TOP_CTS_DEF := $(TOP_BUILD)/4_2_repaired.def
+TOP_ROUTED_DEF := $(TOP_BUILD)/5_3_fill.def
+TOP_CORNERS := slow fast
+
+.PHONY: cts-top route-top timing-route-top
+
+cts-top: $(TOP_CTS_DEF)
+route-top: $(TOP_ROUTED_DEF)
+
+# Clock trees, SRAM clocks and repair after the tree
+$(TOP_CTS_DEF): $(TOP_PLACED_DEF) $(TOP_FLOW)/cts.tcl $(TOP_SDC)
+	@mkdir -p $(TOP_LOGS)
+	@rm -f $(TOP_BUILD)/4_1_cts.def $@
+	@echo "cts-top: laypnr, $(TOP_ROUTE_THREADS) threads"
+	set -o pipefail; $(TOP_PNR_ENV) THREADS=$(TOP_ROUTE_THREADS) laypnr -exit $(TOP_FLOW)/cts.tcl 2>&1 \
+	  | tee $(TOP_LOGS)/cts.log | grep -E "^cts:|ERROR|worst slack|tns"
+	@test -s $@
+
+# Global route, repair, detailed route, fill and extraction
+$(TOP_ROUTED_DEF): $(TOP_CTS_DEF) $(TOP_FLOW)/route.tcl $(TOP_SDC)
+	@mkdir -p $(TOP_BUILD)/reports
+	@rm -f $(TOP_BUILD)/5_1_grt.def $(TOP_BUILD)/5_2_route.def $@
+	@echo "route-top: laypnr, $(TOP_ROUTE_THREADS) threads"
+	set -o pipefail; $(TOP_PNR_ENV) THREADS=$(TOP_ROUTE_THREADS) laypnr -exit $(TOP_FLOW)/route.tcl 2>&1 \
+	  | tee $(TOP_LOGS)/route.log | grep -E "^route:|ERROR|GRT-0111|DRT-0199|worst slack|tns"
+	@test -s $@
+
+# Slack, insertion and skew of the routed top in every mode, one corner a session
+timing-route-top: $(TOP_ROUTED_DEF)
+	@for mode in $(TOP_MODES); do \
+	  for corner in $(TOP_CORNERS); do \
+	    echo "timing-route-top: $$mode at the $$corner corner"; \
+	    $(TOP_PNR_ENV) TOP_MODE=$$mode CORNER=$$corner ROUTE_STEP=timing THREADS=$(TOP_CHECK_THREADS) \
+	      laypnr -exit $(TOP_FLOW)/route.tcl > $(TOP_LOGS)/timing_route_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(TOP_LOGS)/timing_route_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h "^timing:" $(TOP_LOGS)/timing_route_$${mode}_$$corner.log; \
+	  done; \
+	done
