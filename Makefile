@@ -11,6 +11,7 @@ include model/model.mk
 include tools/port.mk
 include tools/port_route.mk
 include tools/top.mk
+include tools/top_route.mk
 
 .PHONY: help ci lock reference-model function-top function-port
 

@@ -1,0 +1,220 @@
+# fhr_top clock tree
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(TOP_BUILD)
+set port_views $::env(PORT_VIEWS)
+set_thread_count $::env(THREADS)
+
+# Load the placed top at both corners
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $port_views/fhr_port.lef
+
+define_corners slow fast
+set lib_dir $platform/lib/NLDM
+foreach corner {slow fast} process {SS FF} {
+  foreach tag {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${tag}_${process}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${tag}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${tag}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${tag}_${process}_nldm_211120.lib.gz
+  }
+  read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
+  read_liberty -corner $corner $port_views/fhr_port_$corner.lib
+}
+
+read_def $build/3_3_place.def
+set sdc_file constraints/fhr_top/func25.sdc
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Estimate clock wires on M5
+# The platform's clock value is more than twice M5's own and would size the
+# tree for a resistance that the router never gives it.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAM clock pins off the root
+# The tree builder would put them on a macro tree of their own, far from
+# their registers. They go back on the register tree once it is built.
+set sram_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    regexp {u_column(\d+)} [$inst getName] -> column
+    set pin [$inst findITerm clk]
+    dict lappend sram_pins $column $pin
+    $pin disconnect
+  }
+}
+set columns [lsort -integer [dict keys $sram_pins]]
+puts "cts: [expr {2 * [llength $columns]}] SRAM clock pins taken off the root"
+
+# Build the trees
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 60.0
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure without derates until the constraints are read again
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+
+proc arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+proc mean_arrival {pins} {
+  set values {}
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && $value < 1e6} {
+      lappend values $value
+    }
+  }
+  expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}
+}
+proc location {pin} {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  lassign [$iterm getAvgXY] found x y
+  list [expr {$x / 1000.0}] [expr {$y / 1000.0}]
+}
+
+# Collect the core tree's nets above the clock gates
+set core_root [get_full_name [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]]]
+set open_nets {}
+set front [list $core_root]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    lappend open_nets $net
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend next [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]
+      }
+    }
+  }
+  set front $next
+}
+puts "cts: [llength $open_nets] nets of the core tree above the gates"
+
+# Hang each SRAM pair on the register tree
+# The pair must switch 25 to 35 ps before its write and arbiter registers,
+# whose hold at the SRAM inputs would otherwise fail at the fast corner. Of
+# the nets near the pair, the one whose driver switches early by that lead and
+# the delay of a buffer of the pair's own is taken.
+set sram_lead 30.0
+set sram_buffer BUFx8_ASAP7_75t_R
+proc nearest_net {target x y} {
+  global open_nets
+  set best ""
+  set best_cost 1e9
+  foreach net $open_nets {
+    set driver [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    lassign [location $driver] driver_x driver_y
+    set cost [expr {abs([arrival $driver] - $target) + 0.2 * (abs($driver_x - $x) + abs($driver_y - $y))}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+proc pair_lead {column} {
+  set registers [get_pins "u_column$column.sram_*/CLK u_column$column.write_data*/CLK"]
+  expr {[mean_arrival $registers] - [mean_arrival [get_pins "u_column$column.u_pair.u_sram_*/clk"]]}
+}
+
+# Give each pair a buffer of its own, first on a net that switches the lead early
+foreach column $columns {
+  set registers [get_pins "u_column$column.sram_*/CLK u_column$column.write_data*/CLK"]
+  lassign [location [lindex [get_pins "u_column$column.u_pair.u_sram_a/clk"] 0]] x y
+  set net [$block findNet [nearest_net [expr {[mean_arrival $registers] - $sram_lead}] $x $y]]
+  set loads {}
+  foreach pin [dict get $sram_pins $column] {
+    $pin connect $net
+    lappend loads [get_full_name [get_pins "[[$pin getInst] getName]/clk"]]
+  }
+  insert_buffer -buffer_cell $sram_buffer -load_pins $loads -buffer_name sram_clock$column -net_name sram_clock$column
+}
+estimate_parasitics -placement
+
+# Move each pair's buffer by what it missed, once
+# The buffer and the long wire to the pins on the macro's edge add a delay
+# that is known only now.
+foreach column $columns {
+  set miss [expr {$sram_lead - [pair_lead $column]}]
+  set pair_net [get_nets -of_objects [get_pins "u_column$column.u_pair.u_sram_a/clk"]]
+  set buffer [get_cells -of_objects [lindex [get_pins -of_objects $pair_net -filter "direction == output"] 0]]
+  set input [$block findITerm [get_full_name $buffer]/A]
+  set feed [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]]
+  lassign [location [get_pins [get_full_name $buffer]/A]] x y
+  set target [expr {[arrival [lindex [get_pins -of_objects [get_nets $feed] -filter "direction == output"] 0]] - $miss}]
+  set net [$block findNet [nearest_net $target $x $y]]
+  $input disconnect
+  $input connect $net
+}
+estimate_parasitics -placement
+
+# Report each pair's lead over its registers
+foreach column $columns {
+  set pair [mean_arrival [get_pins "u_column$column.u_pair.u_sram_*/clk"]]
+  puts [format "cts: column %d SRAM pair %.1f ps, arbiter %.1f ps, write %.1f ps, lead %.1f ps" $column $pair \
+    [mean_arrival [get_pins "u_column$column.sram_*/CLK"]] [mean_arrival [get_pins "u_column$column.write_data*/CLK"]] \
+    [pair_lead $column]]
+}
+
+# Report the trees
+report_cts
+report_clock_latency -digits 1
+report_clock_latency -include_internal_latency -digits 1
+detailed_placement
+check_placement -verbose
+write_def $build/4_1_cts.def
+puts "cts: wrote $build/4_1_cts.def"
+
+# Count the port budgets from the tree
+# The boundary delays hang on the mean clock arrival, which is known only now.
+# Reading the constraints again also restores the derates.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: constraints read again with the tree built"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# Repair setup, then hold
+set setup_margin 0.0
+set hold_margin 6.0
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report the repaired top
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -digits 1
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_def $build/4_2_repaired.def
+puts "cts: wrote $build/4_2_repaired.def"
