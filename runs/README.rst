@@ -84,6 +84,15 @@ extracted wires, with hold at the fast corner. Every run lives under
      - not routed
      - not routed
      - outline 918.0 x 199.5 um (4.6:1), 25,913 cells synthesized, 46,231 placed
+   * - 08
+     - fhr_top
+     - global route, stopped
+     - -325 ps at global route
+     - n/a
+     - -159.7 ps after the tree
+     - 21,268
+     - not reached
+     - outline 918.0 x 199.5 um
    * - 07
      - fhr_port
      - filled, extracted
@@ -105,3 +114,4 @@ Records
    03_square_partition
    05_function_checks
    07_port_route
+   08_top_route
