@@ -84,15 +84,6 @@ extracted wires, with hold at the fast corner. Every run lives under
      - not routed
      - not routed
      - outline 918.0 x 199.5 um (4.6:1), 25,913 cells synthesized, 46,231 placed
-   * - 08
-     - fhr_top
-     - global route, stopped
-     - -325 ps at global route
-     - n/a
-     - -159.7 ps after the tree
-     - 21,268
-     - not reached
-     - outline 918.0 x 199.5 um
    * - 07
      - fhr_port
      - filled, extracted
@@ -102,6 +93,15 @@ extracted wires, with hold at the fast corner. Every run lives under
      - 0
      - 0
      - 6,665 um2 of cells, 65%
+   * - 08
+     - fhr_top
+     - global route, stopped
+     - -325 ps at global route
+     - n/a
+     - -159.7 ps after the tree
+     - 21,268
+     - not reached
+     - outline 918.0 x 199.5 um
 
 Records
 -------
