@@ -48,6 +48,9 @@ module fhr_egress_monitor #(
     last_edge = $realtime;
   end
 
+  // Count egress clock cycles
+  always @(posedge clk) board.egress_edges[PORT]++;
+
   // Check valid low in port reset
   always @(posedge port_clk_25) begin
     reset_edges = rst_n ? 0 : reset_edges + 1;

@@ -135,6 +135,7 @@ package fhr_scoreboard_pkg;
     realtime time_back_ns;
     int egress_ready_percent[8];
     longint egress_bytes[8];
+    longint egress_edges[8];
     int response_ready_percent;
     int ingest_gap_percent;
     realtime shortest_pulse[8];
@@ -168,6 +169,7 @@ package fhr_scoreboard_pkg;
         config_value[p] = default_config();
         egress_ready_percent[p] = 100;
         egress_bytes[p] = 0;
+        egress_edges[p] = 0;
         shortest_pulse[p] = 1.0e9;
         frame_open[p] = 0;
         frames_aborted[p] = 0;
@@ -439,7 +441,16 @@ package fhr_scoreboard_pkg;
       return STATUS_OK;
     endfunction
 
+    // A disable marks an open section at once, and its remaining fragments are discarded.
     function void entry_write(int index, logic [16:0] value);
+      logic [15:0] id;
+      id = entries[index][15:0];
+      if (entries[index][16] && !value[16] && open_by_id.exists(id) && open_by_id[id].entry == index) begin
+        if (open_by_id[id].outcome == OUTCOME_FULL) open_by_id[id].outcome = OUTCOME_ABORT;
+        open_by_id[id].complete = 1;
+        open_by_id.delete(id);
+        discarding_id[id] = 1;
+      end
       entries[index] = value;
     endfunction
 

@@ -555,15 +555,15 @@ module fhr_tb;
     port_rst_n[port] = 1'b0;
     board.port_state[port] = STATE_UNSURE;
     board.port_reset(port);
+    // Mark a long reset as settled after 100 ns, without a nested fork,
+    // which left a forked reset held for good in the simulator
     if (length >= 200.0) begin
-      fork
-        begin
-          #(100.0);
-          if (!port_rst_n[port]) board.port_state[port] = STATE_RESET;
-        end
-      join_none
+      #(100.0);
+      board.port_state[port] = STATE_RESET;
+      #(length - 100.0);
+    end else begin
+      #(length);
     end
-    #(length);
     port_rst_n[port] = 1'b1;
     board.port_state[port] = STATE_UNSURE;
     fork
@@ -774,7 +774,7 @@ module fhr_tb;
       for (int offset = 0; offset < 'h20; offset++) begin
         if (offset != 'h07 && (p == port || offset % 8 == p)) cfg_read_nowait(port_register(p, offset));
       end
-      cfg_read_expect(port_register(p, 'h20 + p), 32'h0);
+      for (int e = 0; e < 8; e++) cfg_expect(8'h02, port_register(p, 'h20 + e), 32'h0, STATUS_OK, 32'h0, '1);
       cfg_read_expect(port_register(p, 'h30), 32'h0);
     end
 
@@ -851,6 +851,61 @@ module fhr_tb;
     send_section(0, 24, 32'h4000);
     drain();
     cfg_read_expect(port_register(0, 'h20), 32'h1);
+  endtask
+
+  // Disable each port's open section once its words have all been read, then enable it again
+  task automatic disable_after_read(int rounds);
+    fhr_packet partial[8][$];
+    int entry[8];
+    int aborted[8];
+    int cycles;
+    bit waiting;
+    wait_ingest_idle();
+    for (int p = 0; p < 8; p++) begin
+      aborted[p] = board.frames_aborted[p];
+      for (int e = 0; e < 8; e++) begin
+        cfg_write(port_register(p, 'h10 + e), 32'hFFFF);
+        cfg_write(port_register(p, 'h18 + e), 32'h0);
+      end
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      $display("[%t] every port: eAxC disabled after its open section was read, round %0d", $realtime, round);
+      for (int p = 0; p < 8; p++) wait_port_idle(p);
+
+      // Open one section on each port with its first fragment only
+      for (int p = 0; p < 8; p++) begin
+        entry[p] = 8 * p + (p + 3 * round + 2) % 8;
+        cfg_write(32'(entry[p]), {15'h0, 1'b1, entry_id(entry[p])});
+        void'(build_section(entry_id(entry[p]), 24, board.ref_time + 32'h4000, 0, partial[p]));
+        ingest_queue.push_back(partial[p].pop_front());
+      end
+
+      // Wait for every frame to start, and then for its words to run out
+      cycles = 0;
+      do begin
+        @(posedge core_clk);
+        waiting = 0;
+        for (int p = 0; p < 8; p++) waiting |= !board.frame_open[p];
+        cycles++;
+      end while (waiting && cycles < 20000);
+      if (waiting) board.fail("an open section did not start on every port");
+      #(300.0);
+
+      // The rest of each section is discarded although the entry is enabled again.
+      for (int p = 0; p < 8; p++) begin
+        cfg_write(32'(entry[p]), {15'h0, 1'b0, entry_id(entry[p])});
+        cfg_write(32'(entry[p]), {15'h0, 1'b1, entry_id(entry[p])});
+        while (partial[p].size() > 0) ingest_queue.push_back(partial[p].pop_front());
+        send_section(entry[p], 24, 32'h4000);
+      end
+    end
+    for (int p = 0; p < 8; p++) wait_port_idle(p);
+    for (int p = 0; p < 8; p++) begin
+      if (board.frames_aborted[p] < aborted[p] + rounds)
+        board.fail($sformatf("port %0d sent %0d aborted frames for %0d disabled sections", p,
+                             board.frames_aborted[p] - aborted[p], rounds));
+    end
   endtask
 
   task automatic test_discard();
@@ -931,6 +986,7 @@ module fhr_tb;
     #(800.0);
     send_section(24, 24, 32'h4000);
     send_section(9, 24, 32'h4000);
+    disable_after_read(2);
     drain();
     cfg_read(32'h0400, data);
     $display("DISCARD_COUNT %0d", data);
@@ -944,9 +1000,11 @@ module fhr_tb;
     int serial_x;
     int serial_y;
     int log_size;
+    int late;
+    logic [31:0] data;
     watchdog_ns = 60000.0;
-    bring_up();
-    configure_all(8'h07, 4, 4'd9);
+    bring_up(60.0, 32'h0000_2000);
+    configure_all(8'hFF, 8, 4'd9);
 
     $display("[%t] earlier window arrives while a section is read", $realtime);
     send_section(0, 106, 32'h3000);
@@ -964,6 +1022,12 @@ module fhr_tb;
     send_section(8, 24, -32'h300);
     send_section(9, 24, -32'h100);
     send_section(8, 24, 32'h3000);
+
+    $display("[%t] late sections on the other ports", $realtime);
+    for (int p = 0; p < 8; p++) begin
+      if (p == 1 || p == 2) continue;
+      for (int k = 0; k < 1 + p % 3; k++) send_section(8 * p + 1 + k, 24, -32'h200 - 32'(k));
+    end
 
     $display("[%t] width and window writes between sections on port 2", $realtime);
     send_section(17, 106, 32'h2000);
@@ -988,10 +1052,121 @@ module fhr_tb;
              board.port_log[0][2] != serial_x)
       board.fail($sformatf("port 0 sent sections %0d, %0d, %0d; expected %0d, %0d, %0d", board.port_log[0][0],
                            board.port_log[0][1], board.port_log[0][2], serial_a, serial_y, serial_x));
+
+    queue_while_time_invalid(0);
     #(500.0);
-    cfg_read_expect(port_register(1, 'h30), 32'd3);
-    cfg_read_expect(port_register(2, 'h30), 32'd1);
-    cfg_read_expect(port_register(0, 'h30), 32'd0);
+    for (int p = 0; p < 8; p++) begin
+      cfg_read_expect(port_register(p, 'h30), (p == 1) ? 32'd3 : (p == 2) ? 32'd1 : 32'(1 + p % 3));
+
+      // A late section may or may not count as sent
+      for (int e = 0; e < 8; e++) begin
+        late = (p == 1) ? ((e == 0) ? 2 : (e == 1) ? 1 : 0) : (p == 2) ? ((e == 0) ? 1 : 0) :
+               (e >= 1 && e <= 1 + p % 3) ? 1 : 0;
+        cfg_read(port_register(p, 'h20 + e), data);
+        if (data < 32'(board.frames_sent[8 * p + e]) || data > 32'(board.frames_sent[8 * p + e] + late))
+          board.fail($sformatf("port %0d SECTIONS_SENT[%0d] is %0d, %0d frames were sent and %0d dropped late", p, e,
+                               data, board.frames_sent[8 * p + e], late));
+      end
+    end
+  endtask
+
+  // Fill every eAxC of every port while time is invalid. Once time returns,
+  // each port must send its queued sections in order of window opening.
+  task automatic queue_while_time_invalid(int round);
+    logic [15:0] window_open[8][8];
+    logic [31:0] opening[8][8][$];
+    int serials[8][8][$];
+    int burst[8];
+    int log_start[8];
+    logic [31:0] base;
+    logic [31:0] symbol;
+    fhr_packet fragments[$];
+    int serial;
+    int best;
+    int other;
+    int previous;
+
+    drain();
+    for (int p = 0; p < 8; p++) begin
+      burst[p] = (p + 3 * round + 5) % 8;
+      log_start[p] = board.port_log[p].size();
+      for (int e = 0; e < 8; e++) begin
+        window_open[p][e] = (e == burst[p]) ? 16'h2300 : 16'($urandom_range(16'h2400, 16'hFFFF));
+        cfg_write(port_register(p, 'h10 + e), 32'(window_open[p][e]));
+        cfg_write(port_register(p, 'h18 + e), 32'h0);
+      end
+    end
+    cfg_sync();
+
+    $display("[%t] reference lost, four sections queued in every eAxC", $realtime);
+    @(negedge time_clk);
+    time_ref_valid = 1'b0;
+    time_lost();
+    #(400.0);
+    cfg_read_expect(32'h0401, 32'h0);
+    base = board.ref_time + 32'h2200;
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < 8; p++) begin
+        for (int e = 0; e < 8; e++) begin
+          if (e == burst[p]) continue;
+          symbol = base + 32'($urandom_range(254));
+          serial = build_section(entry_id(8 * p + e), $urandom_range(1, 3), symbol, 0, fragments);
+          foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+          serials[p][e].push_back(serial);
+          opening[p][e].push_back(symbol - 32'(window_open[p][e]));
+        end
+      end
+    end
+    wait_ingest_idle();
+
+    // Overrun one unread ring on each port with back-to-back beats. The
+    // stream stalls on port 0 until time returns.
+    $display("[%t] two 24-PRB sections to one eAxC of each port", $realtime);
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 2; k++) begin
+        serial = build_section(entry_id(8 * p + burst[p]), 24, base + 32'd255, 0, fragments);
+        foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+        serials[p][burst[p]].push_back(serial);
+        opening[p][burst[p]].push_back(base + 32'd255 - 32'(window_open[p][burst[p]]));
+      end
+    end
+    #(200.0);
+    time_valid_on();
+    drain();
+
+    // Replay the release rule on the queues and compare with what was sent.
+    // The next section may be chosen while the last one is still its ring's
+    // head, so the pick without that eAxC is accepted as well.
+    for (int p = 0; p < 8; p++) begin
+      previous = -1;
+      for (int position = log_start[p]; position < board.port_log[p].size(); position++) begin
+        best = -1;
+        other = -1;
+        for (int e = 0; e < 8; e++) begin
+          if (opening[p][e].size() == 0) continue;
+          if (best < 0 || time_before(opening[p][e][0], opening[p][best][0])) best = e;
+          if (e != previous && (other < 0 || time_before(opening[p][e][0], opening[p][other][0]))) other = e;
+        end
+        if (best < 0) begin
+          board.fail($sformatf("port %0d sent section %0d beyond the queued ones", p, board.port_log[p][position]));
+          break;
+        end
+        if (other >= 0 && board.port_log[p][position] == serials[p][other][0]) best = other;
+        if (board.port_log[p][position] != serials[p][best][0]) begin
+          board.fail($sformatf("port %0d sent section %0d, expected %0d of eAxC %0d (open %08h)", p,
+                               board.port_log[p][position], serials[p][best][0], best, opening[p][best][0]));
+          break;
+        end
+        void'(serials[p][best].pop_front());
+        void'(opening[p][best].pop_front());
+        previous = best;
+      end
+      for (int e = 0; e < 8; e++) begin
+        if (serials[p][e].size() != 0) board.fail($sformatf("port %0d left eAxC %0d with %0d queued sections", p, e,
+                                                             serials[p][e].size()));
+      end
+    end
+    $display("[%t] release order checked on every port", $realtime);
   endtask
 
   task automatic test_ring_reset();
@@ -1170,14 +1345,23 @@ module fhr_tb;
         #(20.0);
         core_rst_n = 1'b1;
       end
-      for (int p = 0; p < 8; p++) begin
-        automatic int q = p;
-        fork
-          hold_port_reset(q, 50.0);
-        join_none
-      end
-    join
-    #(200.0);
+    join_none
+
+    // Reset every port for 50 ns in line, because a reset forked from a loop
+    // was seen never to be released in the simulator
+    for (int p = 0; p < 8; p++) begin
+      port_rst_n[p] = 1'b0;
+      board.port_state[p] = STATE_UNSURE;
+      board.port_reset(p);
+    end
+    #(50.0);
+    for (int p = 0; p < 8; p++) port_rst_n[p] = 1'b1;
+    #(150.0);
+    for (int p = 0; p < 8; p++) begin
+      board.port_state[p] = STATE_RUNNING;
+      if (port_rst_n[p] !== 1'b1) board.fail($sformatf("bench left port %0d in reset", p));
+    end
+    #(50.0);
     time_valid_on_now();
     configure_all(8'hFF, 2, 4'd9);
     #(300.0);
@@ -1226,10 +1410,26 @@ module fhr_tb;
     for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h30), 32'h0);
   endtask
 
+  // Count egress clock cycles on every port against the selected rate
+  task automatic check_clock_rates(logic rate[8]);
+    longint start[8];
+    real expected;
+    for (int p = 0; p < 8; p++) start[p] = board.egress_edges[p];
+    #(256.0);
+    for (int p = 0; p < 8; p++) begin
+      expected = rate[p] ? 40.0 : 100.0;
+      if (real'(board.egress_edges[p] - start[p]) < expected - 2.0 || real'(board.egress_edges[p] - start[p]) > expected + 2.0)
+        board.fail($sformatf("egress%0d_clk ran %0d cycles in 256 ns at %s, expected %0.0f", p,
+                             board.egress_edges[p] - start[p], rate[p] ? "10G" : "25G", expected));
+    end
+    $display("[%t] egress clock rates checked", $realtime);
+  endtask
+
   task automatic test_rate();
     int port;
     logic rate[8];
     int switches[8];
+    longint edges[8];
     watchdog_ns = 80000.0;
     bring_up();
     configure_all(8'hFF, 2, 4'd9);
@@ -1252,10 +1452,45 @@ module fhr_tb;
       cfg_write(port_register(port, 'h00), 32'(rate[port]));
       #($urandom_range(40, 120) * 1.0);
     end
+    for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h00), 32'(rate[p]));
+    #(100.0);
+    check_clock_rates(rate);
+
+    $display("[%t] every port at 10G, then reset back to 25G", $realtime);
     for (int p = 0; p < 8; p++) begin
-      cfg_read_expect(port_register(p, 'h00), 32'(rate[p]));
-      if (rate[p]) cfg_write(port_register(p, 'h00), 32'h0);
+      rate[p] = 1'b1;
+      cfg_write(port_register(p, 'h00), 32'h1);
     end
+    cfg_sync();
+    #(100.0);
+    check_clock_rates(rate);
+    // Reset every port for 200 ns, in line, because a reset forked from this
+    // loop was never released in the simulator
+    for (int p = 0; p < 8; p++) begin
+      port_rst_n[p] = 1'b0;
+      board.port_state[p] = STATE_UNSURE;
+      board.port_reset(p);
+    end
+
+    // Allow three slow edges after the reset is asserted, then the clock must stay stopped.
+    #(40.0);
+    for (int p = 0; p < 8; p++) edges[p] = board.egress_edges[p];
+    #(150.0);
+    for (int p = 0; p < 8; p++) begin
+      if (board.egress_edges[p] != edges[p])
+        board.fail($sformatf("egress%0d_clk ran %0d cycles in a port reset at 10G", p, board.egress_edges[p] - edges[p]));
+      rate[p] = 1'b0;
+    end
+    #(10.0);
+    for (int p = 0; p < 8; p++) port_rst_n[p] = 1'b1;
+    #(150.0);
+    for (int p = 0; p < 8; p++) board.port_state[p] = STATE_RUNNING;
+    #(50.0);
+    for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h00), 32'h0);
+
+    // Check that every clock restarts at 25G after the reset
+    #(100.0);
+    check_clock_rates(rate);
     drain();
     for (int p = 0; p < 8; p++) begin
       $display("port %0d: %0d switches, shortest egress clock pulse %0.3f ns", p, switches[p],
