@@ -10,6 +10,7 @@ include tb/bench.mk
 include model/model.mk
 include tools/port.mk
 include tools/port_route.mk
+include flow/fhr_port/final.mk
 include tools/top.mk
 include tools/top_route.mk
 
@@ -21,6 +22,7 @@ help:
 	@echo "make model       the ring protocol models"
 	@echo "make place-port  the partition through detailed placement"
 	@echo "make place-top   the top through detailed placement"
+	@echo "make final-port  the routed partition as DEF and GDS"
 
 # Compare the locked limits
 lock:

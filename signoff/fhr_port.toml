@@ -51,8 +51,8 @@ reason = "request and acknowledge of the LATE_COUNT handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_regs.rate_select", "u_rate_mux.fast_enable", "u_rate_mux.slow_enable"]
-reason = "rate select into both halves of the glitch-free mux, and each half's enable into the other"
+from = ["u_core.u_regs.rate_select", "u_rate_mux.grant_slow", "u_rate_mux.slow_acknowledge"]
+reason = "rate select into the fast half of the glitch-free mux, its grant into the slow half, and the slow half's acknowledge back"
 
 [[crossing]]
 scheme = "qualified"

@@ -45,6 +45,15 @@ $egress_term disconnect
 $egress_term connect $egress_net
 puts "cts: egress_clk now on [$egress_net getName]"
 
+# Give the port's name to the leaf net
+# A netlist joins a port to the net of its own name, so a root net that kept
+# egress_clk would be driven by the clock mux and by the leaf buffer at once,
+# in a loop through the tree.
+set root_net [$block findNet egress_clk]
+$root_net rename egress_clk_root
+$egress_net rename egress_clk
+puts "cts: root net renamed [$root_net getName], leaf net renamed [$egress_net getName]"
+
 detailed_placement
 check_placement -verbose
 
