@@ -102,6 +102,15 @@ extracted wires, with hold at the fast corner. Every run lives under
      - 21,268
      - not reached
      - outline 918.0 x 199.5 um
+   * - 09
+     - fhr_port
+     - whole sign-off
+     - +165.1 ps
+     - 0
+     - +5.7 ps (fast corner)
+     - 0
+     - 0
+     - 37,704 cells, 65.4%, die 108.4 x 98.0 um; FAIL with 4 open items
 
 Records
 -------
@@ -115,3 +124,4 @@ Records
    05_function_checks
    07_port_route
    08_top_route
+   09_port_signoff
