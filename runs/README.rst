@@ -111,6 +111,15 @@ extracted wires, with hold at the fast corner. Every run lives under
      - 0
      - 0
      - 37,704 cells, 65.4%, die 108.4 x 98.0 um; FAIL with 4 open items
+   * - 10
+     - fhr_top
+     - function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 12 of 12 runs, 198.99 Gb/s; mutants 26 of 30 and 17 of 20
 
 Records
 -------
@@ -125,3 +134,4 @@ Records
    07_port_route
    08_top_route
    09_port_signoff
+   10_function_checks
