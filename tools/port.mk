@@ -150,3 +150,7 @@ gate-port-bad: $(PORT_PLACED_DEF)
 	  fi; \
 	  grep -h "^gate: .*\(matches nothing\|unconstrained\)" $(PORT_LOGS)/gate_bad_$$case.log; \
 	done
+
+# Tool-neutral name of the equivalence proof
+.PHONY: equivalence-port
+equivalence-port: eqcheck-port
