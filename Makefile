@@ -40,5 +40,5 @@ function-top:
 function-port:
 	signoff run signoff/fhr_port.toml --only lock,design,bench --out $(BUILD)/signoff_function_port -j $(CHECK_THREADS)
 
-ci: lock reference-model function-top function-port gate-port gate-port-bad check-floorplan check-floorplan-bad eqcheck-port early-port early-top
+ci: lock reference-model function-top function-port gate-port gate-port-bad check-floorplan check-floorplan-bad equivalence-port early-port early-top
 	@echo "ci: every landing check passed"
