@@ -7,7 +7,10 @@ something. Slack is at the slow corner in func25, with scan flops, clock gates,
 ideal and the parasitics estimated from placement; run 07 has a built tree and
 extracted wires, with hold at the fast corner. Every run lives under
 ``build/`` and is rebuilt by its make target. Runs 06 and 07 are of commit
-45d41a9, whose RTL and constraints the landing commit keeps.
+45d41a9, whose RTL and constraints the landing commit keeps. The top of run 06
+was placed again from a clean checkout by the landing checks of commit
+106b2f6, and its row gives that build: a build over stale partition views had
+read +106.3 ps and 46,231 cells.
 
 .. list-table::
    :header-rows: 1
@@ -78,12 +81,12 @@ extracted wires, with hold at the fast corner. Every run lives under
    * - 06
      - fhr_top
      - detailed placement
-     - +106.3 ps
+     - +101.2 ps
      - 0
      - +4.3 ps
      - not routed
      - not routed
-     - outline 918.0 x 199.5 um (4.6:1), 25,913 cells synthesized, 46,231 placed
+     - outline 918.0 x 199.5 um (4.6:1), 25,913 cells synthesized, 45,511 placed
    * - 07
      - fhr_port
      - filled, extracted
