@@ -20,10 +20,10 @@ TOP_PLACED_DEF := $(TOP_BUILD)/3_3_place.def
 TOP_PICTURE := $(TOP_BUILD)/fhr_top_placed.png
 TOP_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
-# The partition's views come from its placed layout once there is one, and
-# from its floorplan until then.
-TOP_PORT_SOURCE ?= $(if $(wildcard $(PORT_PLACED_DEF)),$(PORT_PLACED_DEF),$(PORT_FLOORPLAN_DEF))
-TOP_PORT_PLACED := $(if $(filter $(PORT_PLACED_DEF),$(TOP_PORT_SOURCE)),1,0)
+# The partition's views come from its routed layout, with its clock tree and
+# extracted wires, so that the top's tree and hold repair see its latency.
+TOP_PORT_SOURCE := $(PORT_FINAL_DEF)
+TOP_PORT_SPEF := $(PORT_ROUTED_DEF:.def=.spef)
 
 TOP_PNR_ENV = TOP_BUILD=$(TOP_BUILD) PORT_VIEWS=$(TOP_VIEWS)
 
@@ -49,7 +49,7 @@ $(TOP_PORT_LIB): $(TOP_PORT_SOURCE) $(TOP_FLOW)/port_views.tcl $(TOP_SDC_DIR)/po
 	@mkdir -p $(TOP_VIEWS) $(TOP_LOGS)
 	@for corner in slow typical fast; do \
 	  echo "views-top: $$corner view of fhr_port from $(TOP_PORT_SOURCE)"; \
-	  PORT_VIEWS=$(TOP_VIEWS) PORT_VIEW_DEF=$(TOP_PORT_SOURCE) PORT_VIEW_PLACED=$(TOP_PORT_PLACED) VIEW_CORNER=$$corner \
+	  PORT_VIEWS=$(TOP_VIEWS) PORT_VIEW_DEF=$(TOP_PORT_SOURCE) PORT_VIEW_SPEF=$(TOP_PORT_SPEF) VIEW_CORNER=$$corner \
 	    laypnr -threads $(TOP_CHECK_THREADS) -exit $(TOP_FLOW)/port_views.tcl > $(TOP_LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_LOGS)/views_$$corner.log; exit 1; }; \
 	done

@@ -1,0 +1,213 @@
+# Scan flush, four-state reset and rate-switching simulations in Poppy
+
+SIMS_BUILD ?= $(BUILD)/sims
+SIMS_THREADS ?= 4
+SIMS_SEED ?= 1
+SIMS_XPROP_SEEDS ?= 1 2
+SIMS_RATE_SEEDS ?= 1 2
+SIMS_POPPY = poppy sim -nospecify --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS)
+
+# Inputs: the placed partition netlist and the top's placed layout
+SIMS_PORT_NETLIST ?= $(BUILD)/fhr_port/3_3_placed.v
+SIMS_TOP_DEF ?= $(BUILD)/fhr_top/3_3_place.def
+SIMS_TOP_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(BUILD)/fhr_top/views/fhr_port.lef
+SIMS_TOP_NETLIST ?=
+SIMS_TOP_USED = $(or $(SIMS_TOP_NETLIST),$(SIMS_BUILD)/top/fhr_top_placed.v)
+
+# Cell models of the kit, read where they lie
+SIMS_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIMS_CELL_MODELS := $(sort $(wildcard $(SIMS_CELLS)/asap7sc7p5t_*.v)) $(SIMS_CELLS)/empty.v
+SIMS_MODELS := $(SIMS_CELL_MODELS) sim/fakeram7_256x256.sv
+SIMS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhr_top.json"))["files"]))')
+
+# The kit models only the R flavour, and every flavour shares its function
+SIMS_FLAVOURS := sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /'
+
+SIMS_SCAN_FILES := tests/sims/fhr_scan_flush.sv
+SIMS_XPROP_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_xprop_port_watch.sv tests/sims/fhr_xprop_top_tb.sv
+SIMS_RATE_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_rate_switch_tb.sv
+
+.PHONY: sims scan-flush-port scan-flush-top xprop-top rate-switch
+.PHONY: sims-bad scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad
+
+sims: scan-flush-port scan-flush-top xprop-top rate-switch
+sims-bad: scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad
+
+# Inputs are taken as they stand, and never built from here, because the
+# layout targets would rebuild a whole level.
+define sims_inputs
+for input in $(1); do \
+  [ -s $$input ] || { echo "sims: $$input is missing, build the layout first"; exit 1; }; \
+done
+endef
+
+# Top netlist: the one given, or one written from the placed layout whenever
+# the layout is newer
+define sims_top_write
+if [ ! -s $(SIMS_TOP_USED) ] || [ $(SIMS_TOP_DEF) -nt $(SIMS_TOP_USED) ]; then \
+  $(call sims_inputs,$(SIMS_TOP_DEF) $(SIMS_TOP_LEFS)); \
+  mkdir -p $(dir $(SIMS_TOP_USED)); \
+  echo "sims: writing the top netlist from $(SIMS_TOP_DEF), laypnr, $(SIMS_THREADS) threads"; \
+  THREADS=$(SIMS_THREADS) MACRO_LEFS="$(SIMS_TOP_LEFS)" LAYOUT_DEF=$(SIMS_TOP_DEF) NETLIST_OUT=$(SIMS_TOP_USED) \
+    laypnr -threads $(SIMS_THREADS) -exit tests/sims/write_netlist.tcl > $(SIMS_TOP_USED).log 2>&1 \
+    || { tail -20 $(SIMS_TOP_USED).log; exit 1; }; \
+fi
+endef
+
+define sims_top_netlist
+$(call sims_inputs,$(SIMS_PORT_NETLIST)); \
+$(if $(SIMS_TOP_NETLIST),$(call sims_inputs,$(SIMS_TOP_NETLIST)),$(sims_top_write))
+endef
+
+# Trace the chains of a netlist ($1 top, $2 folder, $3 netlists)
+# The simulation still runs when a chain is broken, so that every other chain
+# is shifted, and the target fails at the end.
+define sims_trace
+python3 tests/sims/scan_chains.py --top $(1) --models $(SIMS_MODELS) --out $(2) --netlists $(3)
+endef
+
+# Shift every chain ($1 bench, $2 folder with chains.svh, $3 netlists, $4 log)
+define sims_shift
+$(SIMS_POPPY) -I $(2) $(SIMS_SCAN_FILES) tests/sims/$(1).sv $(3) sim/fakeram7_256x256.sv $(SIMS_CELL_MODELS) \
+  --top $(1) --seed $(SIMS_SEED) +seed=$(SIMS_SEED) 2>&1 | tee $(4)
+endef
+
+# Scan flush of the partition
+scan-flush-port:
+	@set -o pipefail; $(call sims_inputs,$(SIMS_PORT_NETLIST)); \
+	dir=$(SIMS_BUILD)/scan_port; rm -rf $$dir; mkdir -p $$dir; \
+	echo "scan-flush-port: chains of $(SIMS_PORT_NETLIST)"; \
+	$(call sims_trace,fhr_port,$$dir,$(SIMS_PORT_NETLIST)) | tee $$dir/trace.log; traced=$$?; \
+	$(SIMS_FLAVOURS) $(SIMS_PORT_NETLIST) > $$dir/fhr_port.v; \
+	echo "scan-flush-port: shifting in Poppy, $(SIMS_THREADS) threads"; \
+	$(call sims_shift,fhr_scan_flush_port_tb,$$dir,$$dir/fhr_port.v,$$dir/shift.log); shifted=$$?; \
+	if [ $$traced -ne 0 ] || [ $$shifted -ne 0 ] || ! grep -q '^SCAN FLUSH PASS' $$dir/shift.log; then \
+	  echo "scan-flush-port: FAIL"; exit 1; fi; \
+	echo "scan-flush-port: PASS"
+
+# Scan flush of the top with the partition netlist in every copy
+scan-flush-top:
+	@set -o pipefail; $(sims_top_netlist); \
+	dir=$(SIMS_BUILD)/scan_top; rm -rf $$dir; mkdir -p $$dir; \
+	echo "scan-flush-top: chains of $(SIMS_TOP_USED) with $(SIMS_PORT_NETLIST)"; \
+	$(call sims_trace,fhr_top,$$dir,$(SIMS_TOP_USED) $(SIMS_PORT_NETLIST)) | tee $$dir/trace.log; traced=$$?; \
+	$(SIMS_FLAVOURS) $(SIMS_TOP_USED) > $$dir/fhr_top.v; \
+	$(SIMS_FLAVOURS) $(SIMS_PORT_NETLIST) > $$dir/fhr_port.v; \
+	echo "scan-flush-top: shifting in Poppy, $(SIMS_THREADS) threads"; \
+	$(call sims_shift,fhr_scan_flush_top_tb,$$dir,$$dir/fhr_top.v $$dir/fhr_port.v,$$dir/shift.log); shifted=$$?; \
+	if [ $$traced -ne 0 ] || [ $$shifted -ne 0 ] || ! grep -q '^SCAN FLUSH PASS' $$dir/shift.log; then \
+	  echo "scan-flush-top: FAIL"; exit 1; fi; \
+	echo "scan-flush-top: PASS"
+
+# A cut and a swapped link in the partition, each against the intact trace
+# Both the trace of the changed netlist and its shift must fail on chain 0.
+scan-flush-port-bad:
+	@set -o pipefail; $(call sims_inputs,$(SIMS_PORT_NETLIST)); \
+	dir=$(SIMS_BUILD)/scan_port_bad; rm -rf $$dir; mkdir -p $$dir/intact; \
+	$(call sims_trace,fhr_port,$$dir/intact,$(SIMS_PORT_NETLIST)) > $$dir/intact/trace.log || \
+	  { echo "scan-flush-port-bad: the intact netlist does not trace"; exit 1; }; \
+	for fault in cut swap; do \
+	  echo "scan-flush-port-bad: $$fault, expected to fail"; \
+	  mkdir -p $$dir/$$fault; \
+	  python3 tests/cases/scan_link_fault.py --mode $$fault --top fhr_port --models $(SIMS_MODELS) \
+	    --netlists $(SIMS_PORT_NETLIST) --target $(SIMS_PORT_NETLIST) --chain 0 --out $$dir/$$fault/fhr_port.v || exit 1; \
+	  if $(call sims_trace,fhr_port,$$dir/$$fault,$$dir/$$fault/fhr_port.v) > $$dir/$$fault/trace.log; then \
+	    echo "scan-flush-port-bad: $$fault passed the trace"; exit 1; fi; \
+	  grep -e BROKEN -e 'on no chain' $$dir/$$fault/trace.log; \
+	  $(SIMS_FLAVOURS) $$dir/$$fault/fhr_port.v > $$dir/$$fault/fhr_port_sim.v; \
+	  if $(call sims_shift,fhr_scan_flush_port_tb,$$dir/intact,$$dir/$$fault/fhr_port_sim.v,$$dir/$$fault/shift.log) \
+	    > /dev/null; then echo "scan-flush-port-bad: $$fault passed the shift"; exit 1; fi; \
+	  grep -q '^scan-flush: chain 0, .*: FAIL' $$dir/$$fault/shift.log || \
+	    { echo "scan-flush-port-bad: $$fault failed, but not on chain 0"; exit 1; }; \
+	  grep -e '^scan-flush: chain 0' $$dir/$$fault/shift.log; \
+	done; \
+	echo "scan-flush-port-bad: every planted link failed"
+
+# Two partition links swapped at the top (u_port5, chains 12 and 13)
+scan-flush-top-bad:
+	@set -o pipefail; $(sims_top_netlist); \
+	dir=$(SIMS_BUILD)/scan_top_bad; rm -rf $$dir; mkdir -p $$dir/intact; \
+	$(call sims_trace,fhr_top,$$dir/intact,$(SIMS_TOP_USED) $(SIMS_PORT_NETLIST)) > $$dir/intact/trace.log; \
+	grep -q '^scan-chains: chain 12: [0-9]* flops' $$dir/intact/trace.log || \
+	  { echo "scan-flush-top-bad: chain 12 of the intact netlist does not trace"; exit 1; }; \
+	echo "scan-flush-top-bad: links into u_port5 swapped, expected to fail"; \
+	python3 tests/cases/scan_link_fault.py --mode swap-pins --top fhr_top --models $(SIMS_MODELS) \
+	  --netlists $(SIMS_TOP_USED) --target $(SIMS_TOP_USED) --instance u_port5 --pin scan_in \
+	  --out $$dir/fhr_top.v || exit 1; \
+	$(call sims_trace,fhr_top,$$dir,$$dir/fhr_top.v $(SIMS_PORT_NETLIST)) > $$dir/trace.log; \
+	grep -q '^scan-chains: chain 12: BROKEN' $$dir/trace.log || \
+	  { echo "scan-flush-top-bad: the trace passed chain 12"; exit 1; }; \
+	grep -e 'chain 1[23]: BROKEN' $$dir/trace.log; \
+	$(SIMS_FLAVOURS) $$dir/fhr_top.v > $$dir/fhr_top_sim.v; \
+	$(SIMS_FLAVOURS) $(SIMS_PORT_NETLIST) > $$dir/fhr_port_sim.v; \
+	$(call sims_shift,fhr_scan_flush_top_tb,$$dir/intact,$$dir/fhr_top_sim.v $$dir/fhr_port_sim.v,$$dir/shift.log) \
+	  > /dev/null; \
+	grep -q '^scan-flush: chain 12, .*: FAIL' $$dir/shift.log || \
+	  { echo "scan-flush-top-bad: the shift passed chain 12"; exit 1; }; \
+	grep -e '^scan-flush: chain 1[23]' $$dir/shift.log; \
+	echo "scan-flush-top-bad: the swapped links failed"
+
+# Four-state reset of the top RTL ($1 extra plusargs, $2 log, $3 RTL files)
+define sims_xprop
+$(SIMS_POPPY) $(3) sim/fakeram7_256x256.sv $(SIMS_CELL_MODELS) $(SIMS_XPROP_FILES) \
+  --top fhr_xprop_top_tb $(1) > $(2) 2>&1
+endef
+
+xprop-top:
+	@dir=$(SIMS_BUILD)/xprop; rm -rf $$dir; mkdir -p $$dir; failed=0; \
+	for seed in $(SIMS_XPROP_SEEDS); do \
+	  echo "xprop-top: seed $$seed, Poppy four-state, $(SIMS_THREADS) threads"; \
+	  $(call sims_xprop,--seed $$seed +seed=$$seed,$$dir/seed$$seed.log,$(SIMS_RTL)); status=$$?; \
+	  grep -e '^xprop: .* ns ' -e 'unknown in' -e 'samples' -e '^ERROR' -e 'XPROP' $$dir/seed$$seed.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^XPROP PASS' $$dir/seed$$seed.log; then failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "xprop-top: PASS" || { echo "xprop-top: FAIL"; exit 1; }
+
+# A port reset held off, and a copy of the RTL with one register out of reset
+SIMS_UNRESET_RTL = $(patsubst rtl/port/fhr_egress.sv,$(SIMS_BUILD)/xprop_bad/fhr_egress.sv,$(SIMS_RTL))
+
+xprop-top-bad:
+	@dir=$(SIMS_BUILD)/xprop_bad; rm -rf $$dir; mkdir -p $$dir; \
+	echo "xprop-top-bad: port_rst_n_3 held off, expected to fail"; \
+	if $(call sims_xprop,--seed $(SIMS_SEED) +seed=$(SIMS_SEED) +hold_reset=port3,$$dir/held.log,$(SIMS_RTL)); then \
+	  echo "xprop-top-bad: the held reset passed"; exit 1; fi; \
+	grep -q 'port 3 egress_tvalid unknown in' $$dir/held.log || \
+	  { echo "xprop-top-bad: egress3_tvalid stayed known"; exit 1; }; \
+	grep -e 'port 3 egress_tvalid unknown in' -e '^ERROR' $$dir/held.log; \
+	echo "xprop-top-bad: in_frame of fhr_egress without reset, expected to fail"; \
+	python3 tests/cases/unreset_register.py rtl/port/fhr_egress.sv in_frame $$dir/fhr_egress.sv || exit 1; \
+	if $(call sims_xprop,--seed $(SIMS_SEED) +seed=$(SIMS_SEED),$$dir/unreset.log,$(SIMS_UNRESET_RTL)); then \
+	  echo "xprop-top-bad: the unreset register passed"; exit 1; fi; \
+	grep -q 'egress_tvalid unknown in' $$dir/unreset.log || \
+	  { echo "xprop-top-bad: egress_tvalid stayed known"; exit 1; }; \
+	grep -e 'egress_tvalid unknown in' -e '^ERROR' $$dir/unreset.log; \
+	echo "xprop-top-bad: both planted faults failed"
+
+# Rate switching under traffic on port 0 ($1 extra plusargs, $2 log, $3 RTL files)
+define sims_rate
+$(SIMS_POPPY) $(3) sim/fakeram7_256x256.sv $(SIMS_CELL_MODELS) $(SIMS_RATE_FILES) \
+  --top fhr_rate_switch_tb $(1) > $(2) 2>&1
+endef
+
+rate-switch:
+	@dir=$(SIMS_BUILD)/rate; rm -rf $$dir; mkdir -p $$dir; failed=0; \
+	for seed in $(SIMS_RATE_SEEDS); do \
+	  echo "rate-switch: seed $$seed, Poppy, $(SIMS_THREADS) threads"; \
+	  $(call sims_rate,--seed $$seed +seed=$$seed,$$dir/seed$$seed.log,$(SIMS_RTL)); status=$$?; \
+	  grep -e '^rate-switch' -e '^ERROR' -e 'RATE SWITCH' $$dir/seed$$seed.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^RATE SWITCH PASS' $$dir/seed$$seed.log; then failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "rate-switch: PASS" || { echo "rate-switch: FAIL"; exit 1; }
+
+# The same bench on a mux that switches without synchronizing
+SIMS_UNSYNCHRONIZED_RTL = $(patsubst rtl/common/fhr_clock_mux_rate.sv,$(SIMS_BUILD)/rate_bad/fhr_clock_mux_rate.sv,$(SIMS_RTL))
+
+rate-switch-bad:
+	@dir=$(SIMS_BUILD)/rate_bad; rm -rf $$dir; mkdir -p $$dir; \
+	echo "rate-switch-bad: unsynchronized rate mux, expected to fail"; \
+	python3 tests/cases/unsynchronized_rate_mux.py rtl/common/fhr_clock_mux_rate.sv $$dir/fhr_clock_mux_rate.sv || exit 1; \
+	if $(call sims_rate,--seed $(SIMS_SEED) +seed=$(SIMS_SEED),$$dir/run.log,$(SIMS_UNSYNCHRONIZED_RTL)); then \
+	  echo "rate-switch-bad: the unsynchronized mux passed"; exit 1; fi; \
+	grep -q 'shorter than' $$dir/run.log || { echo "rate-switch-bad: failed, but with no short pulse"; exit 1; }; \
+	grep -e 'shorter than' -e 'short pulses' -e '^ERROR' $$dir/run.log | head -8; \
+	echo "rate-switch-bad: the unsynchronized mux failed"
