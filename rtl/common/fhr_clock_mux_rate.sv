@@ -14,6 +14,7 @@ module fhr_clock_mux_rate (
   logic want_slow;
   logic grant_slow;
   logic fast_enable;
+  logic fast_reset_slow;
   logic slow_rst_n;
   logic slow_granted;
   logic slow_hold;
@@ -59,14 +60,17 @@ module fhr_clock_mux_rate (
   // A grant is dropped only after the slow side has acknowledged it, so no
   // grant is in flight when the fast clock starts, however the select moves.
   // A running fast clock ignores the acknowledge because no grant has been
-  // raised since it started.
+  // raised since it started. A reset at 10G stops the fast clock whatever
+  // its power-up state, since stopping it can never cut a pulse short.
+  assign fast_reset_slow = ~fast_rst_n & fast_select_slow;
+
   always_ff @(posedge clk_fast) begin
     if (grant_slow) begin
       grant_slow <= want_slow | ~slow_acknowledge_seen;
     end else begin
       grant_slow <= want_slow & ~slow_acknowledge_seen;
     end
-    fast_enable <= ~want_slow & ~grant_slow & (fast_enable | ~slow_acknowledge_seen);
+    fast_enable <= ~want_slow & ~grant_slow & ~fast_reset_slow & (fast_enable | ~slow_acknowledge_seen);
   end
 
   // slow side

@@ -33,6 +33,7 @@ module fhr_egress (
   logic [63:0] skid_data;
   logic [7:0]  skid_keep;
   logic        skid_last;
+  logic        last_q;
   logic        skid_abort;
   logic        out_free;
 
@@ -81,17 +82,21 @@ module fhr_egress (
   // 10G can have no clock edge until the reset has ended.
   assign egress_tvalid = out_valid & rst_n;
 
+  // Qualify tlast the same way, so that it is never unknown while no beat is
+  // offered.
+  assign egress_tlast = last_q & egress_tvalid;
+
   always_ff @(posedge clk) begin
     if (out_free) begin
       if (skid_valid) begin
         egress_tdata <= skid_data;
         egress_tkeep <= skid_keep;
-        egress_tlast <= skid_last;
+        last_q <= skid_last;
         egress_tuser <= skid_abort;
       end else begin
         egress_tdata <= beat_data;
         egress_tkeep <= beat_keep;
-        egress_tlast <= beat_last;
+        last_q <= beat_last;
         egress_tuser <= beat_abort;
       end
     end
