@@ -80,7 +80,7 @@ report_tns -min
 
 # Repair setup, then hold
 set setup_margin 0.0
-set hold_margin 6.0
+set hold_margin 10.0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -55,7 +55,19 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_cloc
 # the gate and egress registers.
 set north_begin [expr {$die_width / 2 - $north_pin_span / 2}]
 set north_end [expr {$die_width / 2 + $north_pin_span / 2}]
-set_io_pin_constraint -pin_names [get_ports $core_side_ports] -region bottom:*
+# Ring ports take the centre of the south edge, over the ring channel of the
+# partition's SRAM pair, so that the top's read buses rise straight to them.
+set ring_begin [expr {$die_width / 2 - $ring_pin_span / 2}]
+set ring_end [expr {$die_width / 2 + $ring_pin_span / 2}]
+set ring_pins [get_ports $ring_ports]
+set other_core_pins {}
+foreach port [get_ports $core_side_ports] {
+  if {[lsearch -exact [lmap pin $ring_pins {get_name $pin}] [get_name $port]] < 0} {
+    lappend other_core_pins $port
+  }
+}
+set_io_pin_constraint -pin_names $ring_pins -region bottom:$ring_begin-$ring_end
+set_io_pin_constraint -pin_names $other_core_pins -region bottom:*
 set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:$north_begin-$north_end
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
 set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*

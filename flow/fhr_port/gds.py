@@ -1,15 +1,19 @@
-# fhr_port GDS merge
+# GDS merge of one level
 
 import os
+import re
 import sys
 
 import klayout.db as db
 
-design = "fhr_port"
+design = os.environ.get("GDS_DESIGN", "fhr_port")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 results = os.environ["RESULTS_DIR"]
 def_file = os.path.join(results, "6_final.def")
 gds_file = os.path.join(results, "6_final.gds")
+extra_lefs = os.environ.get("GDS_LEFS", "").split()
+extra_gds = os.environ.get("GDS_MACROS", "").split()
+allow_empty = os.environ.get("GDS_ALLOW_EMPTY", "")
 
 # Take the reader settings and layer map of the platform
 technology = db.Technology()
@@ -25,14 +29,14 @@ lefdef.lef_files = [
     os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
     os.path.join(platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"),
     os.path.join(platform, "lef", "asap7sc7p5t_28_SL_1x_220121a.lef"),
-]
+] + extra_lefs
 lefdef.read_lef_with_def = False
 label_datatype = lefdef.labels_datatype
 
 # Load the cell layouts of the three threshold flavours
 cell_layouts = []
-for flavour in ("L", "R", "SL"):
-    path = os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds")
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in ("L", "R", "SL")]
+for path in cell_gds + extra_gds:
     layout = db.Layout()
     layout.read(path)
     cell_layouts.append(layout)
@@ -74,7 +78,13 @@ for index in list(layout.layer_indexes()):
 print(f"gds: drew {pin_shapes} pin shapes in metal and copied {pin_labels} labels to datatype {pin_datatype}")
 
 # Find cells without a layout
+# A macro that the kit ships with no layout may stand as an empty cell where
+# GDS_ALLOW_EMPTY names it.
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() or cell.is_ghost_cell())
+allowed = [name for name in empty if allow_empty and re.fullmatch(allow_empty, name)]
+for name in allowed:
+    print(f"gds: cell {name} has no layout in the kit and stays empty")
+empty = [name for name in empty if name not in allowed]
 for name in empty:
     print(f"gds: error: cell {name} has no layout")
 
