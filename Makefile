@@ -13,6 +13,9 @@ include tools/port_route.mk
 include flow/fhr_port/final.mk
 include tools/top.mk
 include tools/top_route.mk
+include flow/fhr_top/final.mk
+include tools/checks.mk
+include tools/sims.mk
 
 .PHONY: help ci lock reference-model function-top function-port
 

@@ -57,12 +57,131 @@ foreach inst [$block getInsts] {
 set columns [lsort -integer [dict keys $sram_pins]]
 puts "cts: [expr {2 * [llength $columns]}] SRAM clock pins taken off the root"
 
-# Build the trees
+# Find the column centres
+set column_x [dict create]
+foreach column $columns {
+  set west [[[lindex [dict get $sram_pins $column] 0] getInst] getBBox]
+  set east [[[lindex [dict get $sram_pins $column] 1] getInst] getBBox]
+  set centre [expr {([$west xMin] + [$west xMax] + [$east xMin] + [$east xMax]) / 4}]
+  dict set column_x $column $centre
+}
+set pitch [expr {([dict get $column_x 7] - [dict get $column_x 0]) / 7}]
+set trunk_x [expr {([dict get $column_x 0] + [dict get $column_x 7]) / 2}]
+set trunk_y [expr {round(4.32 * $dbu)}]
+
+# Build the trunk along the ingest band
+# A binary trunk of equal arms, from the band's centre to one tap under each
+# column, gives every tap the same delay by its shape. Repeaters keep each
+# wire of the trunk under 100 um.
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set db [ord::get_db]
+proc place_clock_buffer {name master x y input} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+proc trunk_arm {name x0 x1 segments input} {
+  global trunk_buffer trunk_y
+  set net $input
+  for {set segment 1} {$segment <= $segments} {incr segment} {
+    set x [expr {$x0 + ($x1 - $x0) * $segment / double($segments)}]
+    set net [place_clock_buffer ${name}_$segment $trunk_buffer $x $trunk_y $net]
+  }
+  return $net
+}
+
+set mux [$block findInst u_core_clock_mux.u_cell]
+$mux swapMaster [$db findMaster AO22x2_ASAP7_75t_R]
+set root_net [[$mux findITerm Y] getNet]
+set root_sinks {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend root_sinks $iterm
+  }
+}
+foreach iterm $root_sinks {
+  $iterm disconnect
+}
+set trunk0 [place_clock_buffer core_trunk0 $trunk_buffer $trunk_x $trunk_y $root_net]
+set trunk1 {}
+foreach side {0 1} {
+  lappend trunk1 [trunk_arm core_trunk1_$side $trunk_x [expr {$trunk_x + (4 * $side - 2) * $pitch}] 2 $trunk0]
+}
+set trunk2 {}
+foreach arm {0 1 2 3} {
+  set x0 [expr {$trunk_x + (4 * ($arm / 2) - 2) * $pitch}]
+  lappend trunk2 [trunk_arm core_trunk2_$arm $x0 [expr {$trunk_x + (2 * $arm - 3) * $pitch}] 1 [lindex $trunk1 [expr {$arm / 2}]]]
+}
+set tap_nets [dict create]
+foreach column $columns {
+  set x0 [expr {$trunk_x + (2 * ($column / 2) - 3) * $pitch}]
+  dict set tap_nets $column [trunk_arm core_tap$column $x0 [dict get $column_x $column] 1 [lindex $trunk2 [expr {$column / 2}]]]
+}
+puts [format "cts: trunk from %.1f um with taps %.1f um apart, %d sinks taken off the root" \
+  [expr {$trunk_x / double($dbu)}] [expr {$pitch / double($dbu)}] [llength $root_sinks]]
+
+# Feed each partition from its tap
+# Two repeaters, one in the ring channel and one in the row gap under the
+# partition's clock pin, carry the tap up to the pin.
+set row_gap_y [expr {round(100.0 * $dbu)}]
+set channel_y [expr {round(50.0 * $dbu)}]
+set port_feeds [dict create]
+foreach column $columns {
+  set pin [[$block findInst u_port$column] findITerm core_clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set channel_net [place_clock_buffer core_port${column}_feed0 $trunk_buffer [dict get $column_x $column] $channel_y [dict get $tap_nets $column]]
+  set pin_net [place_clock_buffer core_port${column}_feed1 BUFx12f_ASAP7_75t_R $pin_x $row_gap_y $channel_net]
+  dict set port_feeds $column $pin_net
+}
+
+# Give each column's registers a root of their own behind its tap
+set register_roots [dict create]
+foreach column $columns {
+  dict set register_roots $column [place_clock_buffer core_column$column $trunk_buffer [dict get $column_x $column] [expr {$trunk_y + round(2.0 * $dbu)}] [dict get $tap_nets $column]]
+}
+
+# Move each sink to its column
+# A partition goes to its own feed, any other sink to the nearest column.
+set column_sinks [dict create]
+foreach iterm $root_sinks {
+  set inst [$iterm getInst]
+  if {[regexp {^u_port(\d+)$} [$inst getName] -> column]} {
+    $iterm connect [dict get $port_feeds $column]
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set column [expr {max(0, min(7, int(floor(($x - [dict get $column_x 0]) / double($pitch) + 0.5))))}]
+  $iterm connect [dict get $register_roots $column]
+  dict incr column_sinks $column
+}
+set loaded_columns [lsort -integer [dict keys $column_sinks]]
+puts "cts: register sinks by column [lmap column $columns {expr {[dict exists $column_sinks $column] ? [dict get $column_sinks $column] : 0}}]"
+
+# Build the gated branches first, then the column trees over them
+# The column trees then see each gate's own tree behind it and balance its
+# registers against the plain ones.
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_max_skew 60.0
+set clock_max_skew 30.0
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set tree_nets [lmap column $loaded_columns {[dict get $register_roots $column] getName}]
+lappend tree_nets [[[[$block findInst u_time_clock_mux.u_cell] findITerm Y] getNet] getName] scan_clk
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

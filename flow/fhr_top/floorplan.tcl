@@ -60,8 +60,8 @@ set channel_limit 12.0
 set ring_channel 12.0
 set side_band 10.0
 set south_band 12.0
-set row_gap 4.0
-set north_band 2.0
+set row_gap 11.0
+set north_band 3.0
 set port_channel_least 4.0
 
 # Column pitch
@@ -85,8 +85,13 @@ set port_y [snap_up [expr {$sram_y + $sram_height + $row_gap}] $y_grid]
 set die_height [snap_up [expr {$port_y + $port_height + $north_band}] 0.27]
 puts [format "floorplan: outline %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 
+# Keep the rows a little inside the die
+# A rail at the die edge would take its via stacks up to M7 through the M5
+# tracks of the edge pins.
+set core_margin 1.08
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # Place the partitions along the north edge in port order
@@ -182,6 +187,31 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
     odb::dbRow_destroy $row
+  }
+}
+
+# Keep rows in the north band only over the egress pins
+# Only the egress port buffers belong there. Elsewhere the band would draw
+# column registers into long detours over the partitions.
+set open_half_span 20.0
+set north_bottom [expr {round(($port_y + $port_height) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $north_bottom} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set row_name [$row getName]
+  odb::dbRow_destroy $row
+  foreach port [lsort -integer [dict keys $partitions]] {
+    lassign [box_um [dict get $partitions $port]] west - east
+    set centre [expr {($west + $east) / 2}]
+    set x [expr {int(round(($centre - $open_half_span) * $dbu / $site_width)) * $site_width}]
+    set sites [expr {int(round(2 * $open_half_span * $dbu / $site_width))}]
+    odb::dbRow_create $block ${row_name}_$port $site $x $y $orient HORIZONTAL $sites $site_width
   }
 }
 

@@ -19,6 +19,9 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $south_west [expr {$sou
 puts "pins: [llength $south] pins on the south edge"
 
 # North edge: each port's egress and clocks over its own partition
+# They stand over the partition's own egress pins, which take the centre
+# 24 um of its north edge.
+set egress_half_span 14.0
 set ports {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fhr_port" && [regexp {u_port(\d+)$} [$inst getName] -> port]} {
@@ -27,8 +30,9 @@ foreach inst [$block getInsts] {
 }
 foreach port [lsort -integer [dict keys $ports]] {
   set box [[dict get $ports $port] getBBox]
-  set west [expr {[$box xMin] / double($dbu) + 2}]
-  set east [expr {[$box xMax] / double($dbu) - 2}]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set west [expr {$centre - $egress_half_span}]
+  set east [expr {$centre + $egress_half_span}]
   set names [port_names "egress${port}_* port_clk_25_$port port_clk_10_$port port_rst_n_$port"]
   set_io_pin_constraint -region [format "top:%.3f-%.3f" $west $east] -pin_names $names
   puts "pins: [llength $names] pins of port $port on the north edge"

@@ -31,9 +31,10 @@ puts "port views: $corner view from $layout"
 # A driving cell on the clock ports would count into every arc of the view.
 read_sdc constraints/fhr_top/port_view.sdc
 source $platform/setRC.tcl
-if {[info exists ::env(PORT_VIEW_PLACED)] && $::env(PORT_VIEW_PLACED)} {
-  estimate_parasitics -placement
-}
+
+# Read the partition's own wires and tree
+read_spef $::env(PORT_VIEW_SPEF)
+set_propagated_clock [all_clocks]
 
 file mkdir $views
 write_timing_model -library_name fhr_port_$corner -cell_name fhr_port $views/fhr_port_$corner.lib

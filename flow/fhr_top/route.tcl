@@ -108,7 +108,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+# Keep a third of the slew limit in hand
+# Extracted wires after detailed routing load the drivers more than the global
+# routes do. The scan enable and test mode nets are freed from their constant
+# for this repair, as in placement.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 30 -cap_margin 20 -case_ports
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
