@@ -1,0 +1,249 @@
+Lucerne-FHR layout and timing checks
+====================================
+
+Lucerne-FHR is built as two hardened levels: the partition ``fhr_port`` and the
+top ``fhr_top``, which holds eight copies of the partition (``u_port0`` to
+``u_port7``) and sixteen ``fakeram7_256x256`` SRAMs. The sign-off command times
+each level against the other's timing view. The checks described here measure
+what it does not: the targets of the Lucerne-FHR design plan on the final
+layouts, the clock trees register by register, and timing across both levels
+at once. Each check fails on a miss and also on any input it cannot read, such
+as a missing file, a DEF line it does not know or a register whose clock
+arrival it cannot find.
+
+Running the checks
+------------------
+
+You run each check from the project root once both levels are routed. The
+layout checks take a few seconds. The clock and timing checks run one mode at
+one corner in each session, with four threads, for every mode (func25, func10
+and shift) at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Target
+     - What it checks
+     - Time
+   * - ``make check-layout-port``
+     - SLVT share, utilization and layers of the routed partition
+     - 6 s
+   * - ``make check-layout-top``
+     - SLVT share, channels and layers of the routed top
+     - 5 s on the placed top
+   * - ``make clocks-port``
+     - clock trees of the partition
+     - 40 s
+   * - ``make clocks-top``
+     - clock trees of the top with its partitions
+     - 4 min
+   * - ``make flat-top``
+     - setup and hold of the top with its partitions, flat
+     - 3 min
+
+Each result that a check prints is marked ``PASS``, ``FAIL`` or ``note``, so
+you can find the misses with ``grep FAIL``. The logs of the clock and timing
+sessions are written to ``build/checks/logs`` and the worst paths of each
+flat session to ``build/checks/reports``.
+
+The inputs default to the final layouts in ``build/fhr_port`` and
+``build/fhr_top``. You can point any of them elsewhere on the make command
+line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Default
+   * - ``CHECK_PORT_DEF``
+     - the partition's ``6_final.def``
+   * - ``CHECK_PORT_SCAN_DEF``
+     - the partition's ``3_1_scan.def``, its synthesized cells with the scan
+       flops in, in the core as sized
+   * - ``CHECK_PORT_SPEF``
+     - the partition's ``5_3_fill.spef``
+   * - ``CHECK_TOP_DEF``
+     - the top's ``6_final.def``
+   * - ``CHECK_TOP_SPEF``
+     - the top's ``5_3_fill.spef``
+   * - ``CHECK_TOP_PORT_LEF``
+     - the partition's view that the top was built with,
+       ``build/fhr_top/views/fhr_port.lef``
+   * - ``CHECK_PORT_NETLIST``, ``CHECK_TOP_NETLIST``
+     - netlists that make writes from the two final DEF files
+
+Before the top is routed, you can try the clock and timing checks on the top
+with its clock trees by setting ``CHECK_TOP_DEF`` to ``4_2_repaired.def`` and
+``CHECK_TOP_SPEF`` to ``build/checks/fhr_top_estimated.spef``. Make then
+estimates the top's wires from placement, so the figures are estimates and the
+layer check of the top fails, because no net is routed.
+
+Layout checks
+-------------
+
+``scripts/check_layout.py`` reads the routed DEF with the technology, cell and
+macro LEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 12 18
+
+   * - Check
+     - What is measured
+     - Limit
+     - Source
+   * - SLVT share
+     - SLVT logic cells (``_SL``) against all logic cells (``_SL``, ``_L``
+       and ``_R``) of the level's own layout
+     - at most 28%
+     - design plan, Budgets
+   * - utilization at the floorplan
+     - the cell area of the synthesized partition with its scan flops
+       against the core that was sized for it
+     - 58%, within 0.5 points
+     - design plan, Budgets and Floorplan
+   * - channels
+     - from the macro placements and LEF sizes: the seven gaps between
+       partitions, the eight ring channels, the seven gaps between SRAM
+       pairs, the gap between the SRAM row and the partition row, and the
+       north and south bands
+     - at most 12 um each
+     - design plan, Floorplan
+   * - signal and clock layers
+     - every wire and via of the nets, and every pin
+     - M6 in the partition, M7 in the top
+     - design plan, Power grid
+   * - supply straps
+     - the layers of the strap wires of VDD and VSS, of their rails and of
+       their vias
+     - straps on M5 and M6 in the partition, on M7 with M5 and M6 over the
+       SRAMs in the top, rails on M1 and M2, nothing above the level's top
+       layer
+     - design plan, Power grid
+
+Taps, fillers and decaps are left out of the SLVT share. They hold no logic,
+and the fillers and decaps take the flavour of the rows that they fill, so
+counting them would only dilute the share. The top's share leaves out its
+partitions and SRAMs, which are counted in their own layouts.
+
+The utilization check holds the floorplan figure to 58%. The routed figure is
+printed with its growth over the floorplan, which comes from the clock trees
+and the repair, and is not judged.
+
+Clock checks
+------------
+
+``flow/checks/clock_report.tcl`` reads the routed layout with its extracted
+wires and the constraints of one mode. The top is read flat, as for the timing
+check below, so that its report sees every register inside the partitions.
+The derates are taken off, so the figures are those of the trees alone.
+
+A clock's latency at a register is the arrival of its rising edge at the
+register's clock pin. Skew is the latest late arrival less the earliest early
+arrival over a group of registers. SRAMs and clock gates are not counted as
+registers. A generated clock inside a level counts with the clock whose name
+it extends, such as ``port_clk_25_mux`` with ``port_clk_25``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 12 18
+
+   * - Figure
+     - Group of registers
+     - Limit
+     - Source
+   * - skew within a domain
+     - the registers of one clock in one level: in the top, the top's own
+       registers, and each partition copy's apart
+     - 80 ps
+     - design plan, Clock tree
+   * - skew across partitions
+     - the latest arrival in one partition against the earliest in another,
+       over every pair, for each clock that reaches registers in several
+       partitions (core_clk, or scan_clk in shift)
+     - 100 ps
+     - design plan, Clock tree
+   * - forwarded clocks
+     - the arrival at each egress clock output with the registers that launch
+       the data timed against it
+     - 80 ps
+     - design plan, Clock tree
+   * - insertion delay
+     - the mean latency of each group, printed with its difference from the
+       plan
+     - none; 595 ps core_clk and 420 ps for the port clocks are the plan
+     - design plan, Clock tree
+   * - slew
+     - every pin of each clock tree: buffers, gates, muxes and clock pins
+     - the limit that the timer applies at the pin
+     - partition constraints, cell libraries
+
+The rate mux's own registers take the port clock ahead of the mux, on a small
+tree of their own. They are reported apart from the registers behind the mux,
+as ``rate mux``, and have no insertion plan.
+
+The planned insertion delays count from the top's clock pins. In the
+partition's report the figure counts from the partition's own pins, so it is
+shown against the plan only for reference.
+
+The partition's constraints set a 160 ps limit on every pin, clock pins
+included. The top's constraints set none, so the libraries' limits apply there.
+
+Flat timing
+-----------
+
+``flow/checks/flat_timing.tcl`` links the top's netlist over the partition's,
+reads the top's extracted wires and the partition's for each copy under its
+instance name, and times one mode at one corner. Make writes the two netlists
+from the final DEF files. The session needs about half a minute.
+
+The top's constraints see each partition through its timing view, which
+carries the partition's own exceptions. In the flat session the script gives
+them again in every copy, as the partition's constraints state them: the rate
+mux arc of the unused rate is cut, and the synchronizer inputs, the egress
+FIFO rows and the late-count sample are bounded to one core period with no
+hold check.
+
+The session prints the worst slack, the total negative slack and the count of
+failing endpoints of each path group, for setup and for hold, and the five
+worst paths of each that cross a partition boundary. It fails on any negative
+slack, at either corner, and when more than 1% of the nets have no wires in the
+SPEF files, which means that a SPEF file does not belong to its netlist.
+
+Planted faults
+--------------
+
+Each check has a target that runs it on a planted fault and passes only when
+the check fails for the planted reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Target
+     - Planted fault
+     - Expected failure
+   * - ``make check-layout-port-bad``
+     - ``tests/cases/fhr_port_bad_layout.def``: 60% SLVT cells, a 63% core,
+       a signal wire and a supply pin on M7, a strap on M3 in place of M5
+     - SLVT share, utilization, signal layers, pin layers, supply straps
+   * - ``make check-layout-top-bad``
+     - ``tests/cases/fhr_top_bad_layout.def`` with its own partition view: a
+       24 um gap between partitions, a 20 um ring channel, a signal wire and
+       a strap on M8, half its cells SLVT
+     - SLVT share, both channels, signal layers, supply straps
+   * - ``make clocks-port-bad``
+     - the leaf clock net of ``port_active`` drawn twenty times as long in a
+       copy of the partition's SPEF file
+     - core_clk skew and slew
+   * - ``make clocks-top-bad``
+     - the top's wire into ``u_port3/core_clk`` drawn twenty times as long
+     - skew across partitions, with ``u_port3`` late
+   * - ``make flat-top-bad``
+     - the top's wire into ``u_port0/core_time[24]`` drawn ten times as long
+     - core_clk setup on a path into ``u_port0``
+
+``tests/cases/scale_spef_net.py`` writes the faulty SPEF files into
+``build/checks/bad`` at run time.

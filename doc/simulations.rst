@@ -1,0 +1,288 @@
+Lucerne-FHR simulations
+=======================
+
+The testbench checks the function of the RTL. Three further simulations check
+what it cannot see: the scan chains of the placed netlists of both levels, the
+reset of the top from an unknown power-up state, and the rate mux of a port
+switching under traffic. Each one is a make target that prints its progress,
+exits non-zero on any miss, and has a ``-bad`` twin that plants a fault and
+passes only when the simulation catches it. The simulator's commands and
+options are kept in the tool layer under ``tools/``.
+
+Running the simulations
+-----------------------
+
+You run the targets from the project root. Each one uses four threads and
+writes into ``build/sims/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Target
+     - What it runs
+     - Time
+   * - ``make scan-flush-port``
+     - the chains of the placed partition netlist
+     - 20 s
+   * - ``make scan-flush-top``
+     - the chains of the placed top, with the partition netlist in all eight
+       copies
+     - 40 s
+   * - ``make xprop-top``
+     - the top RTL in four states from power-up, seeds 1 and 2
+     - 15 s
+   * - ``make rate-switch``
+     - rate switches under traffic on port 0 of the top RTL, seeds 1 and 2
+     - 30 s
+   * - ``make sims``, ``make sims-bad``
+     - all four, and all four planted faults
+     - 3 min together
+
+The targets read the layouts as they stand and never build them, because a
+stale layout would otherwise start a rebuild of a whole level. Build them with
+``make place-port`` and ``make place-top`` first, or point the variables below
+at other builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Default
+   * - ``SIMS_PORT_NETLIST``
+     - ``build/fhr_port/3_3_placed.v``, the placed partition with its chains
+   * - ``SIMS_TOP_DEF``
+     - ``build/fhr_top/3_3_place.def``, from which the top netlist is written
+       whenever the DEF is newer
+   * - ``SIMS_TOP_LEFS``
+     - the SRAM LEF of the kit and ``build/fhr_top/views/fhr_port.lef``
+   * - ``SIMS_TOP_NETLIST``
+     - empty, so that the netlist is written to ``build/sims/top/``. A netlist
+       named here is read as it is.
+   * - ``SIMS_BUILD``, ``SIMS_THREADS``, ``SIMS_SEED``
+     - ``build/sims``, 4, 1
+   * - ``SIMS_XPROP_SEEDS``, ``SIMS_RATE_SEEDS``
+     - 1 2
+
+The gate-level runs read the kit's Verilog cell models in place. The kit
+models only the RVT flavour, so a copy of each netlist in the build folder
+names every LVT and SLVT cell by its RVT twin, which has the same function.
+The ring SRAMs use the project's own macro model, as in the testbench.
+
+Scan flush
+----------
+
+The chains are found in the netlist, never assumed. The tracer starts at each
+``scan_out`` bit and walks back through buffers and inverters to the ``QN`` of
+a scan flop, then on from that flop's ``SI``, across the partition boundary
+where a chain enters a partition, until it reaches a ``scan_in`` bit. A chain
+passes the trace when it ends at the ``scan_in`` of its own index, holds at
+least one scan flop and is clocked through a single test mux. Every scan flop
+of the design must lie on exactly one chain. The ASAP7 scan flop has only a
+``QN`` output, so every flop inverts its link, and a chain arrives inverted
+when its flops and inverters add up to an odd number.
+
+The shift runs in shift mode (``test_mode`` and ``scan_en`` at 1) with
+``scan_clk`` at 100 MHz, while the functional clocks keep running, so that the
+test muxes must hold them off. Each chain gets its own pattern: runs of one to
+sixteen ones and zeros, then random bits, 336 bits longer than the longest
+chain in all. The bench drives one bit before each rising edge of ``scan_clk``
+and samples every ``scan_out`` before the same edge. A chain passes when every
+bit of its pattern appears at its ``scan_out`` exactly as many cycles later as
+the chain has flops, true or inverted as the trace found, and never unknown.
+
+.. list-table:: Chains of the placed netlists
+   :header-rows: 1
+
+   * - Chain
+     - Level
+     - Domain
+     - Flops
+     - Inverters
+     - At scan_out
+     - Result
+   * - 0, 1 of ``fhr_port``
+     - partition
+     - core_clk, port clock
+     - 10,124 and 342
+     - 0
+     - true
+     - pass
+   * - 2 + 2p, 3 + 2p
+     - ``u_port0`` to ``u_port7``
+     - core_clk, port clock
+     - 10,124 and 342 in each copy
+     - 0
+     - true
+     - pass, all sixteen
+   * - 0, 1
+     - ``fhr_top``
+     - core_clk, time_clk
+     - none
+     - none
+     - tied low
+     - fail
+
+The partition holds 10,466 scan flops and 117 plain flops, the synchronizer
+stages that are kept out of the chains. The top's own chains are not stitched:
+its 9,420 flops are plain flops, and ``scan_out[1:0]`` is driven by a tie cell,
+so ``scan-flush-top`` fails on chains 0 and 1 while the sixteen partition
+chains pass. The shift takes 20,586 cycles of ``scan_clk`` at both levels.
+
+Four-state reset
+----------------
+
+The top RTL runs in four states with no initial value anywhere. Every reset
+input is unknown for the first 20 ns, while the clocks already run with random
+phases. The resets are then asserted together and each is released after its
+minimum low time from the interface specification (Resets). From the release
+on, the bench samples the control outputs at every falling edge of core_clk
+and of each egress clock, through the following sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What happens
+   * - power-up, func25
+     - core_rst_n and port_rst_n_N low for 50 ns, time_rst_n for 30 ns, then
+       300 cycles of port_clk_25 (768 ns)
+   * - to func10
+     - RATE_SELECT written to 1 on every port, each egress clock period found
+       at 6.4 ns
+   * - core and time reset at 10G
+     - core_rst_n and time_rst_n at their minimum length, then 300 cycles of
+       port_clk_10 (1920 ns) with every port still at 10G
+   * - port reset at 10G
+     - port_rst_n_N at 50 ns, then 300 cycles of port_clk_10, after which every
+       port must be back at 25G
+
+The design's own assertions are held off until the first resets have been
+released, because they fire on the unknown resets before them.
+
+.. list-table:: Signals that must never be unknown
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Always
+     - Only while their valid is high
+   * - ingest_tready, resp_tvalid, resp_tlast, scan_out, egressN_clk,
+       egressN_tvalid, egressN_tlast
+     - resp_tdata and resp_tkeep, egressN_tdata, egressN_tkeep and
+       egressN_tuser
+   * - at each partition: ring_rd_valid, ring_wr_valid, ring_free_valid,
+       cfg_valid, cfg_rvalid, cfg_eaxc_enable, core_time_valid, port_active
+     - ring_rd_addr, the write notice, the free notice, the configuration
+       request and response, core_time
+
+The run passes when no sample is unknown and every egress clock gives at least
+300 edges. It fails today on two outputs, on every port and both seeds:
+
+* ``egressN_tlast`` is unknown whenever ``egressN_tvalid`` is low, from the
+  release to the end of the run. The output register of ``fhr_egress`` that
+  drives it has no reset, and it loads the last flag of the gate output even
+  when no beat is offered.
+* ``egressN_clk`` is unknown for 25 to 31 ns after the power-up reset ends
+  (70 ns to at most 101.9 ns). The fast-side enable of ``fhr_clock_mux_rate``
+  keeps its unknown power-up value through the reset, because the slow side
+  acknowledges throughout the reset, and it only settles once the slow side's
+  hold has cleared after the release. In silicon the port clock can therefore
+  stay stopped through the power-up reset until about 30 ns after it ends.
+
+The top-level outputs and every partition boundary net stay known.
+
+Rate switching
+--------------
+
+The bench runs the top RTL with every clock at its frequency and a random
+phase. Port 0 carries one eAxC with its window opened wide, so that its
+sections leave as fast as the port allows. Every section has 24 PRBs at a
+mantissa width of 9, giving frames of 708 bytes in 89 beats, and the MAC is
+ready on seven cycles in eight at random. Between switches the bench queues
+one to three more sections and waits up to 200 core cycles, and then writes
+RATE_SELECT to the other rate. Each seed makes sixteen switches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Pass criterion
+   * - pulse width
+     - no high or low pulse shorter than 1.280 ns at the rate mux output and
+       at egress0_clk, and no unknown edge
+   * - frequency
+     - from 300 ns after each write's response until the next write, every
+       period equals the selected one (2.560 or 6.400 ns) within 2 ps
+   * - beats
+     - every frame equals the first one, sent before any switch, byte for
+       byte, except ecpriSeqid, which must count up by one, and none is
+       aborted
+   * - traffic
+     - as many frames as sections, and at least one switch whose pause falls
+       inside a frame
+
+.. list-table:: Rate switching results
+   :header-rows: 1
+
+   * - Seed
+     - Switches
+     - Pauses inside a frame
+     - Shortest pulse
+     - Longest pause
+     - Frames
+     - Result
+   * - 1
+     - 16
+     - 16
+     - 1.280 ns
+     - 24.210 ns
+     - 35 of 35, 3,115 beats
+     - pass
+   * - 2
+     - 16
+     - 16
+     - 1.280 ns
+     - 24.278 ns
+     - 38 of 38, 3,382 beats
+     - pass
+
+Note that the longest pause of seed 2 is 0.078 ns above the 24.2 ns that the
+interface specification (Resets) takes for a switch into 10G. The pause is
+reported but not checked, and the 50 ns minimum of the port reset still
+covers it.
+
+Planted faults
+--------------
+
+Each ``-bad`` target derives its faulty input in the build folder at run time
+and passes only when the simulation fails on the planted fault itself, since
+``scan-flush-top`` and ``xprop-top`` already fail on the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Target
+     - Fault
+     - Seen failing
+   * - ``scan-flush-port-bad``
+     - the ``SI`` of the middle flop of chain 0 cut, and the ``SI`` of two
+       neighbouring flops swapped
+     - the trace breaks or strands a flop, and the shift against the intact
+       trace misses 10,460 and 5,285 of 10,460 bits on chain 0
+   * - ``scan-flush-top-bad``
+     - the two links into ``u_port5`` swapped in the top netlist
+     - chains 12 and 13 start at the wrong ``scan_in``, and the shift misses
+       5,365 of 10,460 bits on each
+   * - ``xprop-top-bad``
+     - port_rst_n_3 never asserted, and a copy of ``fhr_egress`` with
+       ``in_frame`` out of reset
+     - egress3_tvalid unknown from the release on, and egressN_tvalid
+       unknown on every port after the core reset at 10G
+   * - ``rate-switch-bad``
+     - a copy of ``fhr_clock_mux_rate`` whose select drives the output
+       directly
+     - twelve pulses shorter than 1.280 ns, the shortest 0.071 ns
