@@ -2,6 +2,7 @@
 
 TOP_ROUTE_THREADS ?= 8
 TOP_CTS_DEF := $(TOP_BUILD)/4_2_repaired.def
+TOP_SHIFT_DEF := $(TOP_BUILD)/4_3_shift.def
 TOP_ROUTED_DEF := $(TOP_BUILD)/5_3_fill.def
 TOP_CORNERS := slow fast
 
@@ -19,8 +20,16 @@ $(TOP_CTS_DEF): $(TOP_PLACED_DEF) $(TOP_FLOW)/cts.tcl $(TOP_SDC)
 	  | tee $(TOP_LOGS)/cts.log | grep -E "^cts:|ERROR|worst slack|tns"
 	@test -s $@
 
+# Hold repair in shift
+$(TOP_SHIFT_DEF): $(TOP_CTS_DEF) $(TOP_FLOW)/shift_hold.tcl $(TOP_SDC)
+	@rm -f $@
+	@echo "shift-top: laypnr, $(TOP_ROUTE_THREADS) threads"
+	set -o pipefail; $(TOP_PNR_ENV) THREADS=$(TOP_ROUTE_THREADS) laypnr -exit $(TOP_FLOW)/shift_hold.tcl 2>&1 \
+	  | tee $(TOP_LOGS)/shift_hold.log | grep -E "^shift:|ERROR|worst slack|tns"
+	@test -s $@
+
 # Global route, repair, detailed route, fill and extraction
-$(TOP_ROUTED_DEF): $(TOP_CTS_DEF) $(TOP_FLOW)/route.tcl $(TOP_SDC)
+$(TOP_ROUTED_DEF): $(TOP_SHIFT_DEF) $(TOP_FLOW)/route.tcl $(TOP_SDC)
 	@mkdir -p $(TOP_BUILD)/reports
 	@rm -f $(TOP_BUILD)/5_1_grt.def $(TOP_BUILD)/5_2_route.def $@
 	@echo "route-top: laypnr, $(TOP_ROUTE_THREADS) threads"
