@@ -177,7 +177,7 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
 set tree_nets [lmap column $loaded_columns {[dict get $register_roots $column] getName}]
 lappend tree_nets [[[[$block findInst u_time_clock_mux.u_cell] findITerm Y] getNet] getName] scan_clk
 estimate_parasitics -placement
@@ -209,6 +209,74 @@ proc location {pin} {
   lassign [$iterm getAvgXY] found x y
   list [expr {$x / 1000.0}] [expr {$y / 1000.0}]
 }
+
+# Balance the columns and the partitions
+# Each column tree ends as late as its slowest gated branch, and a partition
+# switches its registers a view's latency after its pin. Every column root
+# and every partition feed is delayed to the latest of them, so that the
+# registers of all columns and all partitions switch together.
+proc view_latency {lib} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("core_clk")} $text]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    regexp -start $at {values\("([0-9.]+),([0-9.]+)} $text -> first second
+    lappend values $second
+  }
+  expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+proc tree_registers {net} {
+  set registers {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set ref [get_property $cell ref_name]
+        if {[string match BUF* $ref]} {
+          lappend next [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]
+        } elseif {[string match ICG* $ref]} {
+          lappend next [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]]]
+        } elseif {[string match *DFF* $ref] || [string match SDF* $ref]} {
+          lappend registers $pin
+        }
+      }
+    }
+    set front $next
+  }
+  return $registers
+}
+proc delay_pin {pin delay name} {
+  set target [expr {[get_property [get_pins $pin] arrival_max_rise] + $delay}]
+  set count 0
+  while {[get_property [get_pins $pin] arrival_max_rise] < $target - 12.0 && $count < 40} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -buffer_name ${name}_$count -net_name ${name}_net$count
+    estimate_parasitics -placement
+    incr count
+  }
+  return $count
+}
+
+estimate_parasitics -placement
+set port_latency [view_latency $port_views/fhr_port_slow.lib]
+set column_arrival [dict create]
+set port_arrival [dict create]
+foreach column $columns {
+  dict set column_arrival $column [mean_arrival [tree_registers [[dict get $register_roots $column] getName]]]
+  dict set port_arrival $column [expr {[get_property [get_pins u_port$column/core_clk] arrival_max_rise] + $port_latency}]
+}
+set balance_target [tcl::mathfunc::max {*}[dict values $column_arrival] {*}[dict values $port_arrival]]
+foreach column $columns {
+  set column_buffers [delay_pin core_column$column/A [expr {$balance_target - [dict get $column_arrival $column]}] column_delay$column]
+  set port_buffers [delay_pin core_port${column}_feed0/A [expr {$balance_target - [dict get $port_arrival $column]}] port_delay$column]
+  puts [format "cts: column %d registers %.1f ps, partition %.1f ps, target %.1f ps: %d and %d delay buffers" \
+    $column [dict get $column_arrival $column] [dict get $port_arrival $column] $balance_target $column_buffers $port_buffers]
+}
+puts [format "cts: partition latency %.1f ps from its view" $port_latency]
 
 # Collect the core tree's nets above the clock gates
 set core_root [get_full_name [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]]]
@@ -322,7 +390,7 @@ report_tns -min
 set setup_margin 0.0
 set hold_margin 6.0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 

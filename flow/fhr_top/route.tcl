@@ -87,7 +87,7 @@ if {$step eq "timing"} {
 define_corners slow fast
 read_corner slow slow
 read_corner fast fast
-read_def $build/4_2_repaired.def
+read_def $build/4_3_shift.def
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -117,7 +117,7 @@ unset_case_analysis $test_ports
 repair_design -slew_margin 30 -cap_margin 20 -case_ports
 set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_incremental.rpt
 check_placement -verbose
