@@ -17,7 +17,7 @@ include flow/fhr_top/final.mk
 include tools/checks.mk
 include tools/sims.mk
 
-.PHONY: help ci lock reference-model function-top function-port
+.PHONY: help ci lock reference-model function-top function-port coverage signoff signoff-port signoff-top handoff
 
 help:
 	@echo "make ci          the landing checks"
@@ -26,6 +26,9 @@ help:
 	@echo "make place-port  the partition through detailed placement"
 	@echo "make place-top   the top through detailed placement"
 	@echo "make final-port  the routed partition as DEF and GDS"
+	@echo "make final-top   the routed top as DEF and GDS"
+	@echo "make signoff     both levels to GDS, sign-off of each, the own checks and simulations"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 
 # Compare the locked limits
 lock:
@@ -43,5 +46,50 @@ function-top:
 function-port:
 	signoff run signoff/fhr_port.toml --only lock,design,bench --out $(BUILD)/signoff_function_port -j $(CHECK_THREADS)
 
-ci: lock reference-model function-top function-port gate-port gate-port-bad check-floorplan check-floorplan-bad equivalence-port early-port early-top
+# Line and branch coverage of both levels
+coverage:
+	signoff run signoff/fhr_port.toml --only coverage --out $(BUILD)/signoff_coverage_port -j $(CHECK_THREADS)
+	signoff run signoff/fhr_top.toml --only coverage --out $(BUILD)/signoff_coverage_top -j $(CHECK_THREADS)
+
+# Whole sign-off of each level, the partition first
+signoff-port: $(PORT_FINAL_GDS)
+	signoff run signoff/fhr_port.toml --out $(BUILD)/signoff/fhr_port -j $(CHECK_THREADS)
+
+signoff-top: $(TOP_FINAL_GDS) signoff-port
+	signoff run signoff/fhr_top.toml --out $(BUILD)/signoff/fhr_top -j $(CHECK_THREADS)
+
+# Everything from the RTL to both sign-offs, then the own checks
+# The own checks run even where a sign-off fails, and make reports every miss.
+signoff:
+	-$(MAKE) signoff-top
+	$(MAKE) -k check-layout-port check-layout-top clocks-port clocks-top flat-top sims \
+	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff \
+	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(TOP_FINAL_DEF)
+
+# Layouts that the simulations read
+scan-flush-port scan-flush-port-bad: $(PORT_PLACED_DEF)
+scan-flush-top scan-flush-top-bad xprop-top: $(TOP_PLACED_DEF) $(PORT_PLACED_DEF)
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+handoff: $(PORT_FINAL_GDS) $(TOP_FINAL_GDS) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(HANDOFF)/fhr_port $(HANDOFF)/fhr_top
+	cp $(PORT_FINAL_GDS) $(PORT_FINAL_DEF) $(PORT_ROUTED_DEF:.def=.spef) $(HANDOFF)/fhr_port/
+	cp $(TOP_VIEWS)/fhr_port.lef $(TOP_VIEWS)/fhr_port_slow.lib $(TOP_VIEWS)/fhr_port_typical.lib \
+	  $(TOP_VIEWS)/fhr_port_fast.lib $(HANDOFF)/fhr_port/
+	cp $(CHECK_PORT_NETLIST) $(HANDOFF)/fhr_port/fhr_port.v
+	cp $(PORT_SDC_DIR)/*.sdc $(HANDOFF)/fhr_port/
+	cp $(TOP_FINAL_GDS) $(TOP_FINAL_DEF) $(TOP_ROUTED_DEF:.def=.spef) $(HANDOFF)/fhr_top/
+	cp $(CHECK_TOP_NETLIST) $(HANDOFF)/fhr_top/fhr_top.v
+	cp $(TOP_SDC_DIR)/*.sdc $(HANDOFF)/fhr_top/
+	@ls -l $(HANDOFF)/fhr_port $(HANDOFF)/fhr_top
+
+# The landing checks, three at a time
+CI_CHECKS := function-top function-port coverage gate-port gate-port-bad check-floorplan check-floorplan-bad \
+  equivalence-port early-port early-top check-layout-port check-layout-port-bad clocks-port clocks-port-bad \
+  scan-flush-port scan-flush-port-bad rate-switch rate-switch-bad
+
+ci:
+	$(MAKE) lock reference-model
+	$(MAKE) -j 3 --output-sync=target $(CI_CHECKS)
 	@echo "ci: every landing check passed"
