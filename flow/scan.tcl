@@ -3,7 +3,7 @@
 # Find the test-mux output that clocks a register, through buffers and gates
 proc scan_clock_root {inst roots} {
   set iterm [$inst findITerm CLK]
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 128} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""
@@ -159,5 +159,58 @@ proc scan_stitch {block scan_chains band_um {axis y}} {
     }
     $out_term connect $previous
     puts "scan: chain $domain of [llength $flops] flops from $scan_in to $scan_out"
+  }
+}
+
+# Stitch each chain again by clock leaf, once the clock tree stands
+# Flops on one leaf net follow each other, and the leaves follow each other
+# in strips, so that a link between two flops rarely crosses a clock skew
+# and the scan inputs need few hold buffers.
+proc scan_restitch {block scan_chains band_um} {
+  set band_width [expr {$band_um * [$block getDefUnits]}]
+  foreach chain $scan_chains {
+    lassign $chain domain root scan_in scan_out
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]] || [scan_clock_root $inst [list $root]] ne $root} {
+        continue
+      }
+      set leaf [[$inst findITerm CLK] getNet]
+      lassign [$inst getLocation] x y
+      dict lappend leaves [$leaf getName] [list $y $x $inst]
+    }
+    set groups {}
+    dict for {leaf flops} $leaves {
+      set driver [[[$block findNet $leaf] getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      set strip [expr {int($x / $band_width)}]
+      if {$strip % 2} {
+        set y [expr {-$y}]
+      }
+      lappend groups [list $strip $y [lsort -integer -index 0 [lsort -integer -index 1 $flops]]]
+    }
+    set groups [lsort -integer -index 0 [lsort -integer -index 1 $groups]]
+
+    set previous [scan_port_net $block $scan_in]
+    set count 0
+    foreach group $groups {
+      foreach flop [lindex $group 2] {
+        set inst [lindex $flop 2]
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+          $output connect $previous
+        }
+        incr count
+      }
+    }
+    set out_term [$block findBTerm $scan_out]
+    $out_term disconnect
+    $out_term connect $previous
+    puts "scan: chain $domain of $count flops stitched again over [llength $groups] clock leaves"
   }
 }

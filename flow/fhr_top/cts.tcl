@@ -364,6 +364,14 @@ foreach column $columns {
     [pair_lead $column]]
 }
 
+# Stitch the scan chains again by clock leaf
+source flow/scan.tcl
+set scan_chains {
+  {core u_core_clock_mux.u_cell scan_in[0] scan_out[0]}
+  {time u_time_clock_mux.u_cell scan_in[1] scan_out[1]}
+}
+scan_restitch $block $scan_chains 12.0
+
 # Report the trees
 report_cts
 report_clock_latency -digits 1
@@ -388,7 +396,7 @@ report_tns -min
 
 # Repair setup, then hold
 set setup_margin 0.0
-set hold_margin 6.0
+set hold_margin 3.0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 detailed_placement

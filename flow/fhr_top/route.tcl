@@ -103,7 +103,7 @@ puts "route: global route done"
 
 # Repair on the global routes
 set setup_margin 0.0
-set hold_margin 6.0
+set hold_margin 3.0
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -45,7 +45,7 @@ report_worst_slack -min
 report_tns -min
 
 # Repair hold in shift
-set hold_margin 10.0
+set hold_margin 3.0
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
