@@ -12,7 +12,7 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_SIGNOFF_OUT ?= $(BUILD)/signoff_early_top
 
 TOP_RTL := $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv)
-TOP_SDC := $(wildcard $(TOP_SDC_DIR)/*.sdc)
+TOP_SDC := $(filter-out $(TOP_SDC_DIR)/top_view.sdc,$(wildcard $(TOP_SDC_DIR)/*.sdc))
 TOP_SYNTH := $(TOP_BUILD)/synth/synth.v
 TOP_PORT_LIB := $(TOP_VIEWS)/fhr_port_slow.lib
 TOP_FLOORPLAN_DEF := $(TOP_BUILD)/2_floorplan.def

@@ -48,3 +48,19 @@ timing-route-top: $(TOP_ROUTED_DEF)
 	    grep -h "^timing:" $(TOP_LOGS)/timing_route_$${mode}_$$corner.log; \
 	  done; \
 	done
+
+# Timing views and abstract of the routed top, one corner a session
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_HANDOFF_LIB := $(TOP_HANDOFF)/fhr_top_slow.lib
+
+.PHONY: views-final-top
+views-final-top: $(TOP_HANDOFF_LIB)
+
+$(TOP_HANDOFF_LIB): $(TOP_ROUTED_DEF) $(TOP_FLOW)/top_views.tcl $(TOP_SDC_DIR)/top_view.sdc
+	@mkdir -p $(TOP_HANDOFF) $(TOP_LOGS)
+	@for corner in slow typical fast; do \
+	  echo "views-final-top: $$corner view of fhr_top"; \
+	  $(TOP_PNR_ENV) TOP_HANDOFF=$(TOP_HANDOFF) VIEW_CORNER=$$corner \
+	    laypnr -threads $(TOP_CHECK_THREADS) -exit $(TOP_FLOW)/top_views.tcl > $(TOP_LOGS)/top_views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/top_views_$$corner.log; exit 1; }; \
+	done
