@@ -72,7 +72,7 @@ scan-flush-top scan-flush-top-bad xprop-top: $(TOP_PLACED_DEF) $(PORT_PLACED_DEF
 
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
-handoff: $(PORT_FINAL_GDS) $(TOP_FINAL_GDS) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
+handoff: $(PORT_FINAL_GDS) $(TOP_FINAL_GDS) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(TOP_HANDOFF_LIB)
 	@mkdir -p $(HANDOFF)/fhr_port $(HANDOFF)/fhr_top
 	cp $(PORT_FINAL_GDS) $(PORT_FINAL_DEF) $(PORT_ROUTED_DEF:.def=.spef) $(HANDOFF)/fhr_port/
 	cp $(TOP_VIEWS)/fhr_port.lef $(TOP_VIEWS)/fhr_port_slow.lib $(TOP_VIEWS)/fhr_port_typical.lib \
@@ -81,6 +81,8 @@ handoff: $(PORT_FINAL_GDS) $(TOP_FINAL_GDS) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NE
 	cp $(PORT_SDC_DIR)/*.sdc $(HANDOFF)/fhr_port/
 	cp $(TOP_FINAL_GDS) $(TOP_FINAL_DEF) $(TOP_ROUTED_DEF:.def=.spef) $(HANDOFF)/fhr_top/
 	cp $(CHECK_TOP_NETLIST) $(HANDOFF)/fhr_top/fhr_top.v
+	cp $(TOP_HANDOFF)/fhr_top.lef $(TOP_HANDOFF)/fhr_top_slow.lib $(TOP_HANDOFF)/fhr_top_typical.lib \
+	  $(TOP_HANDOFF)/fhr_top_fast.lib $(HANDOFF)/fhr_top/
 	cp $(TOP_SDC_DIR)/*.sdc $(HANDOFF)/fhr_top/
 	@ls -l $(HANDOFF)/fhr_port $(HANDOFF)/fhr_top
 

@@ -116,7 +116,10 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design -slew_margin 30 -cap_margin 20 -case_ports
 set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# Keep every buffer that stands
+# The shift-mode hold buffers lie on crossings that the functional modes do
+# not time, and setup repair would take them out again.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_incremental.rpt
