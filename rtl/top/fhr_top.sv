@@ -144,10 +144,6 @@ module fhr_top
     .rst_n(core_reset_n)
   );
 
-  // Each partition takes its scan clock from the top's core tree, which
-  // carries scan_clk in shift, so that its chains shift in step with the
-  // registers of the top. Outside shift its test muxes leave that pin unused.
-
   // The top's own chains are stitched by the flow, so scan_in[1:0] stays
   // unread here.
   assign scan_out[1:0] = 2'b00;
@@ -689,7 +685,7 @@ module fhr_top
     .egress_tlast(egress0_tlast),
     .egress_tvalid(egress0_tvalid),
     .egress_tready(egress0_tready),
-    .scan_clk(core_clock),
+    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[3:2]),
@@ -733,7 +729,7 @@ module fhr_top
     .egress_tlast(egress1_tlast),
     .egress_tvalid(egress1_tvalid),
     .egress_tready(egress1_tready),
-    .scan_clk(core_clock),
+    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[5:4]),
@@ -777,7 +773,7 @@ module fhr_top
     .egress_tlast(egress2_tlast),
     .egress_tvalid(egress2_tvalid),
     .egress_tready(egress2_tready),
-    .scan_clk(core_clock),
+    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[7:6]),
@@ -821,7 +817,7 @@ module fhr_top
     .egress_tlast(egress3_tlast),
     .egress_tvalid(egress3_tvalid),
     .egress_tready(egress3_tready),
-    .scan_clk(core_clock),
+    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[9:8]),
@@ -865,7 +861,7 @@ module fhr_top
     .egress_tlast(egress4_tlast),
     .egress_tvalid(egress4_tvalid),
     .egress_tready(egress4_tready),
-    .scan_clk(core_clock),
+    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[11:10]),
@@ -909,7 +905,7 @@ module fhr_top
     .egress_tlast(egress5_tlast),
     .egress_tvalid(egress5_tvalid),
     .egress_tready(egress5_tready),
-    .scan_clk(core_clock),
+    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[13:12]),
@@ -953,7 +949,7 @@ module fhr_top
     .egress_tlast(egress6_tlast),
     .egress_tvalid(egress6_tvalid),
     .egress_tready(egress6_tready),
-    .scan_clk(core_clock),
+    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[15:14]),
@@ -997,7 +993,7 @@ module fhr_top
     .egress_tlast(egress7_tlast),
     .egress_tvalid(egress7_tvalid),
     .egress_tready(egress7_tready),
-    .scan_clk(core_clock),
+    .scan_clk(scan_clk),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[17:16]),
