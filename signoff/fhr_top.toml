@@ -5,7 +5,7 @@ design = "designs/fhr_top.json"
 
 [files]
 synth = "build/fhr_top/synth/synth.v"
-def = "build/fhr_top/3_3_place.def"
+def = "build/fhr_top/6_final.def"
 gds = "build/fhr_top/6_final.gds"
 
 # Board drive and load of every port, clocks included
@@ -51,6 +51,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched after placement, and its scan outputs are tied low in the RTL"
+
+[[allow]]
+what = "constant_output"
+names = ["resp_tkeep"]
+reason = "the interface specification fixes resp_tkeep at 4'hF"
+
+[[allow]]
+what = "unread_input"
+names = ["ingest_tkeep"]
+reason = "the interface specification checks ingest_tkeep only on configuration packets, whose payload lies in the low twelve bytes"
+
+# The partitions synchronize the core reset in each of their clocks.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_port*.core_rst_n"]
+reason = "the core reset passes straight to each partition, which releases it through its own reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+reason = "scan inputs pass straight to the chains and are captured only in shift, where the tester drives them on scan_clk; in the functional modes scan_en holds every scan flop on its data input"
 
 [[crossing]]
 scheme = "reset"

@@ -57,6 +57,33 @@ foreach inst [$block getInsts] {
 set columns [lsort -integer [dict keys $sram_pins]]
 puts "cts: [expr {2 * [llength $columns]}] SRAM clock pins taken off the root"
 
+# Give the partitions' scan pins a net of their own
+# In shift the partitions' chains must switch with the top's registers, which
+# take scan_clk through the test mux and the whole core trunk. Their scan pins
+# leave the scan_clk net here and are delayed to match once the trunk stands.
+set scan_net [$block findNet scan_clk]
+set scan_port_pins {}
+foreach iterm [$scan_net getITerms] {
+  if {[regexp {^u_port\d+$} [[$iterm getInst] getName]]} {
+    lappend scan_port_pins $iterm
+  }
+}
+foreach iterm $scan_port_pins {
+  $iterm disconnect
+}
+set scan_port_net [odb::dbNet_create $block scan_clk_ports]
+$scan_port_net setSigType CLOCK
+set scan_port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] scan_clk_ports_root]
+set scan_pin_box [[$block findBTerm scan_clk] getBBox]
+$scan_port_buffer setLocation [expr {[$scan_pin_box xMax] + 2000}] [$scan_pin_box yMin]
+$scan_port_buffer setPlacementStatus PLACED
+[$scan_port_buffer findITerm A] connect $scan_net
+[$scan_port_buffer findITerm Y] connect $scan_port_net
+foreach iterm $scan_port_pins {
+  $iterm connect $scan_port_net
+}
+puts "cts: [llength $scan_port_pins] partition scan pins on their own net"
+
 # Find the column centres
 set column_x [dict create]
 foreach column $columns {
@@ -179,7 +206,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
 set tree_nets [lmap column $loaded_columns {[dict get $register_roots $column] getName}]
-lappend tree_nets [[[[$block findInst u_time_clock_mux.u_cell] findITerm Y] getNet] getName] scan_clk
+lappend tree_nets [[[[$block findInst u_time_clock_mux.u_cell] findITerm Y] getNet] getName] scan_clk scan_clk_ports
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
@@ -253,7 +280,7 @@ proc tree_registers {net} {
 proc delay_pin {pin delay name} {
   set target [expr {[get_property [get_pins $pin] arrival_max_rise] + $delay}]
   set count 0
-  while {[get_property [get_pins $pin] arrival_max_rise] < $target - 12.0 && $count < 40} {
+  while {[get_property [get_pins $pin] arrival_max_rise] < $target - 12.0 && $count < 80} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -buffer_name ${name}_$count -net_name ${name}_net$count
     estimate_parasitics -placement
     incr count
@@ -277,6 +304,20 @@ foreach column $columns {
     $column [dict get $column_arrival $column] [dict get $port_arrival $column] $balance_target $column_buffers $port_buffers]
 }
 puts [format "cts: partition latency %.1f ps from its view" $port_latency]
+
+# Delay each partition's scan pin to its core pin's arrival in shift
+# In shift scan_clk enters the trunk at the test mux, so a partition's core
+# pin then sees the mux's scan input plus the trunk from the mux to that pin.
+set mux_scan [get_property [get_pins u_core_clock_mux.u_cell/B1] arrival_max_rise]
+set mux_core [get_property [get_pins u_core_clock_mux.u_cell/A1] arrival_max_rise]
+foreach column $columns {
+  set core_pin [get_property [get_pins u_port$column/core_clk] arrival_max_rise]
+  set scan_pin [get_property [get_pins u_port$column/scan_clk] arrival_max_rise]
+  set shift_target [expr {$mux_scan + $core_pin - $mux_core}]
+  set scan_buffers [delay_pin u_port$column/scan_clk [expr {$shift_target - $scan_pin}] scan_delay$column]
+  puts [format "cts: partition %d scan pin %.1f ps, its core pin in shift %.1f ps: %d delay buffers" \
+    $column $scan_pin $shift_target $scan_buffers]
+}
 
 # Collect the core tree's nets above the clock gates
 set core_root [get_full_name [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]]]
