@@ -190,6 +190,19 @@ foreach row [$block getRows] {
   }
 }
 
+# Keep the placer out of the row gap under each partition's ring pins
+# The read buses rise there from the ring channel to the partition, and logic
+# placed in their way overflowed the gap in global and detailed routing. The
+# blockages are soft, so legalization may still use them.
+set ring_half_span 28.0
+dict for {port inst} $partitions {
+  lassign [box_um $inst] west bottom east
+  set centre [expr {($west + $east) / 2}]
+  set blockage [odb::dbBlockage_create $block [expr {round(($centre - $ring_half_span) * $dbu)}] \
+    [expr {round($sram_top * $dbu)}] [expr {round(($centre + $ring_half_span) * $dbu)}] [expr {round($bottom * $dbu)}]]
+  $blockage setSoft
+}
+
 # Keep rows in the north band only over the egress pins
 # Only the egress port buffers belong there. Elsewhere the band would draw
 # column registers into long detours over the partitions.

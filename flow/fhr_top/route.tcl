@@ -133,9 +133,52 @@ report_tns -min
 write_def $build/5_1_grt.def
 puts "route: wrote $build/5_1_grt.def"
 
-# Route in detail
+# Route in detail, and mend the markers left
 detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
   -output_drc [file normalize $build/logs/route_drc.rpt] -verbose 1
+set markers [finish_route]
+puts "route: $markers markers left after mending"
+
+# Route the nets of any marker left once more
+# A short that the router cannot mend in place goes when both nets lose
+# their wires and are routed again from fresh guides.
+proc marker_nets {report} {
+  set names {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {$name ni {VDD VSS}} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $channel
+  lsort -unique $names
+}
+if {$markers > 0} {
+  drt::check_drc -output_file $build/logs/route_left.rpt
+  set repair_nets [marker_nets $build/logs/route_left.rpt]
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $repair_nets {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    # Touch one pin so that the incremental global route takes the net up
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+    -output_drc [file normalize $build/logs/route_drc.rpt] -verbose 1
+  set markers [finish_route]
+  puts "route: $markers markers left after routing [llength $repair_nets] nets again"
+}
 write_def $build/5_2_route.def
 puts "route: wrote $build/5_2_route.def"
 
@@ -161,6 +204,12 @@ drt::check_drc -output_file $build/logs/fill_drc.rpt
 
 # Extract the wires for timing
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/5_3_fill.spef
-puts "route: wrote $build/5_3_fill.spef"
+# A layout with a short or an open gets no parasitics, and the steps that
+# need them stop at the missing file.
+file delete $build/5_3_fill.spef
+if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
+  puts "route: no parasitics: $message"
+} else {
+  write_spef $build/5_3_fill.spef
+  puts "route: wrote $build/5_3_fill.spef"
+}
