@@ -66,6 +66,16 @@ signoff:
 	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff \
 	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(TOP_FINAL_DEF)
 
+# Files that a layout step writes beside its main output
+$(CHECK_PORT_SCAN_DEF): $(PORT_PLACED_DEF)
+	@test -s $@
+$(PORT_ROUTED_DEF:.def=.spef): $(PORT_ROUTED_DEF)
+	@test -s $@
+$(TOP_ROUTED_DEF:.def=.spef): $(TOP_ROUTED_DEF)
+	@test -s $@
+$(TOP_VIEWS)/fhr_port.lef: $(TOP_PORT_LIB)
+	@test -s $@
+
 # Layouts that the simulations read
 scan-flush-port scan-flush-port-bad: $(PORT_PLACED_DEF)
 scan-flush-top scan-flush-top-bad xprop-top: $(TOP_PLACED_DEF) $(PORT_PLACED_DEF)
