@@ -4,11 +4,9 @@ BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/Vfhr_tb
 BENCH_RUNS := tb/runs.txt
 BENCH_PERIOD := +period_ns=1.176
-BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-# Cells instantiated by the wrappers in rtl/common
-BENCH_CELL_FILES := $(addprefix $(BENCH_CELLS)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
-  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
+# Logic of the cells that the wrappers in rtl/common place
+BENCH_CELL_FILES := tb/fhr_cells.sv
 
 BENCH_RTL := rtl/common/fhr_pkg.sv $(filter-out rtl/common/fhr_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv)) sim/fakeram7_256x256.sv
@@ -16,7 +14,7 @@ BENCH_TB := tb/fhr_frame_pkg.sv tb/fhr_scoreboard_pkg.sv tb/fhr_ingest_driver.sv
   tb/fhr_response_monitor.sv tb/fhr_tb.sv
 
 BENCH_FLAGS := --binary --timing --top-module fhr_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -j 4 --Mdir $(BENCH_DIR)/obj
+  -Wno-MULTIDRIVEN -j 4 --Mdir $(BENCH_DIR)/obj
 
 .PHONY: bench bench-one bench-build
 

@@ -23,6 +23,9 @@ package fhr_scoreboard_pkg;
   localparam int STATUS_MALFORMED = 3;
   localparam int STATUS_ANY = -1;
 
+  // Ticks from a window's opening to the first beat of a frame that waited for it
+  localparam int PUNCTUAL_TICKS = 4;
+
   // Ingest packet
 
   class fhr_packet;
@@ -142,6 +145,9 @@ package fhr_scoreboard_pkg;
     bit frame_open[8];
     bit vector_check;
     logic [79:0] vector_expect[8][$];
+    bit punctual[int];
+    bit must_drop[int];
+    int punctual_checked;
 
     bit verbose;
 
@@ -161,6 +167,7 @@ package fhr_scoreboard_pkg;
       core_reset_ns = 0;
       judging = 0;
       vector_check = 0;
+      punctual_checked = 0;
       response_ready_percent = 100;
       ingest_gap_percent = 0;
       ref_time = '0;
@@ -359,6 +366,12 @@ package fhr_scoreboard_pkg;
       if (time_before(section.closing, ref_time - 32'd8)) section.outcome = OUTCOME_NONE;
       else if (time_before(section.closing, ref_time + 32'd4096)) section.outcome = OUTCOME_MAYBE;
       if (time_state != STATE_RUNNING && section.outcome == OUTCOME_NONE) section.outcome = OUTCOME_MAYBE;
+
+      // The test knows these windows exactly
+      if (time_state == STATE_RUNNING && port_state[section.port] == STATE_RUNNING) begin
+        if (punctual.exists(section.serial)) section.outcome = OUTCOME_FULL;
+        if (must_drop.exists(section.serial)) section.outcome = OUTCOME_NONE;
+      end
       pending[section.port].push_back(section);
     endfunction
 
@@ -572,9 +585,11 @@ package fhr_scoreboard_pkg;
 
     // Egress frames
     realtime frame_begin_ns[8];
+    logic [31:0] frame_begin_ref[8];
 
     function void frame_start(int port);
       frame_begin_ns[port] = $realtime;
+      frame_begin_ref[port] = ref_time;
       if (time_lost_ns > time_back_ns && $realtime > time_lost_ns + 150.0)
         fail($sformatf("port %0d started a frame while time is invalid", port));
     endfunction
@@ -624,6 +639,7 @@ package fhr_scoreboard_pkg;
         seq_slack[section.entry]++;
       end
       check_release_order(port, section, found);
+      check_window(port, section);
       for (int k = found - 1; k >= 0; k--) begin
         if (pending[port][k].entry == section.entry) pending[port].delete(k);
       end
@@ -692,6 +708,26 @@ package fhr_scoreboard_pkg;
       end
     endfunction
 
+    // The port time lags the reference, so no frame may start before its
+    // window opens by the reference. A frame that waited at the gate must
+    // start as the window opens.
+    function void check_window(int port, fhr_section section);
+      logic [31:0] lag;
+      if (section.outcome == OUTCOME_NONE) return;
+      lag = frame_begin_ref[port] - section.opening;
+      if (time_before(frame_begin_ref[port], section.opening))
+        fail($sformatf("port %0d started %s at reference %08h, %0d ticks before its window opens at %08h", port,
+                       section.name(), frame_begin_ref[port], -int'(lag), section.opening));
+      else if (punctual.exists(section.serial)) begin
+        punctual_checked++;
+        if (verbose) note($sformatf("port %0d %s started %0d ticks after its window opened", port, section.name(),
+                                    lag));
+        if (lag > PUNCTUAL_TICKS)
+          fail($sformatf("port %0d started %s %0d ticks after its window opened at %08h, at most %0d allowed", port,
+                         section.name(), lag, section.opening, PUNCTUAL_TICKS));
+      end
+    endfunction
+
     // Among head sections that were eligible before this one was written, none may have an earlier window.
     function void check_release_order(int port, fhr_section chosen, int position);
       bit seen_entry[int];
@@ -717,6 +753,8 @@ package fhr_scoreboard_pkg;
         fhr_section section;
         section = pending[port][k];
         if (section.outcome == OUTCOME_ABORT || section.outcome == OUTCOME_MAYBE) begin
+          // The frame used an ecpriSeqid that its bytes do not show
+          seq_known[section.entry] = 0;
           if (section.outcome == OUTCOME_ABORT) pending[port].delete(k);
           return;
         end

@@ -350,7 +350,7 @@ module fhr_tb;
   endtask
 
   // Wait until every configuration packet handed to the ingest has its response
-  task automatic cfg_sync();
+  task automatic cfg_sync(int limit = 100000);
     int cycles;
     bit waiting;
     cycles = 0;
@@ -359,7 +359,7 @@ module fhr_tb;
       waiting = board.expected.size() > 0 || (u_ingest.current != null && u_ingest.current.user[0]);
       foreach (ingest_queue[k]) waiting |= ingest_queue[k].user[0];
       cycles++;
-      if (cycles == 100000) begin
+      if (cycles == limit) begin
         board.fail($sformatf("configuration did not complete, %0d responses owed", board.expected.size()));
         return;
       end
@@ -381,7 +381,7 @@ module fhr_tb;
     endcase
   endfunction
 
-  // Build a section and split it into fragments, cut short at word_limit if given
+  // Build a section and split it into fragments, cut short or padded with noise to word_limit if given
   function automatic int build_section(logic [15:0] id, int prbs, logic [31:0] symbol, int word_limit,
                                        output fhr_packet out[$]);
     logic [511:0] words[$];
@@ -426,7 +426,11 @@ module fhr_tb;
       end
     end
 
-    if (word_limit > 0 && word_limit < count) count = word_limit;
+    while (words.size() < word_limit) begin
+      for (int k = 0; k < 16; k++) word[32*k +: 32] = $urandom;
+      words.push_back(word);
+    end
+    if (word_limit > 0) count = word_limit;
     first = 0;
     while (first < count) begin
       fhr_packet packet;
@@ -492,20 +496,25 @@ module fhr_tb;
     end
   end
 
-  task automatic wait_ingest_idle();
+  function automatic bit ingest_busy();
     bit busy;
-    do begin
-      @(posedge core_clk);
-      busy = ingest_queue.size() > 0 || u_ingest.current != null;
-      for (int p = 0; p < 8; p++) busy |= port_fragments[p].size() > 0;
-    end while (busy);
+    busy = ingest_queue.size() > 0 || u_ingest.current != null;
+    for (int p = 0; p < 8; p++) busy |= port_fragments[p].size() > 0;
+    return busy;
+  endfunction
+
+  task automatic wait_ingest_idle();
+    do @(posedge core_clk);
+    while (ingest_busy());
   endtask
 
+  // Wait for the stream and every owed frame, at most limit_ns in all
   task automatic drain(realtime limit_ns = 60000.0);
     realtime start;
     traffic_on = 0;
-    wait_ingest_idle();
     start = $realtime;
+    do @(posedge core_clk);
+    while (ingest_busy() && $realtime < start + limit_ns);
     while (board.outstanding() > 0 && $realtime < start + limit_ns) #(100.0);
     #(200.0);
     board.report_missing();
@@ -700,7 +709,7 @@ module fhr_tb;
     real window;
     real total;
     real per_port[8];
-    watchdog_ns = 60000.0;
+    watchdog_ns = 30000.0;
     bring_up();
     configure_all(8'hFF, 2, 4'd9, 1);
     $display("[%t] sustained workload: 8 ports at 25G, W=9, 24/106/273 PRBs", $realtime);
@@ -728,7 +737,7 @@ module fhr_tb;
   task automatic test_narrow();
     real total;
     real per_port[8];
-    watchdog_ns = 40000.0;
+    watchdog_ns = 30000.0;
     bring_up();
     configure_all(8'h81, 2, 4'd4);
     $display("[%t] ports 0 and 7 at W=4", $realtime);
@@ -758,7 +767,7 @@ module fhr_tb;
     logic [31:0] read_only[10] = '{32'h0300, 32'h0321, 32'h0400, 32'h0401, 32'h0402, 32'h0403, 32'h1020,
                                    32'h1427, 32'h1030, 32'h1730};
     logic [7:0] bad_opcodes[4] = '{8'h00, 8'h03, 8'h81, 8'hFF};
-    watchdog_ns = 60000.0;
+    watchdog_ns = 30000.0;
     bring_up();
 
     $display("[%t] reset values", $realtime);
@@ -846,11 +855,23 @@ module fhr_tb;
     board.response_ready_percent = 100;
     cfg_sync();
 
-    $display("[%t] one frame after the register checks", $realtime);
+    $display("[%t] frames after the register checks, one with words beyond its PRBs", $realtime);
     configure_all(8'h01, 1, 4'd9);
     send_section(0, 24, 32'h4000);
+    send_section(0, 1, 32'h4000, 4);
     drain();
-    cfg_read_expect(port_register(0, 'h20), 32'h1);
+    cfg_read_expect(port_register(0, 'h20), 32'h2);
+
+    // Nothing is left in flight, so the write must be answered at once.
+    $display("[%t] Ethernet write on the idle port", $realtime);
+    cfg_write(32'd0, {15'h0, 1'b0, entry_id(0)});
+    cfg_sync();
+    cfg_write(port_register(0, 'h03), 32'h02A5);
+    cfg_sync(1000);
+    cfg_write(32'd0, {15'h0, 1'b1, entry_id(0)});
+    send_section(0, 24, 32'h4000);
+    drain(5000.0);
+    cfg_read_expect(port_register(0, 'h20), 32'h3);
   endtask
 
   // Disable each port's open section once its words have all been read, then enable it again
@@ -908,11 +929,57 @@ module fhr_tb;
     end
   endtask
 
+  // Cut an open section on every entry of every port with a disable, and
+  // enable the entries again, so that each ring is read to its abort mark.
+  // Once the aborted frames are out, every port takes a new Ethernet header,
+  // and every entry then sends a whole section while the rest of its cut
+  // section is discarded.
+  task automatic disable_every_entry();
+    fhr_packet rest[64][$];
+    int aborted[8];
+    logic [31:0] source[8];
+    wait_ingest_idle();
+    for (int p = 0; p < 8; p++) wait_port_idle(p);
+    $display("[%t] every entry of every port cut by a disable", $realtime);
+    for (int p = 0; p < 8; p++) aborted[p] = board.frames_aborted[p];
+    for (int i = 0; i < 64; i++) begin
+      cfg_write(32'(i), {15'h0, 1'b1, entry_id(i)});
+      void'(build_section(entry_id(i), 24, board.ref_time + 32'h4000, 0, rest[i]));
+      ingest_queue.push_back(rest[i].pop_front());
+    end
+    wait_ingest_idle();
+    #(300.0);
+    for (int i = 0; i < 64; i++) cfg_write(32'(i), {15'h0, 1'b0, entry_id(i)});
+    for (int i = 0; i < 64; i++) cfg_write(32'(i), {15'h0, 1'b1, entry_id(i)});
+    cfg_sync();
+    for (int p = 0; p < 8; p++) wait_port_idle(p);
+    for (int p = 0; p < 8; p++) begin
+      if (board.frames_aborted[p] < aborted[p] + 8)
+        board.fail($sformatf("port %0d sent %0d aborted frames for 8 cut sections", p,
+                             board.frames_aborted[p] - aborted[p]));
+    end
+
+    // Each port's last frame ended on an abort token, and its header must still change.
+    $display("[%t] Ethernet header of every port changed after its aborted frames", $realtime);
+    for (int i = 0; i < 64; i++) cfg_write(32'(i), {15'h0, 1'b0, entry_id(i)});
+    for (int p = 0; p < 8; p++) begin
+      source[p] = $urandom;
+      cfg_write(port_register(p, 'h04), source[p]);
+    end
+    cfg_sync(2000);
+    for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h04), source[p]);
+    for (int i = 0; i < 64; i++) begin
+      cfg_write(32'(i), {15'h0, 1'b1, entry_id(i)});
+      while (rest[i].size() > 0) ingest_queue.push_back(rest[i].pop_front());
+      send_section(i, 2, 32'h4000);
+    end
+  endtask
+
   task automatic test_discard();
     logic [31:0] data;
     fhr_packet fragments[$];
     int words;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 30000.0;
     bring_up();
     configure_all(8'h0F, 2, 4'd9);
 
@@ -987,6 +1054,7 @@ module fhr_tb;
     send_section(24, 24, 32'h4000);
     send_section(9, 24, 32'h4000);
     disable_after_read(2);
+    disable_every_entry();
     drain();
     cfg_read(32'h0400, data);
     $display("DISCARD_COUNT %0d", data);
@@ -1002,7 +1070,7 @@ module fhr_tb;
     int log_size;
     int late;
     logic [31:0] data;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 40000.0;
     bring_up(60.0, 32'h0000_2000);
     configure_all(8'hFF, 8, 4'd9);
 
@@ -1068,6 +1136,10 @@ module fhr_tb;
                                data, board.frames_sent[8 * p + e], late));
       end
     end
+
+    // Every ring is empty once its sections are sent
+    for (int i = 0; i < 64; i++) cfg_expect(8'h02, 32'h0300 + 32'(i), 32'h0, STATUS_OK, 32'h0, '1);
+    cfg_sync();
   endtask
 
   // Fill every eAxC of every port while time is invalid. Once time returns,
@@ -1085,31 +1157,46 @@ module fhr_tb;
     int best;
     int other;
     int previous;
+    int rank[8][$];
+    int position[$];
 
     drain();
     for (int p = 0; p < 8; p++) begin
       burst[p] = (p + 3 * round + 5) % 8;
       log_start[p] = board.port_log[p].size();
       for (int e = 0; e < 8; e++) begin
-        window_open[p][e] = (e == burst[p]) ? 16'h2300 : 16'($urandom_range(16'h2400, 16'hFFFF));
+        window_open[p][e] = (e == burst[p]) ? 16'h7300 : 16'($urandom_range(16'h7400, 16'hFFFF));
         cfg_write(port_register(p, 'h10 + e), 32'(window_open[p][e]));
         cfg_write(port_register(p, 'h18 + e), 32'h0);
       end
     end
     cfg_sync();
 
-    $display("[%t] reference lost, four sections queued in every eAxC", $realtime);
+    $display("[%t] reference lost, short sections queued in every eAxC", $realtime);
     @(negedge time_clk);
     time_ref_valid = 1'b0;
     time_lost();
     #(400.0);
     cfg_read_expect(32'h0401, 32'h0);
-    base = board.ref_time + 32'h2200;
+    // The windows open in one shuffled eAxC order in the first two of four
+    // turns and in the reverse order in the last two, and the eAxC whose ring
+    // is overrun later takes part in the first and third. So between two
+    // sections of any eAxC every other eAxC sends one, every pair of heads
+    // changes order in the precedence matrix, and each eAxC of a pair goes
+    // first somewhere. The openings lie far enough back to set bit 14.
+    base = board.ref_time - 32'h6000;
+    for (int p = 0; p < 8; p++) begin
+      rank[p].delete();
+      for (int e = 0; e < 8; e++) rank[p].push_back(e);
+      rank[p].shuffle();
+    end
     for (int k = 0; k < 4; k++) begin
       for (int p = 0; p < 8; p++) begin
         for (int e = 0; e < 8; e++) begin
-          if (e == burst[p]) continue;
-          symbol = base + 32'($urandom_range(254));
+          if (e == burst[p] && k % 2 == 1) continue;
+          position = rank[p].find_first_index(x) with (x == e);
+          if (k >= 2) position[0] = 7 - position[0];
+          symbol = base + 32'(32 * k + 4 * position[0] + $urandom_range(2)) + 32'(window_open[p][e]);
           serial = build_section(entry_id(8 * p + e), $urandom_range(1, 3), symbol, 0, fragments);
           foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
           serials[p][e].push_back(serial);
@@ -1124,15 +1211,16 @@ module fhr_tb;
     $display("[%t] two 24-PRB sections to one eAxC of each port", $realtime);
     for (int p = 0; p < 8; p++) begin
       for (int k = 0; k < 2; k++) begin
-        serial = build_section(entry_id(8 * p + burst[p]), 24, base + 32'd255, 0, fragments);
+        symbol = base + 32'd200 + 32'(window_open[p][burst[p]]);
+        serial = build_section(entry_id(8 * p + burst[p]), 24, symbol, 0, fragments);
         foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
         serials[p][burst[p]].push_back(serial);
-        opening[p][burst[p]].push_back(base + 32'd255 - 32'(window_open[p][burst[p]]));
+        opening[p][burst[p]].push_back(base + 32'd200);
       end
     end
     #(200.0);
     time_valid_on();
-    drain();
+    drain(8000.0);
 
     // Replay the release rule on the queues and compare with what was sent.
     // The next section may be chosen while the last one is still its ring's
@@ -1170,7 +1258,7 @@ module fhr_tb;
   endtask
 
   task automatic test_ring_reset();
-    watchdog_ns = 60000.0;
+    watchdog_ns = 30000.0;
     bring_up();
     configure_all(8'hA8, 2, 4'd9);
     traffic_ports = 8'hA0;
@@ -1204,7 +1292,7 @@ module fhr_tb;
   endtask
 
   task automatic test_reset_alone();
-    watchdog_ns = 60000.0;
+    watchdog_ns = 30000.0;
     bring_up();
     configure_all(8'hFF, 2, 4'd9);
     traffic_ports = 8'hFF;
@@ -1293,7 +1381,7 @@ module fhr_tb;
   task automatic test_reset_min();
     realtime step;
     int which;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 40000.0;
     $display("[%t] every reset together for 50 ns from the start", $realtime);
     bring_up(50.0, 32'hFFFF_F000, 0);
     configure_all(8'hFF, 2, 4'd9);
@@ -1368,15 +1456,79 @@ module fhr_tb;
     drain();
   endtask
 
+  // Give eAxC 2 and 3 of every port every mantissa width between them, and
+  // eAxC 5 a window of no length. eAxC 2 to 4 keep the reset windows.
+  task automatic configure_windows();
+    for (int p = 0; p < 8; p++) begin
+      cfg_write(port_register(p, 'h18 + 5), 32'h0200);
+      cfg_write(port_register(p, 'h08 + 2), 32'(2 * p));
+      cfg_write(port_register(p, 'h08 + 3), 32'(2 * p + 1));
+      for (int e = 2; e < 6; e++) cfg_write(32'(8 * p + e), {15'h0, 1'b1, entry_id(8 * p + e)});
+    end
+    cfg_sync();
+  endtask
+
+  // Queue sections on idle ports whose windows open in the near future, each
+  // of which must start as its window opens. The fourth is a two-PRB frame
+  // of eAxC 4. Behind it a section of eAxC 5 opens one tick later and closes
+  // at once, so it reaches the gate after its window and must be dropped.
+  task automatic send_windowed();
+    logic [31:0] start;
+    logic [31:0] opening;
+    int entry;
+    int prbs;
+    int serial;
+    fhr_packet fragments[$];
+    traffic_on = 0;
+    wait_ingest_idle();
+    for (int p = 0; p < 8; p++) wait_port_idle(p);
+    start = board.ref_time;
+    $display("[%t] sections in windows opening from %08h", $realtime, start + 32'd60);
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 7; k++) begin
+        opening = start + 32'd60 + 32'(14 * k) + 32'($urandom_range(3));
+        entry = 8 * p + 2 + (k + k / 4) % 2;
+        prbs = $urandom_range(1, 2);
+        if (k == 3) begin
+          opening = start + 32'd102;
+          entry = 8 * p + 4;
+          prbs = 2;
+        end
+        serial = build_section(entry_id(entry), prbs, opening + 32'h0200, 0, fragments);
+        board.punctual[serial] = 1;
+        foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+        if (k == 3) begin
+          serial = build_section(entry_id(8 * p + 5), 1, opening + 32'h0201, 0, fragments);
+          board.must_drop[serial] = 1;
+          foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+        end
+      end
+    end
+    wait_ingest_idle();
+
+    // Fail at once a section that missed its window, rather than wait for the watchdog
+    while (time_before(board.ref_time, start + 32'd170)) #(50.0);
+    for (int p = 0; p < 8; p++) begin
+      foreach (board.pending[p][k]) begin
+        if (board.pending[p][k].outcome == OUTCOME_FULL && board.punctual.exists(board.pending[p][k].serial))
+          board.fail($sformatf("port %0d did not send %s in its window", p, board.pending[p][k].name()));
+      end
+    end
+    for (int p = 0; p < 8; p++) wait_port_idle(p);
+    $display("[%t] %0d frames checked against their windows", $realtime, board.punctual_checked);
+  endtask
+
   task automatic test_time();
-    watchdog_ns = 60000.0;
+    watchdog_ns = 30000.0;
     bring_up();
     configure_all(8'hFF, 2, 4'd9);
+    configure_windows();
+    send_windowed();
     traffic_ports = 8'hFF;
     traffic_prbs = '{24, 106};
     traffic_backlog = 2;
     traffic_on = 1;
-    #(500.0);
+    #(400.0);
 
     // Sections wait in the rings while time is invalid, so the stream must hold no fragment that could stall.
     $display("[%t] reference lost", $realtime);
@@ -1387,10 +1539,10 @@ module fhr_tb;
     time_lost();
     #(400.0);
     cfg_read_expect(32'h0401, 32'h0);
-    #(400.0);
+    #(300.0);
     time_valid_on();
     traffic_on = 1;
-    #(500.0);
+    #(400.0);
 
     $display("[%t] time reset", $realtime);
     traffic_on = 0;
@@ -1404,10 +1556,13 @@ module fhr_tb;
     @(negedge time_clk);
     time_rst_n = 1'b1;
     time_valid_on_now();
+
+    // The offset is taken again, and the port time must follow the reference as before.
+    send_windowed();
     traffic_on = 1;
     #(300.0);
     drain();
-    for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h30), 32'h0);
+    for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h30), 32'h2);
   endtask
 
   // Count egress clock cycles on every port against the selected rate
@@ -1430,7 +1585,7 @@ module fhr_tb;
     logic rate[8];
     int switches[8];
     longint edges[8];
-    watchdog_ns = 80000.0;
+    watchdog_ns = 40000.0;
     bring_up();
     configure_all(8'hFF, 2, 4'd9);
     traffic_ports = 8'hFF;
@@ -1501,7 +1656,7 @@ module fhr_tb;
   task automatic test_backpressure();
     logic [31:0] data;
     longint stalls;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 40000.0;
     bring_up();
     configure_all(8'hFF, 2, 4'd9);
     for (int p = 0; p < 8; p++) board.egress_ready_percent[p] = $urandom_range(50, 90);
@@ -1529,7 +1684,7 @@ module fhr_tb;
     #(500.0);
     board.response_ready_percent = 50;
     #(300.0);
-    drain(80000.0);
+    drain(30000.0);
   endtask
 
   task automatic test_vectors();
@@ -1537,7 +1692,7 @@ module fhr_tb;
     fhr_packet packet;
     int count;
     int frames;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 30000.0;
     $readmemh("tests/cases/fhr_ingest.hex", ingest_records);
     $readmemh("tests/cases/fhr_egress.hex", frame_records);
     count = int'(ingest_records[0][31:0]);

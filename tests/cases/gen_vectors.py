@@ -16,16 +16,17 @@ START_TIME = 0x7FFFF000
 AHEAD = 0x6000
 FRAGMENT_BEATS = 16
 
-# Mantissa width code and PRB counts of each port's sections, in order
+# Mantissa width codes of eAxC 0 and 1 and the PRB counts of each port's
+# sections, which alternate between the two. Every code from 0 to 15 is used.
 PLAN = [
-    (9, [1, 24, 3, 106]),
-    (4, [24, 1, 50]),
-    (1, [3, 273, 2]),
-    (0, [1, 24]),
-    (15, [24, 5]),
-    (8, [50, 1, 24]),
-    (2, [24, 12]),
-    (12, [7, 24, 106]),
+    ((9, 3), [1, 24, 24, 106]),
+    ((4, 5), [24, 1, 50, 24]),
+    ((6, 1), [3, 273, 24, 2]),
+    ((0, 7), [1, 24, 24]),
+    ((15, 10), [24, 5, 12, 24]),
+    ((8, 11), [50, 1, 24, 24]),
+    ((2, 13), [24, 12, 7, 24]),
+    ((12, 14), [7, 24, 50, 24]),
 ]
 
 
@@ -87,14 +88,14 @@ def main():
     # Configure every port, then enable two eAxC on each
     print("configuration packets")
     configs = []
-    for port, (width, _) in enumerate(PLAN):
+    for port, (widths, _) in enumerate(PLAN):
         config = fhr_ref.PortConfig()
         config.eth_dst_hi = 0x0200 | port
         config.eth_dst_lo = rng.getrandbits(32)
         config.eth_src_hi = 0x0280 | port
         config.eth_src_lo = rng.getrandbits(32)
         config.vlan_tci = rng.getrandbits(16)
-        config.mantissa_width = [width] * 8
+        config.mantissa_width = list(widths) + [9] * 6
         config.window_open = [0xFFFF] * 8
         config.window_close = [0] * 8
         configs.append(config)
@@ -102,7 +103,7 @@ def main():
         writes = [(base + 1, config.eth_dst_hi), (base + 2, config.eth_dst_lo), (base + 3, config.eth_src_hi),
                   (base + 4, config.eth_src_lo), (base + 5, config.vlan_tci)]
         for e in range(2):
-            writes += [(base + 0x08 + e, width), (base + 0x10 + e, 0xFFFF), (base + 0x18 + e, 0)]
+            writes += [(base + 0x08 + e, widths[e]), (base + 0x10 + e, 0xFFFF), (base + 0x18 + e, 0)]
         for address, data in writes:
             ingest.append(ingest_record(config_beat(tag, 1, address, data), 1, True))
             tag += 1
@@ -116,13 +117,14 @@ def main():
     print("sections")
     fragments = []
     serial = 0
-    for port, (width, sizes) in enumerate(PLAN):
+    for port, (widths, sizes) in enumerate(PLAN):
         queue = []
         sequence = [0, 0]
-        corners = corner_prbs(width)
         frames = []
         for index, prbs in enumerate(sizes):
             e = index % 2
+            width = widths[e]
+            corners = corner_prbs(width)
             entry = 8 * port + e
             symbol = (START_TIME + AHEAD + 16 * index) & 0xFFFFFFFF
             header = fhr_ref.make_header(symbol, entry_id(entry), 0x10000000 | (serial << 8),
