@@ -3,7 +3,7 @@ Lucerne-FHR integration notes
 
 Lucerne-FHR is delivered as one hard block, ``fhr_top``, which contains eight
 hardened ``fhr_port`` partitions and sixteen ``fakeram7_256x256`` SRAMs. Its
-outline is about 760 x 169 um in ASAP7, with the long axis east to west. You
+outline is 733.97 x 234.90 um in ASAP7, with the long axis east to west. You
 place it between the SerDes and MAC ring to the north and the DDR subsystem to
 the south. The ports and their behaviour are given in the Lucerne-FHR
 interface specification. These notes give what you need to place, clock,
@@ -69,7 +69,7 @@ Clocks
      - What the chip must provide
    * - core_clk
      - 850 MHz
-     - from the chip PLL. The block's tree has 595 ps of insertion delay.
+     - from the chip PLL. The block's tree was planned at 595 ps of insertion delay; the routed top of run 14 has more (see the README).
    * - port_clk_25_N
      - 390.625 MHz
      - from the MAC of port N
@@ -184,5 +184,4 @@ them as estimates:
 * The SRAM timing (218 ps clock to output) and the hold offsets of the SRAM
   clocks, from the typical-only SRAM model with a 10% derate.
 * The SRAM power of 3.5 mW each and the IR drop that depends on it.
-* The outline and partition sizes, until the first placed partition.
-* The partitions' timing views in the top, until the partitions are routed.
+* The block's clock insertion delay, until the top's tree is closed.

@@ -468,19 +468,21 @@ corrects them.
    * - aspect ratio
      - 760 / 169 = 4.5
 
-The first placed partition corrected these estimates. Synthesis gave 30,628
-cells with 5,149 um2 of cell area, 1.3 times the planned count, so at 58% with
-scan the partition core is 106.4 x 95.9 um and its die 108.5 x 98.0 um. The
-core is drawn at 0.9 height to width, because a flatter partition stretches
-the partition row far beyond the SRAM row. With the SRAM row at 707 um and
-every channel at 11.68 um or less, the outline is 918.0 x 199.5 um (4.6:1), and
-the end pairs stand 80 um off their partitions' centres instead of 15.75 um.
-Runs 03 and 04 in the run records hold these figures.
+The placed partitions corrected these estimates. Synthesis gave about 30,500
+cells with 5,906 um2 of cell area with scan, 1.3 times the planned count, so
+at 58% the partition core is 10,190 um2. Drawn square (run 03), the partition
+was 108.5 um wide, the partition row 918 um long against an SRAM row of
+707 um, and the end pairs stood 80 um off their partitions' centres. The
+512-bit read buses then ran sideways over the SRAMs on M6, and the top's first
+global route overflowed (run 08). The core is therefore drawn at 1.5 height to
+width: 82.4 x 123.7 um, a die of 84.56 x 125.82 um, which fits the pair pitch
+of 89.86 um (run 11). The outline is 733.97 x 234.90 um (3.1:1), with every
+pair centred under its partition and every channel at 11.68 um or less (run
+12).
 
-The SRAM row is centred under the partition row. Because the pair pitch
-(90.5 um) is shorter than the column pitch (95 um), pair ``N`` sits
-``15.75 - 4.5 N`` um east of its partition's centre, so the end pairs are
-15.75 um off. Every top channel is at most 12 um wide: the ring channels, the
+The SRAM row is centred under the partition row, and the partitions stand on
+the pair pitch, so every pair is centred under its partition. Every top
+channel is at most 12 um wide: the ring channels, the
 gaps between pairs, the channels between partitions, the gap between the rows
 and the bands along the north and south edges.
 
@@ -496,8 +498,11 @@ write register, arbiter register and notice registers. The macros leave M5 to
 M7 free, and the 512-bit buses from the ingest band and to the partitions run
 over them on those layers.
 
-The partition's core-side boundary has about 690 pins, which fill 37% of the
-1,854 M5 tracks (48 nm pitch) along its 89 um south edge. Inside a partition
+The partition's core-side boundary has 767 pins on M5 along its 84.56 um
+south edge. The ring ports take the centre 56 um, right over the ring
+channel, so that the read buses rise straight from the channel to the pins;
+spread over the whole edge they overflowed the row gap's M6 in the top's
+global route (run 12). Inside a partition
 the data flows from south to north. The core-side logic fills the southern
 part, the egress FIFO sits in the middle, and the gate and egress registers
 sit along the north edge beside the egress and port clock pins.
@@ -547,6 +552,24 @@ hold figures are estimates because they rest on the typical-only SRAM model.
 The port clocks enter on the north edge beside their egress pins and travel a
 few micrometres into their partition. ``time_clk`` reaches only the timing unit
 in the ingest band.
+
+As built (runs 12 and 14), the trunk is binary with arms of equal length: a
+root buffer at the centre of the ingest band, two repeaters on each of the two
+180 um arms, one on each 90 um arm and one tap under each column, so that
+every tap has the same five buffer stages. Each tap feeds its partition's
+clock pins through two repeaters and its column's registers through a root of
+their own, under which the tree builder builds the column tree once the gated
+branches of the column stand. A column's registers then come in as late as
+its deepest gated branch, and a partition's registers a view's latency
+(276 ps) after its pin. Delay buffers at each column root and each partition
+feed bring all of them to the latest. In run 14 that is the partitions, at
+661 ps at the slow corner in the placement estimate, against the plan's
+595 ps; where the deep gated branches of the ingest and configuration
+registers happened to fall in one column, a build of the same scripts came to
+984 ps. The partitions' scan pins take scan_clk from
+its port on a net of their own, delayed to the arrival that their core pins
+have in shift, and the top's chains are stitched again by clock leaf after
+the tree.
 
 Power grid
 ----------

@@ -123,6 +123,56 @@ read +106.3 ps and 46,231 cells.
      - n/a
      - n/a
      - bench 12 of 12 runs, 198.99 Gb/s; mutants 26 of 30 and 17 of 20
+   * - 11
+     - fhr_port
+     - filled, extracted
+     - +132.4 ps
+     - 0
+     - +4.2 ps (fast corner)
+     - not reported
+     - 0
+     - die 84.56 x 125.82 um, 58.0% sized, 66.6% routed
+   * - 12
+     - fhr_top
+     - filled, extracted
+     - +94.6 ps
+     - 0
+     - +7.5 ps (fast); shift -403.6 ps
+     - 3,549
+     - 0
+     - outline 733.97 x 234.90 um (3.1:1)
+   * - 13
+     - fhr_port
+     - whole sign-off
+     - +133.7 ps
+     - 0
+     - +2.1 ps (shift, fast)
+     - not reported
+     - 0
+     - 40,243 cells, 6,806 um2, 67.2%; FAIL on one gate-level run
+
+Areas for the die goal
+----------------------
+
+These are the placed areas from which the die area can be fixed as a goal.
+Cell areas count standard cells with taps; macro areas are their outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cell area
+     - Routed cell area
+     - Outline
+   * - fhr_port
+     - 6,298 um2 in a 10,190 um2 core, 62% (run 11)
+     - 6,806 um2, 67.2% (run 13)
+     - 84.56 x 125.82 um, 10,640 um2
+   * - fhr_top, own cells
+     - 5,722 um2 of movable cells (run 14, placement)
+     - see run 14
+     - 733.97 x 234.90 um, 172,409 um2, with eight partitions (85,119 um2)
+       and sixteen SRAMs (44,688 um2)
 
 Records
 -------
@@ -138,3 +188,6 @@ Records
    08_top_route
    09_port_signoff
    10_function_checks
+   11_narrow_partition
+   12_top_trunk_route
+   13_port_signoff
