@@ -150,6 +150,15 @@ read +106.3 ps and 46,231 cells.
      - not reported
      - 0
      - 40,243 cells, 6,806 um2, 67.2%; FAIL on one gate-level run
+   * - 14
+     - fhr_top
+     - whole sign-off
+     - +27.7 ps
+     - 0
+     - +6.1 ps (fast); shift -268.1 ps
+     - 3,459
+     - 2 open nets
+     - outline 733.97 x 234.90 um, 8,173 um2 of own cells; FAIL
 
 Areas for the die goal
 ----------------------
@@ -170,7 +179,7 @@ Cell areas count standard cells with taps; macro areas are their outlines.
      - 84.56 x 125.82 um, 10,640 um2
    * - fhr_top, own cells
      - 5,722 um2 of movable cells (run 14, placement)
-     - see run 14
+     - 8,173 um2 (run 14)
      - 733.97 x 234.90 um, 172,409 um2, with eight partitions (85,119 um2)
        and sixteen SRAMs (44,688 um2)
 
@@ -191,3 +200,4 @@ Records
    11_narrow_partition
    12_top_trunk_route
    13_port_signoff
+   14_top_signoff
