@@ -68,6 +68,22 @@ domain, which the functional modes do not time, are paths of one clock in
 shift, with the time tree some 600 ps ahead of the balanced core tree, and
 the shift repair before routing did not hold at the extracted wires.
 
-What was not finished when this record was written is listed in the README
-under the top's sign-off; the figures above are those that the run had
+::
+
+    OPEN  gatesim      22 of 24 items passed
+            fail synth/test=rate,seed=10: fails from seed3: ... egress5_clk
+            ran 59 cycles in a port reset at 10G
+            fail final/test=rate,seed=10: the same
+
+The gate-level miss is the partition's rate-mux fault, seen through the top:
+the mux's slow side drops its acknowledge for one cycle when the
+synchronized grant falls in the cycle in which the synchronized reset
+arrives, and the fast clock then runs through a reset at 10G. The bench's
+own rate run fails the same way in RTL on about 40% of other seeds.
+
+The run was not finished when this pass landed, 80 minutes after it
+started. The DRC deck had judged 75 of its 356 windows, and the mutant
+check and the timing audits behind the clocks, sdc, constrained and
+exceptions checks were still running, so the run has no verdict and levels
+and record were not reached. Its figures above are those that it had
 printed.
