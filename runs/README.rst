@@ -12,6 +12,12 @@ was placed again from a clean checkout by the landing checks of commit
 106b2f6, and its row gives that build: a build over stale partition views had
 read +106.3 ps and 46,231 cells.
 
+From run 11 on, slack is the worst over every mode and corner on extracted
+wires, hold at the fast corner unless the row says otherwise. Runs 11 and 13
+are of the partition of commit 1d62a14 with the RTL of commit 3eccec1, run 12
+of the top of commit bb6ce23, and run 14 of the top of commit c1bfa56 with
+the RTL of the freeze (6584b35).
+
 .. list-table::
    :header-rows: 1
 
