@@ -82,12 +82,15 @@ module fhr_clock_mux_rate (
   );
 
   // A reset holds the slow clock off until the grant is seen low, and the
-  // held side acknowledges as if granted. This also settles the mux from an
-  // unknown start, and a reset at 10G stops the clock until it ends.
+  // held side acknowledges as if granted, from the cycle in which the reset
+  // is seen: a grant that falls in that cycle must not drop the acknowledge,
+  // or the fast side would start its clock inside the reset. This also
+  // settles the mux from an unknown start, and a reset at 10G stops the
+  // clock until it ends.
   always_ff @(posedge clk_slow) begin
     slow_hold <= ~slow_rst_n | (slow_hold & slow_granted);
     slow_enable <= slow_granted & ~slow_hold;
-    slow_acknowledge <= slow_granted | slow_hold;
+    slow_acknowledge <= slow_granted | slow_hold | ~slow_rst_n;
   end
 
   // gate and merge
