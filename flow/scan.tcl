@@ -208,8 +208,15 @@ proc scan_restitch {block scan_chains band_um} {
         incr count
       }
     }
+    # Move the scan output to the new last flop
+    # The cells that drove it from the old last flop are removed, or the
+    # output buffer would keep a net of the port's name with no reader.
     set out_term [$block findBTerm $scan_out]
+    set old_net [$out_term getNet]
     $out_term disconnect
+    if {$old_net ne "NULL" && $old_net ne $previous} {
+      scan_remove_unread_drivers $old_net
+    }
     $out_term connect $previous
     puts "scan: chain $domain of $count flops stitched again over [llength $groups] clock leaves"
   }

@@ -32,6 +32,8 @@ set sdc_file constraints/fhr_top/func25.sdc
 read_sdc $sdc_file
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# The hold cells take the place of chains of small buffers in hold repair.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Estimate clock wires on M5
@@ -318,6 +320,21 @@ foreach column $columns {
   puts [format "cts: partition %d scan pin %.1f ps, its core pin in shift %.1f ps: %d delay buffers" \
     $column $scan_pin $shift_target $scan_buffers]
 }
+
+# Delay the time tree's scan input to the core registers' arrival in shift
+# In shift both trees carry scan_clk, so the time unit's crossings into its
+# core copies and the chains' links between the two trees become paths of
+# one clock. The time tree is a few buffers deep and the core tree runs the
+# whole trunk and its balance delays, so without this its registers switch
+# some 800 ps before the core registers that they feed. The functional input
+# of the mux is left alone: time_clk is timed on its own tree.
+set time_registers [tree_registers [get_full_name [get_nets -of_objects [get_pins u_time_clock_mux.u_cell/Y]]]]
+set time_tree [expr {[mean_arrival $time_registers] - [arrival u_time_clock_mux.u_cell/A1]}]
+set time_scan [arrival u_time_clock_mux.u_cell/B1]
+set core_shift [expr {$mux_scan + $balance_target - $mux_core}]
+set time_buffers [delay_pin u_time_clock_mux.u_cell/B1 [expr {$core_shift - $time_scan - $time_tree}] time_scan_delay]
+puts [format "cts: time registers in shift %.1f ps (%d registers), core registers %.1f ps: %d delay buffers" \
+  [expr {$time_scan + $time_tree}] [llength $time_registers] $core_shift $time_buffers]
 
 # Collect the core tree's nets above the clock gates
 set core_root [get_full_name [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]]]

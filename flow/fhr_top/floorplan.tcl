@@ -229,8 +229,10 @@ foreach row [$block getRows] {
 }
 
 # Cut rows at the macros and insert taps
+# The partitions' tap, so that the merged layout holds one tap cell, which
+# the well check of the whole layout knows from the top's own rows.
 set halo 1.0
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
 source flow/fhr_top/pins.tcl

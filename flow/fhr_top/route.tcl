@@ -37,8 +37,8 @@ if {$step eq "timing"} {
   set mode $::env(TOP_MODE)
   set corner $::env(CORNER)
   read_corner $corner
-  read_def $build/5_3_fill.def
-  read_spef $build/5_3_fill.spef
+  read_def $build/5_4_eco.def
+  read_spef $build/5_4_eco.spef
   set ::clock_tree_built 1
   read_sdc constraints/fhr_top/$mode.sdc
   set_propagated_clock [all_clocks]
@@ -94,7 +94,20 @@ set ::clock_tree_built 1
 read_sdc constraints/fhr_top/func25.sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# The hold cells take the place of chains of small buffers in hold repair.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Keep the shift-mode hold buffers
+# The functional repairs below do not hold-check the crossings on which they
+# stand, and would size them or swap them to a faster threshold.
+set channel [open $build/4_3_shift_buffers.txt]
+set shift_buffers [split [string trim [read $channel]] \n]
+close $channel
+if {[llength $shift_buffers]} {
+  set_dont_touch [get_cells $shift_buffers]
+}
+puts "route: [llength $shift_buffers] shift-mode hold buffers kept as they are"
 
 # Route globally
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -134,7 +147,10 @@ write_def $build/5_1_grt.def
 puts "route: wrote $build/5_1_grt.def"
 
 # Route in detail, and mend the markers left
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+# Signal wires start on M2, as in the partitions and in the global route, and
+# reach the cells' M1 pins by vias: wires on M1 itself left pins in the
+# crowded ingest band without access.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc [file normalize $build/logs/route_drc.rpt] -verbose 1
 set markers [finish_route]
 puts "route: $markers markers left after mending"
@@ -158,8 +174,10 @@ proc marker_nets {report} {
   lsort -unique $names
 }
 if {$markers > 0} {
+  # The rule check gives the spacing markers, and the router's own report
+  # the opens too.
   drt::check_drc -output_file $build/logs/route_left.rpt
-  set repair_nets [marker_nets $build/logs/route_left.rpt]
+  set repair_nets [lsort -unique [concat [marker_nets $build/logs/route_left.rpt] [marker_nets $build/logs/route_drc.rpt]]]
   set block [ord::get_db_block]
   global_route -start_incremental
   foreach name $repair_nets {
@@ -174,7 +192,7 @@ if {$markers > 0} {
     $iterm connect $net
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc [file normalize $build/logs/route_drc.rpt] -verbose 1
   set markers [finish_route]
   puts "route: $markers markers left after routing [llength $repair_nets] nets again"

@@ -30,6 +30,8 @@ foreach corner {slow fast} process {SS FF} {
 read_def $build/4_2_repaired.def
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# The hold cells take the place of chains of small buffers in hold repair.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
@@ -45,8 +47,30 @@ report_worst_slack -min
 report_tns -min
 
 # Repair hold in shift
-set hold_margin 3.0
+# The margin allows for the extracted wires, which load the long clock paths
+# of shift more than the placement estimate does.
+set hold_margin 15.0
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+
+# List the new buffers
+# The functional repairs after this step would size them, or swap them to a
+# faster threshold, on crossings that those modes do not hold-check; the
+# router's step keeps them as they are.
+set channel [open $build/4_3_shift_buffers.txt w]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts $channel [$inst getName]
+    incr added
+  }
+}
+close $channel
+puts "shift: $added hold buffers listed in $build/4_3_shift_buffers.txt"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

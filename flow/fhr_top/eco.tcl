@@ -1,0 +1,170 @@
+# fhr_top hold repair in shift on the routed layout
+
+# The shift-mode hold repair before routing works from estimated wires, and
+# the long clock paths of shift miss by a few tens of picoseconds once the
+# wires are extracted. This step repairs them on the extracted wires, places
+# only the new buffers, and routes only the nets that they touch.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(TOP_BUILD)
+set port_views $::env(PORT_VIEWS)
+set_thread_count $::env(THREADS)
+set rc_rules $platform/rcx_patterns.rules
+set lib_dir $platform/lib/NLDM
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $port_views/fhr_port.lef
+
+define_corners slow fast
+foreach corner {slow fast} process {SS FF} {
+  foreach tag {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${tag}_${process}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${tag}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${tag}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${tag}_${process}_nldm_211120.lib.gz
+  }
+  read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
+  read_liberty -corner $corner $port_views/fhr_port_$corner.lib
+}
+
+# Load the routed top with its extracted wires
+read_def $build/5_3_fill.def
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# The hold cells take the place of chains of small buffers in hold repair.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_spef -corner slow $build/5_3_fill.spef
+read_spef -corner fast $build/5_3_fill.spef
+set ::clock_tree_built 1
+read_sdc constraints/fhr_top/shift.sdc
+set_propagated_clock [all_clocks]
+puts [format "eco: shift hold before %.1f ps, %.1f ps in all" [worst_slack -min] [total_negative_slack -min]]
+
+# Note every cell's master and place
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair hold in shift, and place the new buffers
+set hold_margin 5.0
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+detailed_placement
+check_placement -verbose
+
+# Route again every net of a new, resized or moved cell
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  } elseif {[dict get $before [$inst getName]] eq $now} {
+    continue
+  }
+  lappend changed $inst
+}
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $added cells added, [expr {[llength $changed] - $added}] changed, [dict size $nets] nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc [file normalize $build/logs/eco_drc.rpt] -verbose 1
+set markers [finish_route]
+puts "eco: $markers markers left after routing"
+
+# Route the nets of any marker left once more, from fresh guides
+proc marker_nets {report} {
+  set names {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {$name ni {VDD VSS}} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $channel
+  lsort -unique $names
+}
+for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+  # The rule check gives the spacing markers, and the router's own report
+  # the opens too.
+  drt::check_drc -output_file $build/logs/eco_left_$round.rpt
+  set repair_nets [lsort -unique [concat [marker_nets $build/logs/eco_left_$round.rpt] [marker_nets $build/logs/eco_drc.rpt]]]
+  global_route -start_incremental
+  foreach name $repair_nets {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    # Touch one pin so that the incremental global route takes the net up
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc [file normalize $build/logs/eco_drc.rpt] -verbose 1
+  set markers [finish_route]
+  puts "eco: $markers markers left after routing [llength $repair_nets] nets again (round $round)"
+}
+write_def $build/5_4_eco_route.def
+puts "eco: wrote $build/5_4_eco_route.def"
+
+# Fill the rows again
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+write_def $build/5_4_eco.def
+puts "eco: wrote $build/5_4_eco.def"
+drt::check_drc -output_file $build/logs/eco_fill_drc.rpt
+
+# Extract the wires for timing
+# A layout with a short or an open gets no parasitics, and the steps that
+# need them stop at the missing file.
+define_process_corner -ext_model_index 0 X
+file delete $build/5_4_eco.spef
+if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
+  puts "eco: no parasitics: $message"
+} else {
+  write_spef $build/5_4_eco.spef
+  puts "eco: wrote $build/5_4_eco.spef"
+  read_spef -corner slow $build/5_4_eco.spef
+  read_spef -corner fast $build/5_4_eco.spef
+  puts [format "eco: shift hold after %.1f ps, %.1f ps in all" [worst_slack -min] [total_negative_slack -min]]
+}
