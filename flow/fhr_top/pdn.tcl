@@ -8,13 +8,14 @@ set_voltage_domain -power VDD -ground VSS
 
 # Standard-cell rails and M7 straps
 # The rails join the straps through via stacks, because M5 and M6 belong to
-# the partitions under the north half of the outline.
+# the partitions under the north half of the outline. The stacks' cuts are
+# spread as at the partitions, or their V6 cuts break the V6 spacing rule.
 define_pdn_grid -name core -pins {M7}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 
 # Partitions
 # Their M6 supply pins meet the M7 straps directly. The default via cuts
