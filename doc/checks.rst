@@ -67,7 +67,7 @@ line.
    * - ``CHECK_TOP_DEF``
      - the top's ``6_final.def``
    * - ``CHECK_TOP_SPEF``
-     - the top's ``5_3_fill.spef``
+     - the top's ``5_4_eco.spef``, from the ECO step that follows routing
    * - ``CHECK_TOP_PORT_LEF``
      - the partition's view that the top was built with,
        ``build/fhr_top/views/fhr_port.lef``
@@ -142,7 +142,12 @@ The derates are taken off, so the figures are those of the trees alone.
 
 A clock's latency at a register is the arrival of its rising edge at the
 register's clock pin. Skew is the latest late arrival less the earliest early
-arrival over a group of registers. SRAMs and clock gates are not counted as
+arrival over a group of registers. The timer keeps the early and late
+arrivals of one clock pin about 5% apart even with every derate at 1.0 (650
+and 685 ps at one register of the top of run 16), so the skew holds that
+spread as well as the trees' own; the late arrivals alone of the top's
+core_clk registers in run 16 spread over 80.2 ps at the slow corner, against
+109.7 ps so counted. SRAMs and clock gates are not counted as
 registers. A generated clock inside a level counts with the clock whose name
 it extends, such as ``port_clk_25_mux`` with ``port_clk_25``.
 
