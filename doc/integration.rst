@@ -69,7 +69,7 @@ Clocks
      - What the chip must provide
    * - core_clk
      - 850 MHz
-     - from the chip PLL. The block's tree was planned at 595 ps of insertion delay; the routed top of run 14 has more (see the README).
+     - from the chip PLL. The block's tree was planned at 595 ps of insertion delay; the routed top of run 17 has a mean of 656 ps over its own registers at the slow corner (see the README).
    * - port_clk_25_N
      - 390.625 MHz
      - from the MAC of port N

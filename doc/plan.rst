@@ -553,7 +553,7 @@ The port clocks enter on the north edge beside their egress pins and travel a
 few micrometres into their partition. ``time_clk`` reaches only the timing unit
 in the ingest band.
 
-As built (runs 12 and 14), the trunk is binary with arms of equal length: a
+As built (runs 12 to 17), the trunk is binary with arms of equal length: a
 root buffer at the centre of the ingest band, two repeaters on each of the two
 180 um arms, one on each 90 um arm and one tap under each column, so that
 every tap has the same five buffer stages. Each tap feeds its partition's
@@ -561,15 +561,20 @@ clock pins through two repeaters and its column's registers through a root of
 their own, under which the tree builder builds the column tree once the gated
 branches of the column stand. A column's registers then come in as late as
 its deepest gated branch, and a partition's registers a view's latency
-(276 ps) after its pin. Delay buffers at each column root and each partition
-feed bring all of them to the latest. In run 14 that is the partitions, at
-661 ps at the slow corner in the placement estimate, against the plan's
-595 ps; where the deep gated branches of the ingest and configuration
-registers happened to fall in one column, a build of the same scripts came to
-984 ps. The partitions' scan pins take scan_clk from
-its port on a net of their own, delayed to the arrival that their core pins
-have in shift, and the top's chains are stitched again by clock leaf after
-the tree.
+(314 ps for the partition of run 15) after its pin. Delay buffers at each
+column root and each partition feed bring all of them to the latest. In
+run 17 that is the partitions, at 696 ps at the slow corner in the placement
+estimate, against the plan's 595 ps.
+
+In shift both the core tree and the time tree carry scan_clk. The time tree
+is a few buffers deep, so its scan input at the test mux is delayed to the
+core registers' shift-mode arrival (17 buffers in run 17), and the time
+unit's crossings into its core copies then need only ordinary hold repair.
+The partitions' scan pins take scan_clk from its port on a net of their own,
+and arrive 45 to 93 ps after their core pins do in shift in the placement
+estimate. A scan-clock trunk copied from the core trunk was tried and brought
+them within 7 ps, but its routed arms came out 39 ps apart. The top's chains
+are stitched again by clock leaf after the tree.
 
 Power grid
 ----------

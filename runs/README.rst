@@ -16,7 +16,9 @@ From run 11 on, slack is the worst over every mode and corner on extracted
 wires, hold at the fast corner unless the row says otherwise. Runs 11 and 13
 are of the partition of commit 1d62a14 with the RTL of commit 3eccec1, run 12
 of the top of commit bb6ce23, and run 14 of the top of commit c1bfa56 with
-the RTL of the freeze (6584b35).
+the RTL of the freeze (6584b35). Run 15 is of the partition scripts of commit
+1d62a14 with the RTL of commit f1c6aac, and runs 16 and 17 of the top of
+commits 0a3d553 and 23f9d99 on the partition of run 15.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +167,33 @@ the RTL of the freeze (6584b35).
      - 3,459
      - 2 open nets
      - outline 733.97 x 234.90 um, 8,173 um2 of own cells; FAIL
+   * - 15
+     - fhr_port
+     - whole sign-off
+     - +132.0 ps
+     - 0
+     - +8.4 ps (fast, every mode)
+     - not reported
+     - 0
+     - 40,373 cells, 6,822 um2, 67.4%; PASS
+   * - 16
+     - fhr_top
+     - whole sign-off
+     - +37.6 ps
+     - 0
+     - +13.5 ps (fast, every mode)
+     - not reported
+     - 74,061 V6 spacing markers
+     - 56,527 cells, 7,492 um2 of own cells; FAIL on drc and levels
+   * - 17
+     - fhr_top
+     - whole sign-off
+     - +12.8 ps
+     - 0
+     - +14.5 ps (shift, fast)
+     - not reported
+     - 0 beyond a stock block's
+     - 60,344 cells, 7,725 um2 of own cells; PASS
 
 Areas for the die goal
 ----------------------
@@ -181,11 +210,11 @@ Cell areas count standard cells with taps; macro areas are their outlines.
      - Outline
    * - fhr_port
      - 6,298 um2 in a 10,190 um2 core, 62% (run 11)
-     - 6,806 um2, 67.2% (run 13)
+     - 6,822 um2, 67.4% (run 15)
      - 84.56 x 125.82 um, 10,640 um2
    * - fhr_top, own cells
      - 5,722 um2 of movable cells (run 14, placement)
-     - 8,173 um2 (run 14)
+     - 7,725 um2 (run 17)
      - 733.97 x 234.90 um, 172,409 um2, with eight partitions (85,119 um2)
        and sixteen SRAMs (44,688 um2)
 
@@ -207,3 +236,6 @@ Records
    12_top_trunk_route
    13_port_signoff
    14_top_signoff
+   15_port_signoff
+   16_top_signoff
+   17_top_signoff
