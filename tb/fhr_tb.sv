@@ -1524,6 +1524,9 @@ module fhr_tb;
     configure_all(8'hFF, 2, 4'd9);
     configure_windows();
     send_windowed();
+
+    // The copy must follow each late drop, not only reach the final count
+    for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h30), 32'h1);
     traffic_ports = 8'hFF;
     traffic_prbs = '{24, 106};
     traffic_backlog = 2;
