@@ -74,7 +74,8 @@ result:
      - 96.7% (29 of 30), 95% (19 of 20)
    * - power, static IR drop
      - not reported
-     - 111.4 mW (95.5 mW of it in the SRAMs' and partitions' views), 0.32%
+     - 111.4 mW (95.5 mW of it in the SRAMs, the partitions not counted,
+       since the levels check had not found their run), 0.32%
    * - own cells, utilization of the core
      - 8,173 um2
      - 7,492 um2 in 56,527 cells, 80.8% with the macros

@@ -53,8 +53,10 @@ partition had passed before it started, so the levels check found it.
      - 0.32%
      - 0.63% (4.4 mV)
    * - power on the workload, typical corner
-     - 111.4 mW
-     - 162.7 mW, 146.0 mW of it in the SRAMs and partitions
+     - 111.4 mW, the partitions not counted
+     - 162.7 mW: 50.5 mW for the eight partitions at their own run's
+       6.31 mW, 95.5 mW for the SRAMs (their Liberty and the
+       specification's 3.5 mW each), 16.7 mW in the top's own cells
    * - placed cells, own cell area
      - 56,527, 7,492 um2
      - 60,344, 7,725 um2
@@ -65,8 +67,10 @@ partition had passed before it started, so the levels check found it.
      - 16.1%
      - 16.4% (9,878 of 60,344)
 
-The via stacks now carry two cuts a layer where they had up to thirteen,
-which doubled the static drop, still a third of its 2% limit. The worst setup
+The via stacks now carry two cuts a layer where they had up to thirteen, and
+the partitions' power now counts. The static drop doubled, and is still a
+third of its 2% limit. Power rose because the levels check found run 15 this
+time, so each partition counts with that run's power, which run 16 left out. The worst setup
 paths are the ingest inputs, whose hold padding for the fast corner in both
 modes takes up to about 490 ps at the slow corner (``ingest_tdata[243]`` to
 ``u_ingest.input_data[243]``, +12.8 ps at sign-off, +4.9 ps in the flow's
