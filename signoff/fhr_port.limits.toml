@@ -40,3 +40,10 @@ name = ["scan_clk*"]
 modes = ["func25", "func10", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at RTL freeze: the core holds the synthesized cells with scan at
+# 58% utilization (5,906 um2 of cells, 10,190 um2 of core and a die of
+# 10,640 um2 in run 15), with 2% for row and track snapping
+[[goal]]
+figure = "die_area_um2"
+max = 10850.0

@@ -99,3 +99,10 @@ against = "pin"
 [[goal]]
 figure = "bench_egress_gbps"
 min = 190.0
+
+# outline at RTL freeze: eight partitions at 58% utilization, sixteen ring
+# SRAMs, the top's own cells at 58% and channels of at most 12 um; 172,409 um2
+# in the run-17 build, with 2% for row and track snapping
+[[goal]]
+figure = "die_area_um2"
+max = 176000.0
