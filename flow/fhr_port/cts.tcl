@@ -26,8 +26,12 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_cloc
 set_wire_rc -clock -layer M5
 
 # Build the trees
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Super-low-threshold buffers take about a quarter off the latency of a
+# regular-threshold tree, and with it a quarter of the spread that OCV puts
+# between a pin's early and late arrival. The top's insertion budget needs
+# both, and the few hundred buffers hardly count in the partition's SLVT share.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 60.0
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew

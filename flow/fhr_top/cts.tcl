@@ -59,10 +59,11 @@ foreach inst [$block getInsts] {
 set columns [lsort -integer [dict keys $sram_pins]]
 puts "cts: [expr {2 * [llength $columns]}] SRAM clock pins taken off the root"
 
-# Give the partitions' scan pins a net of their own
+# Take the partitions' scan pins off scan_clk
 # In shift the partitions' chains must switch with the top's registers, which
-# take scan_clk through the test mux and the whole core trunk. Their scan pins
-# leave the scan_clk net here and are delayed to match once the trunk stands.
+# take scan_clk through the test mux and the whole core trunk. Each scan pin
+# is fed below from its partition's core feed, which carries scan_clk in
+# shift, so that both pins of a partition see one arrival in every mode.
 set scan_net [$block findNet scan_clk]
 set scan_port_pins {}
 foreach iterm [$scan_net getITerms] {
@@ -73,18 +74,7 @@ foreach iterm [$scan_net getITerms] {
 foreach iterm $scan_port_pins {
   $iterm disconnect
 }
-set scan_port_net [odb::dbNet_create $block scan_clk_ports]
-$scan_port_net setSigType CLOCK
-set scan_port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] scan_clk_ports_root]
-set scan_pin_box [[$block findBTerm scan_clk] getBBox]
-$scan_port_buffer setLocation [expr {[$scan_pin_box xMax] + 2000}] [$scan_pin_box yMin]
-$scan_port_buffer setPlacementStatus PLACED
-[$scan_port_buffer findITerm A] connect $scan_net
-[$scan_port_buffer findITerm Y] connect $scan_port_net
-foreach iterm $scan_port_pins {
-  $iterm connect $scan_port_net
-}
-puts "cts: [llength $scan_port_pins] partition scan pins on their own net"
+puts "cts: [llength $scan_port_pins] partition scan pins taken off scan_clk"
 
 # Find the column centres
 set column_x [dict create]
@@ -101,8 +91,10 @@ set trunk_y [expr {round(4.32 * $dbu)}]
 # Build the trunk along the ingest band
 # A binary trunk of equal arms, from the band's centre to one tap under each
 # column, gives every tap the same delay by its shape. Repeaters keep each
-# wire of the trunk under 100 um.
-set trunk_buffer BUFx16f_ASAP7_75t_R
+# wire of the trunk under 100 um. The trunk and the trees use
+# super-low-threshold buffers, which shorten the insertion delay and with it
+# the early-to-late spread of OCV that the port budgets and hold pay for.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
 set db [ord::get_db]
 proc place_clock_buffer {name master x y input} {
   global block db
@@ -165,8 +157,9 @@ foreach column $columns {
   set pin [[$block findInst u_port$column] findITerm core_clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set channel_net [place_clock_buffer core_port${column}_feed0 $trunk_buffer [dict get $column_x $column] $channel_y [dict get $tap_nets $column]]
-  set pin_net [place_clock_buffer core_port${column}_feed1 BUFx12f_ASAP7_75t_R $pin_x $row_gap_y $channel_net]
+  set pin_net [place_clock_buffer core_port${column}_feed1 BUFx12f_ASAP7_75t_SL $pin_x $row_gap_y $channel_net]
   dict set port_feeds $column $pin_net
+  [[$block findInst u_port$column] findITerm scan_clk] connect $pin_net
 }
 
 # Give each column's registers a root of their own behind its tap
@@ -196,8 +189,8 @@ puts "cts: register sinks by column [lmap column $columns {expr {[dict exists $c
 # Build the gated branches first, then the column trees over them
 # The column trees then see each gate's own tree behind it and balance its
 # registers against the plain ones.
-set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 30.0
 set gated_nets {}
 foreach inst [$block getInsts] {
@@ -208,7 +201,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
 set tree_nets [lmap column $loaded_columns {[dict get $register_roots $column] getName}]
-lappend tree_nets [[[[$block findInst u_time_clock_mux.u_cell] findITerm Y] getNet] getName] scan_clk scan_clk_ports
+lappend tree_nets [[[[$block findInst u_time_clock_mux.u_cell] findITerm Y] getNet] getName] scan_clk
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
@@ -283,7 +276,7 @@ proc delay_pin {pin delay name} {
   set target [expr {[get_property [get_pins $pin] arrival_max_rise] + $delay}]
   set count 0
   while {[get_property [get_pins $pin] arrival_max_rise] < $target - 12.0 && $count < 80} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $pin] -buffer_name ${name}_$count -net_name ${name}_net$count
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $pin] -buffer_name ${name}_$count -net_name ${name}_net$count
     estimate_parasitics -placement
     incr count
   }
@@ -307,19 +300,8 @@ foreach column $columns {
 }
 puts [format "cts: partition latency %.1f ps from its view" $port_latency]
 
-# Delay each partition's scan pin to its core pin's arrival in shift
-# In shift scan_clk enters the trunk at the test mux, so a partition's core
-# pin then sees the mux's scan input plus the trunk from the mux to that pin.
 set mux_scan [get_property [get_pins u_core_clock_mux.u_cell/B1] arrival_max_rise]
 set mux_core [get_property [get_pins u_core_clock_mux.u_cell/A1] arrival_max_rise]
-foreach column $columns {
-  set core_pin [get_property [get_pins u_port$column/core_clk] arrival_max_rise]
-  set scan_pin [get_property [get_pins u_port$column/scan_clk] arrival_max_rise]
-  set shift_target [expr {$mux_scan + $core_pin - $mux_core}]
-  set scan_buffers [delay_pin u_port$column/scan_clk [expr {$shift_target - $scan_pin}] scan_delay$column]
-  puts [format "cts: partition %d scan pin %.1f ps, its core pin in shift %.1f ps: %d delay buffers" \
-    $column $scan_pin $shift_target $scan_buffers]
-}
 
 # Delay the time tree's scan input to the core registers' arrival in shift
 # In shift both trees carry scan_clk, so the time unit's crossings into its
@@ -361,7 +343,7 @@ puts "cts: [llength $open_nets] nets of the core tree above the gates"
 # the nets near the pair, the one whose driver switches early by that lead and
 # the delay of a buffer of the pair's own is taken.
 set sram_lead 30.0
-set sram_buffer BUFx8_ASAP7_75t_R
+set sram_buffer BUFx8_ASAP7_75t_SL
 proc nearest_net {target x y} {
   global open_nets
   set best ""
@@ -382,6 +364,26 @@ proc pair_lead {column} {
   set registers [get_pins "u_column$column.sram_*/CLK u_column$column.write_data*/CLK"]
   expr {[mean_arrival $registers] - [mean_arrival [get_pins "u_column$column.u_pair.u_sram_*/clk"]]}
 }
+
+# Clock the ingest input registers a little ahead of the rest
+# The ingest inputs may change at the mean clock arrival itself (no minimum
+# input delay), so an input register that switches after the mean needs hold
+# padding on each of its 600 inputs, and the padding's delay cells then take
+# a large part of the 530 ps setup budget at the slow corner. Their gate is
+# moved to a net that switches them ahead of the mean by the lead below.
+set ingest_lead 20.0
+set ingest_gate u_ingest.u_input_gate.u_cell
+set ingest_registers [tree_registers [get_full_name [get_nets -of_objects [get_pins $ingest_gate/GCLK]]]]
+set ingest_before [mean_arrival $ingest_registers]
+set ingest_target [expr {[arrival $ingest_gate/CLK] - ($ingest_before - ($balance_target - $ingest_lead))}]
+lassign [location [get_pins $ingest_gate/CLK]] x y
+set ingest_net [$block findNet [nearest_net $ingest_target $x $y]]
+set ingest_clock [[$block findInst $ingest_gate] findITerm CLK]
+$ingest_clock disconnect
+$ingest_clock connect $ingest_net
+estimate_parasitics -placement
+puts [format "cts: ingest input registers %.1f ps before, %.1f ps now on %s, core registers %.1f ps" \
+  $ingest_before [mean_arrival $ingest_registers] [$ingest_net getName] $balance_target]
 
 # Give each pair a buffer of its own, first on a net that switches the lead early
 foreach column $columns {

@@ -55,6 +55,69 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Size each SRAM pair's clock buffer for its lead at both corners
+# The tree step sets each pair's lead from estimated wires at one corner,
+# and the extracted wires move it by up to 50 ps, differently at the two
+# corners. Each pair's own buffer takes the size and threshold whose lead
+# lies nearest the middle of 25 to 35 ps at the worse corner.
+proc late_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no rising clock arrival at [get_full_name $pin] in $scene"
+  }
+  return $late
+}
+proc mean_late {pins scene} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [late_arrival $pin $scene]}]
+  }
+  expr {$total / [llength $pins]}
+}
+set lead_low 25.0
+set lead_high 35.0
+set lead_middle [expr {($lead_low + $lead_high) / 2}]
+set lead_scenes {slow fast}
+set lead_masters {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+  foreach flavour {R L SL} {
+    lappend lead_masters ${size}_ASAP7_75t_$flavour
+  }
+}
+foreach column [lsort -integer [lmap inst [get_cells u_column*.u_pair.u_sram_a] {
+    regexp {u_column(\d+)} [get_full_name $inst] -> number; set number}]] {
+  set registers [get_pins "u_column$column.sram_*/CLK u_column$column.write_data*/CLK"]
+  set sram_pins [get_pins "u_column$column.u_pair.u_sram_*/clk"]
+  set register_late [dict create]
+  foreach scene $lead_scenes {
+    dict set register_late $scene [mean_late $registers $scene]
+  }
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects [lindex $sram_pins 0]] -filter "direction == output"] 0]
+  set buffer [get_cells -of_objects $driver]
+  set buffer_name [get_full_name $buffer]
+  set start [get_property $buffer ref_name]
+  set best $start
+  set best_cost 1e9
+  set best_leads {}
+  set start_leads {}
+  foreach master [concat [list $start] $lead_masters] {
+    replace_cell $buffer_name $master
+    set leads [lmap scene $lead_scenes {expr {[dict get $register_late $scene] - [mean_late $sram_pins $scene]}}]
+    if {$master eq $start && $start_leads eq {}} {
+      set start_leads $leads
+    }
+    set cost [tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $lead_middle)}}]]
+    if {$cost < $best_cost} {
+      set best $master
+      set best_cost $cost
+      set best_leads $leads
+    }
+  }
+  replace_cell $buffer_name $best
+  puts [format "eco: column %d SRAM lead %s ps with %s, now %s ps with %s" $column \
+    [join [lmap lead $start_leads {format %.1f $lead}] /] $start [join [lmap lead $best_leads {format %.1f $lead}] /] $best]
+}
+
 # Repair hold in shift, and place the new buffers
 set hold_margin 5.0
 global_route -start_incremental
