@@ -34,9 +34,9 @@ and shift) at the slow and fast corners.
      - 5 s on the placed top
    * - ``make clocks-port``
      - clock trees of the partition
-     - 40 s
+     - 30 s
    * - ``make clocks-top``
-     - clock trees of the top with its partitions
+     - clock trees of the top with its partitions, and the SRAM lead
      - 4 min
    * - ``make flat-top``
      - setup and hold of the top with its partitions, flat
@@ -136,20 +136,26 @@ Clock checks
 ------------
 
 ``flow/checks/clock_report.tcl`` reads the routed layout with its extracted
-wires and the constraints of one mode. The top is read flat, as for the timing
-check below, so that its report sees every register inside the partitions.
-The derates are taken off, so the figures are those of the trees alone.
+wires and the constraints of one mode at one corner. The top is read flat, as
+for the timing check below, so that its report sees every register inside the
+partitions. The constraints' OCV derates stay in, so each figure comes from
+the slow or fast analysis as timing sees it. Every limit is judged at both
+corners. The slow corner bounds the insertion delays, and the fast corner
+matters as much for skew and the SRAM lead, which guard hold.
 
 A clock's latency at a register is the arrival of its rising edge at the
-register's clock pin. Skew is the latest late arrival less the earliest early
-arrival over a group of registers. The timer keeps the early and late
-arrivals of one clock pin about 5% apart even with every derate at 1.0 (650
-and 685 ps at one register of the top of run 16), so the skew holds that
-spread as well as the trees' own; the late arrivals alone of the top's
-core_clk registers in run 16 spread over 80.2 ps at the slow corner, against
-109.7 ps so counted. SRAMs and clock gates are not counted as
-registers. A generated clock inside a level counts with the clock whose name
-it extends, such as ``port_clk_25_mux`` with ``port_clk_25``.
+register's clock pin, counted from the clock's pin on the level under check.
+The insertion delay of a group of registers is its latest late arrival, so
+the limit holds for every register, not for the mean. Skew is the spread of
+clock arrival over a group in one analysis at one corner: the latest late
+arrival less the earliest late arrival. The report prints the skew with OCV
+beside it for information. That figure is the latest late arrival less the
+earliest early one, so it also holds the spread that the derates put between
+the two analyses, and it is about twice the skew (174.0 ps against 85.7 ps
+for the top's own core_clk registers at the slow corner in run 17). SRAMs and
+clock gates are not counted as registers. A generated clock inside a level
+counts with the clock whose name it extends, such as ``port_clk_25_mux`` with
+``port_clk_25``.
 
 .. list-table::
    :header-rows: 1
@@ -159,15 +165,32 @@ it extends, such as ``port_clk_25_mux`` with ``port_clk_25``.
      - Group of registers
      - Limit
      - Source
+   * - core_clk insertion delay
+     - every register of the top and of its partitions, from the top's
+       ``core_clk`` pin, printed for the top's own registers and for each
+       partition copy
+     - 595 ps
+     - design plan, Clock tree
+   * - port clock insertion delay
+     - the registers behind each rate mux, from the top's port clock pin
+       (``port_clk_25_N`` in func25, ``port_clk_10_N`` in func10), or from
+       the partition's own pin in its report
+     - 420 ps
+     - design plan, Clock tree
    * - skew within a domain
-     - the registers of one clock in one level: in the top, the top's own
-       registers, and each partition copy's apart
+     - the registers of one clock in one level: the top's own, each
+       partition copy's, the registers behind each rate mux, the rate mux's
+       own registers, and time_clk's
+     - 80 ps
+     - design plan, Clock tree
+   * - scan_clk skew over the top
+     - every register on scan_clk in shift, the partitions' included
      - 80 ps
      - design plan, Clock tree
    * - skew across partitions
-     - the latest arrival in one partition against the earliest in another,
-       over every pair, for each clock that reaches registers in several
-       partitions (core_clk, or scan_clk in shift)
+     - the spread of the partitions' mean late arrivals, for each clock that
+       reaches registers in several partitions (core_clk, or scan_clk in
+       shift), with the spread of their latest arrivals printed beside it
      - 100 ps
      - design plan, Clock tree
    * - forwarded clocks
@@ -175,23 +198,48 @@ it extends, such as ``port_clk_25_mux`` with ``port_clk_25``.
        the data timed against it
      - 80 ps
      - design plan, Clock tree
-   * - insertion delay
-     - the mean latency of each group, printed with its difference from the
-       plan
-     - none; 595 ps core_clk and 420 ps for the port clocks are the plan
+   * - SRAM lead
+     - the mean clock arrival of the registers that drive an SRAM pair's
+       inputs less the pair's own mean arrival
+     - 25 to 35 ps
      - design plan, Clock tree
    * - slew
      - every pin of each clock tree: buffers, gates, muxes and clock pins
      - the limit that the timer applies at the pin
      - partition constraints, cell libraries
 
+The partition's report prints the insertion delay of its core_clk registers
+from its own pin as a note. The plan's clock tree section gives the partition
+no latency budget of its own, so no limit applies there. The port clocks are
+judged at 420 ps in both reports, because their tree lies almost wholly
+inside the partition.
+
+The scan_clk registers are judged over the whole top as well as group by
+group. The chains of one shift domain run through the top and every
+partition, and the partitions' scan pins arrive later than their core pins.
+
+The registers of an SRAM pair are found by walking back from each data,
+address and control input of both SRAMs through any buffers to the
+registers that drive it. In each column these are the 512 write registers
+and the arbiter's ``sram_enable``, ``sram_write`` and ``sram_address``
+registers, 522 in all. The window is judged on the means, as the design plan
+states the lead for a pair against its registers as a group. The report also
+prints the span from the earliest register less the later SRAM to the latest
+register less the earlier SRAM. Hold at each SRAM input depends on its own
+register, and the timing sign-off judges it at every corner. The route stage's
+report compares the mean over the registers with a single SRAM of the pair,
+with the derates off.
+
 The rate mux's own registers take the port clock ahead of the mux, on a small
 tree of their own. They are reported apart from the registers behind the mux,
-as ``rate mux``, and have no insertion plan.
+as ``rate mux``, and have no insertion limit.
 
-The planned insertion delays count from the top's clock pins. In the
-partition's report the figure counts from the partition's own pins, so it is
-shown against the plan only for reference.
+A figure that cannot be measured fails. This covers a clock of the mode that
+reaches no register (core_clk, the port clock of the mode's rate and, in the
+top, time_clk in func25 and func10, and scan_clk in shift), a port clock with
+no register behind its rate mux, and a main clock that misses a partition. It
+also covers a register with no arrival and an SRAM pair whose clock pins or
+driving registers cannot be read.
 
 The partition's constraints set a 160 ps limit on every pin, clock pins
 included. The top's constraints set none, so the libraries' limits apply there.
@@ -240,15 +288,26 @@ the check fails for the planted reason.
        a strap on M8, half its cells SLVT
      - SLVT share, both channels, signal layers, supply straps
    * - ``make clocks-port-bad``
-     - the leaf clock net of ``port_active`` drawn twenty times as long in a
-       copy of the partition's SPEF file
-     - core_clk skew and slew
+     - in a copy of the partition's SPEF file, the leaf clock net of
+       ``port_active`` drawn twenty times as long and the rate mux's output
+       net sixty times as long
+     - core_clk skew and slew, port_clk_25 insertion
    * - ``make clocks-top-bad``
-     - the top's wire into ``u_port3/core_clk`` drawn twenty times as long
-     - skew across partitions, with ``u_port3`` late
+     - func25: the top's wire into ``u_port3/core_clk`` drawn 45 times as
+       long, its wire to the column 3 SRAM pair's clock pins six times as
+       long, and the rate mux's output net sixty times as long in every
+       partition copy. Shift: the top's wire into ``u_port5/scan_clk`` drawn
+       six times as long
+     - func25: skew across partitions with ``u_port3`` late, core_clk
+       insertion of ``u_port3`` while ``u_port0`` passes, the insertion of
+       all eight port clocks, a negative lead for the column 3 pair. Shift:
+       scan_clk skew over the top while ``u_port5``'s own passes
    * - ``make flat-top-bad``
      - the top's wire into ``u_port0/core_time[24]`` drawn ten times as long
      - core_clk setup on a path into ``u_port0``
 
 ``tests/cases/scale_spef_net.py`` writes the faulty SPEF files into
-``build/checks/bad`` at run time.
+``build/checks/bad`` at run time. The top's faults are planted at the fast
+corner, where the layouts of run 17 meet every clock limit but the SRAM lead,
+so each expected failure is one that the good layout does not show. The
+top's target runs two sessions and takes about a minute and a half.

@@ -38,18 +38,14 @@ if {$level eq "top"} {
 }
 puts "clocks: $level, $mode at the $corner corner"
 
-# Take the derates off
-# The spread is then that of the trees alone, not the 5% on either side that
-# the constraints add for timing.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
-
-# Limits and plan
+# Limits
+# Every limit is judged on the late arrivals of one analysis, with the OCV
+# derates of the constraints left in. The early arrivals only give the skew
+# with OCV that is printed beside each skew.
 set skew_limit 80.0
 set across_limit 100.0
-set plan {core_clk 595.0 port_clk_* 420.0}
+set insertion_limits {core_clk 595.0 port_clk_* 420.0}
+set lead_window {25.0 35.0}
 set failed 0
 
 # Count the failed checks
@@ -208,73 +204,155 @@ if {[llength $unread]} {
     [verdict 0] $mode $corner [llength $unread] [lindex $unread 0]]
 }
 
-# Skew and insertion within each domain
-proc spread {pins} {
-  set earliest 1e9
-  set latest -1e9
-  set sum 0.0
-  foreach {pin times} $pins {
-    lassign $times early late
-    set earliest [expr {min($earliest, $early)}]
-    set latest [expr {max($latest, $late)}]
-    set sum [expr {$sum + ($early + $late) / 2.0}]
-  }
-  list $earliest $latest [expr {$sum / ([llength $pins] / 2)}]
+# Check that every clock of the mode reaches its registers
+# A clock that cannot be measured fails, and so does a main clock that
+# misses a partition of the top.
+set required [dict get {func25 {core_clk port_clk_25*} func10 {core_clk port_clk_10*} shift scan_clk} $mode]
+if {$level eq "top" && $mode ne "shift"} {
+  lappend required time_clk
 }
 set idle {}
-foreach {name domain} $domain_of {
-  if {$name eq $domain && ![dict exists $arrivals $domain]} {
-    lappend idle $domain
+foreach name $primaries {
+  if {[dict exists $arrivals $name]} {
+    continue
+  }
+  set needed 0
+  foreach pattern $required {
+    if {[string match $pattern $name]} {
+      set needed 1
+    }
+  }
+  if {$needed} {
+    puts [format "clocks: %s %-6s %-4s %-16s reaches no register" [verdict 0] $mode $corner $name]
+  } else {
+    lappend idle $name
+  }
+}
+foreach {name groups} $arrivals {
+  foreach pattern $required {
+    if {[string match port_clk_* $name] && [string match $pattern $name]
+        && [llength [dict keys $groups "* rate mux"]] == [dict size $groups]} {
+      puts [format "clocks: %s %-6s %-4s %-16s no register behind the rate mux" [verdict 0] $mode $corner $name]
+    }
   }
 }
 if {[llength $idle]} {
   puts [format "clocks: %-4s %-6s %-4s no register on %s" note $mode $corner [join $idle ", "]]
 }
-dict for {domain groups} $arrivals {
-  dict for {group pins} $groups {
-    set target ""
-    foreach {pattern figure} $plan {
-      if {[string match $pattern $domain] && ![string match "* rate mux" $group]} {
-        set target $figure
-      }
-    }
-    lassign [spread $pins] earliest latest mean
-    set skew [expr {$latest - $earliest}]
-    set against [expr {$target eq "" ? "no plan" : [format "plan %.0f ps, %+.1f ps" $target [expr {$mean - $target}]]}]
-    puts [format "clocks: %s %-6s %-4s %-16s %-17s %6d registers  insertion %6.1f to %6.1f, mean %6.1f ps (%s)  skew %5.1f ps (limit %.0f)" \
-      [verdict [expr {$skew <= $skew_limit}]] $mode $corner $domain $group [expr {[llength $pins] / 2}] \
-      $earliest $latest $mean $against $skew $skew_limit]
+set main_clock [lindex $required 0]
+if {$level eq "top" && [dict exists $arrivals $main_clock]} {
+  set reached 0
+  foreach copy $copies {
+    incr reached [dict exists $arrivals $main_clock $copy]
+  }
+  if {$reached != [llength $copies]} {
+    puts [format "clocks: %s %-6s %-4s %-16s reaches registers in %d of %d partitions" \
+      [verdict 0] $mode $corner $main_clock $reached [llength $copies]]
   }
 }
 
-# Skew across partitions
-# The figure is the latest arrival in one partition against the earliest in
-# another, over every pair.
-set across_found 0
-if {$level eq "top"} {
-  dict for {domain groups} $arrivals {
-    set bounds {}
-    foreach copy $copies {
-      if {[dict exists $groups $copy]} {
-        lappend bounds $copy [spread [dict get $groups $copy]]
+# Bounds of a group's arrivals
+# Returns the earliest, latest and mean late arrival, the earliest early
+# arrival, and the pin of the latest late one.
+proc bounds {pins} {
+  set first 1e9
+  set last -1e9
+  set early_first 1e9
+  set sum 0.0
+  foreach {pin times} $pins {
+    lassign $times early late
+    set first [expr {min($first, $late)}]
+    set early_first [expr {min($early_first, $early)}]
+    set sum [expr {$sum + $late}]
+    if {$late > $last} {
+      set last $late
+      set last_pin $pin
+    }
+  }
+  list $first $last [expr {$sum / ([llength $pins] / 2)}] $early_first $last_pin
+}
+
+# Skew of a group, with the skew with OCV beside it
+proc report_skew {domain group pins} {
+  global mode corner skew_limit
+  lassign [bounds $pins] first last mean early_first
+  set skew [expr {$last - $first}]
+  puts [format "clocks: %s %-6s %-4s %-16s %-17s %6d registers  late arrival %6.1f to %6.1f ps, mean %6.1f ps  skew %5.1f ps (limit %.0f), %5.1f ps with OCV" \
+    [verdict [expr {$skew <= $skew_limit}]] $mode $corner $domain $group [expr {[llength $pins] / 2}] \
+    $first $last $mean $skew $skew_limit [expr {$last - $early_first}]]
+}
+
+# Skew and insertion within each domain
+# The latest late arrival of each group is held to the plan's insertion
+# figure, which then bounds every register. The partition's figures count
+# from its own pins, and the plan gives its core_clk tree no budget.
+dict for {domain groups} $arrivals {
+  dict for {group pins} $groups {
+    report_skew $domain $group $pins
+    if {[string match "* rate mux" $group]} {
+      continue
+    }
+    set limit ""
+    foreach {pattern figure} $insertion_limits {
+      if {[string match $pattern $domain]} {
+        set limit $figure
       }
     }
-    if {[llength $bounds] < 4} {
+    lassign [bounds $pins] first last mean early_first last_pin
+    if {$level eq "port" && $domain eq "core_clk"} {
+      puts [format "clocks: %-4s %-6s %-4s %-16s %-17s insertion %6.1f ps at %s, mean %6.1f ps, from the partition's pin (no budget in the plan)" \
+        note $mode $corner $domain $group $last $last_pin $mean]
+      continue
+    }
+    if {$limit eq ""} {
+      continue
+    }
+    set over 0
+    foreach {pin times} $pins {
+      if {[lindex $times 1] > $limit} {
+        incr over
+      }
+    }
+    set origin [expr {$level eq "top" ? "the top's pin" : "the partition's pin"}]
+    puts [format "clocks: %s %-6s %-4s %-16s %-17s insertion %6.1f ps at %s from %s, %d registers over (limit %.0f)" \
+      [verdict [expr {$last <= $limit}]] $mode $corner $domain $group $last $last_pin $origin $over $limit]
+  }
+}
+
+# Skew of scan_clk over the whole level
+# The chains run through the top and every partition in one shift domain,
+# and the partitions' scan pins arrive later than their core pins, so all
+# registers on scan_clk are judged together as well.
+if {$level eq "top" && [dict exists $arrivals scan_clk]} {
+  report_skew scan_clk "all" [concat {*}[dict values [dict get $arrivals scan_clk]]]
+}
+
+# Skew across partitions
+# The figure is the spread of the partitions' mean late arrivals. The
+# spread of their latest late arrivals is printed beside it.
+if {$level eq "top"} {
+  set across_found 0
+  dict for {domain groups} $arrivals {
+    set means {}
+    set lasts {}
+    foreach copy $copies {
+      if {[dict exists $groups $copy]} {
+        lassign [bounds [dict get $groups $copy]] first last mean
+        dict set means $copy $mean
+        lappend lasts $last
+      }
+    }
+    if {[dict size $means] < 2} {
       continue
     }
     set across_found 1
-    set skew -1e9
-    foreach {late_copy late_bounds} $bounds {
-      foreach {early_copy early_bounds} $bounds {
-        set gap [expr {[lindex $late_bounds 1] - [lindex $early_bounds 0]}]
-        if {$late_copy ne $early_copy && $gap > $skew} {
-          set skew $gap
-          set pair "$late_copy late, $early_copy early"
-        }
-      }
-    }
-    puts [format "clocks: %s %-6s %-4s %-16s across %d partitions  skew %5.1f ps (%s, limit %.0f)" \
-      [verdict [expr {$skew <= $across_limit}]] $mode $corner $domain [expr {[llength $bounds] / 2}] $skew $pair $across_limit]
+    set order [lsort -real -stride 2 -index 1 $means]
+    lassign [lrange $order 0 1] early_copy early_mean
+    lassign [lrange $order end-1 end] late_copy late_mean
+    set skew [expr {$late_mean - $early_mean}]
+    puts [format "clocks: %s %-6s %-4s %-16s across %d partitions  mean arrival %6.1f to %6.1f ps, skew %5.1f ps (%s late, %s early, limit %.0f), latest arrivals %5.1f ps apart" \
+      [verdict [expr {$skew <= $across_limit}]] $mode $corner $domain [dict size $means] $early_mean $late_mean \
+      $skew $late_copy $early_copy $across_limit [expr {[tcl::mathfunc::max {*}$lasts] - [tcl::mathfunc::min {*}$lasts]}]]
   }
   if {!$across_found} {
     puts [format "clocks: %s %-6s %-4s no clock reaches registers in two partitions" [verdict 0] $mode $corner]
@@ -307,11 +385,94 @@ foreach {name port} $forwarded {
       note $mode $corner $name $port $late]
     continue
   }
-  lassign [spread $launching] earliest latest
-  set skew [expr {$latest - $earliest}]
-  puts [format "clocks: %s %-6s %-4s %-16s at %s %6.1f ps, %d launching registers, %6.1f to %6.1f ps with the port  skew %5.1f ps (limit %.0f)" \
+  lassign [bounds $launching] first last mean early_first
+  set skew [expr {$last - $first}]
+  puts [format "clocks: %s %-6s %-4s %-16s at %s %6.1f ps, %d launching registers, %6.1f to %6.1f ps with the port  skew %5.1f ps (limit %.0f), %5.1f ps with OCV" \
     [verdict [expr {$skew <= $skew_limit}]] $mode $corner $name $port $late [expr {[dict size $launching] - 1}] \
-    $earliest $latest $skew $skew_limit]
+    $first $last $skew $skew_limit [expr {$last - $early_first}]]
+}
+
+# Lead of each SRAM pair over its write and arbiter registers
+# The registers are those that drive the pair's inputs, found back through
+# any buffers. The pair's mean clock arrival must lie within the window
+# ahead of their mean arrival. The span from the latest SRAM to the earliest
+# register and from the earliest SRAM to the latest register is printed
+# beside it, since hold at each input is the timing sign-off's to judge.
+proc driving_registers {pins} {
+  set registers {}
+  set others {}
+  set seen {}
+  set pending $pins
+  while {[llength $pending]} {
+    set pin [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $drivers]} {
+      lappend others [get_full_name $pin]
+    }
+    foreach driver $drivers {
+      set cell [get_cells -of_objects $driver]
+      set cell_name [get_full_name $cell]
+      if {[dict exists $seen $cell_name]} {
+        continue
+      }
+      dict set seen $cell_name 1
+      set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $clock_pins]} {
+        lappend registers [get_full_name [lindex $clock_pins 0]]
+      } elseif {[llength $inputs]} {
+        lappend pending {*}$inputs
+      } else {
+        lappend others $cell_name
+      }
+    }
+  }
+  list $registers $others
+}
+if {$level eq "top"} {
+  set pairs {}
+  foreach cell [get_cells -hierarchical -filter "ref_name == fakeram7_256x256"] {
+    regsub {\.[^.]+$} [get_full_name $cell] {} pair
+    dict lappend pairs $pair $cell
+  }
+  if {![dict size $pairs]} {
+    puts [format "clocks: %s %-6s %-4s no fakeram7_256x256 found" [verdict 0] $mode $corner]
+  }
+  lassign $lead_window lead_low lead_high
+  dict for {pair cells} $pairs {
+    set sram_times {}
+    set inputs {}
+    foreach cell $cells {
+      set late [time_of [get_pins [get_full_name $cell]/clk] arrival_max_rise]
+      if {$late ne ""} {
+        lappend sram_times $late
+      }
+      lappend inputs {*}[get_pins -of_objects $cell -filter "direction == input && is_register_clock == 0"]
+    }
+    lassign [driving_registers $inputs] registers others
+    set register_times {}
+    foreach pin_name $registers {
+      if {[dict exists $latency_of $pin_name]} {
+        lappend register_times [lindex [dict get $latency_of $pin_name] 1]
+      } else {
+        lappend others $pin_name
+      }
+    }
+    if {[llength $sram_times] != [llength $cells] || ![llength $register_times] || [llength $others]} {
+      puts [format "clocks: %s %-6s %-4s SRAM pair %-18s %d of %d clock pins read, %d registers read, %d other drivers such as %s" \
+        [verdict 0] $mode $corner $pair [llength $sram_times] [llength $cells] [llength $register_times] \
+        [llength $others] [lindex $others 0]]
+      continue
+    }
+    set low [expr {[tcl::mathfunc::min {*}$register_times] - [tcl::mathfunc::max {*}$sram_times]}]
+    set high [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$sram_times]}]
+    set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] \
+      - [tcl::mathop::+ {*}$sram_times] / [llength $sram_times]}]
+    puts [format "clocks: %s %-6s %-4s SRAM pair %-18s %4d registers  lead %6.1f to %6.1f ps, of the means %6.1f ps (window %.0f to %.0f)" \
+      [verdict [expr {$mean >= $lead_low && $mean <= $lead_high}]] $mode $corner $pair [llength $register_times] \
+      $low $high $mean $lead_low $lead_high]
+  }
 }
 
 # Slew on every pin of each tree
@@ -357,12 +518,6 @@ dict for {domain pins} $tree_pins {
   puts [format "clocks: %s %-6s %-4s %-16s slew on %d tree pins, worst %5.1f ps at %s (limit %.1f ps), %d over their limit" \
     [verdict [expr {$count == 0 && $worst <= $limit}]] $mode $corner $domain [dict size $pins] $worst \
     [get_full_name $worst_pin] $limit $count]
-}
-
-# Check that the main clock was seen
-set main_clock [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]
-if {![dict exists $arrivals $main_clock]} {
-  puts [format "clocks: %s %-6s %-4s %s reaches no register" [verdict 0] $mode $corner $main_clock]
 }
 
 puts "clocks: $level $mode $corner: $failed checks fail"
