@@ -151,14 +151,18 @@ check-layout-top-bad:
 	echo "check-layout-top-bad: the bad case failed as planted"
 
 # The leaf clock net of port_active is drawn twenty times as long, which must
-# break the partition's core_clk skew and the slew on that net.
+# break the partition's core_clk skew and the slew on that net, and the rate
+# mux's output net sixty times as long, which must put port_clk_25 over its
+# insertion limit.
 clocks-port-bad: $(CHECK_PORT_DEF) $(CHECK_PORT_SPEF)
 	@mkdir -p $(CHECK_BAD) $(CHECKS_LOGS)
 	@$(CHECK_SCALE_NET) --spef $(CHECK_PORT_SPEF) --out $(CHECK_BAD)/fhr_port_clock_leaf.spef \
 	  --pin 'port_active$$_DFF_P_:CLK' --factor 20
+	@$(CHECK_SCALE_NET) --spef $(CHECK_BAD)/fhr_port_clock_leaf.spef --out $(CHECK_BAD)/fhr_port_clock_bad.spef \
+	  --pin 'u_rate_mux.u_merge:Y' --factor 60
 	@log=$(CHECKS_LOGS)/clocks_port_bad.log; \
 	echo "clocks-port-bad: func25 at the slow corner, expected to fail"; \
-	if LEVEL=port MODE=func25 CORNER=slow $(CHECK_PORT_CLOCK_ENV) PORT_SPEF=$(CHECK_BAD)/fhr_port_clock_leaf.spef \
+	if LEVEL=port MODE=func25 CORNER=slow $(CHECK_PORT_CLOCK_ENV) PORT_SPEF=$(CHECK_BAD)/fhr_port_clock_bad.spef \
 	  laypnr -exit flow/checks/clock_report.tcl > $$log 2>&1; then \
 	  grep -h "^clocks:" $$log; echo "clocks-port-bad: the bad case passed"; exit 1; \
 	fi; \
@@ -167,23 +171,62 @@ clocks-port-bad: $(CHECK_PORT_DEF) $(CHECK_PORT_SPEF)
 	  || { echo "clocks-port-bad: the core_clk skew did not fail"; exit 1; }; \
 	grep -q "^clocks: FAIL func25 slow core_clk .* slew on" $$log \
 	  || { echo "clocks-port-bad: the core_clk slew did not fail"; exit 1; }; \
+	grep -q "^clocks: FAIL func25 slow port_clk_25 .* fhr_port .* insertion" $$log \
+	  || { echo "clocks-port-bad: the port_clk_25 insertion did not fail"; exit 1; }; \
 	echo "clocks-port-bad: the bad case failed as planted"
 
-# The top's wire into u_port3's core_clk pin is drawn twenty times as long,
-# which must make u_port3 the late partition and break the skew across them.
+# Both sessions run at the fast corner, where the good layouts pass every
+# limit but the SRAM lead. In func25 the top's wire into u_port3's core_clk
+# pin is drawn 45 times as long, which must put u_port3 alone over the
+# insertion limit and make it the late partition. The wire from the top to
+# the column 3 SRAM pair's clock pins, drawn six times as long, must turn
+# that pair's lead negative, and the partition's rate mux output, drawn 60
+# times as long in every copy, must put each port clock over its insertion
+# limit. In shift the top's wire into u_port5's scan_clk pin is drawn six
+# times as long, which keeps that partition's own scan_clk skew but must
+# break the skew of scan_clk over the whole top.
+CHECK_TOP_BAD_FUNC := $(CHECK_BAD)/fhr_top_clock_bad.spef
+CHECK_TOP_BAD_SHIFT := $(CHECK_BAD)/fhr_top_scan_bad.spef
+CHECK_PORT_BAD_MUX := $(CHECK_BAD)/fhr_port_rate_mux.spef
+
 clocks-top-bad: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PORT_SPEF)
 	@mkdir -p $(CHECK_BAD) $(CHECKS_LOGS)
 	@$(CHECK_SCALE_NET) --spef $(CHECK_TOP_SPEF) --out $(CHECK_BAD)/fhr_top_port3_clock.spef \
-	  --pin u_port3:core_clk --factor 20
+	  --pin u_port3:core_clk --factor 45
+	@$(CHECK_SCALE_NET) --spef $(CHECK_BAD)/fhr_top_port3_clock.spef --out $(CHECK_TOP_BAD_FUNC) \
+	  --pin u_column3.u_pair.u_sram_a:clk --factor 6
+	@$(CHECK_SCALE_NET) --spef $(CHECK_PORT_SPEF) --out $(CHECK_PORT_BAD_MUX) \
+	  --pin 'u_rate_mux.u_merge:Y' --factor 60
+	@$(CHECK_SCALE_NET) --spef $(CHECK_TOP_SPEF) --out $(CHECK_TOP_BAD_SHIFT) \
+	  --pin u_port5:scan_clk --factor 6
 	@log=$(CHECKS_LOGS)/clocks_top_bad.log; \
-	echo "clocks-top-bad: func25 at the slow corner, expected to fail"; \
-	if LEVEL=top MODE=func25 CORNER=slow $(CHECK_FLAT_ENV) TOP_SPEF=$(CHECK_BAD)/fhr_top_port3_clock.spef \
+	echo "clocks-top-bad: func25 at the fast corner, expected to fail"; \
+	if LEVEL=top MODE=func25 CORNER=fast $(CHECK_FLAT_ENV) TOP_SPEF=$(CHECK_TOP_BAD_FUNC) PORT_SPEF=$(CHECK_PORT_BAD_MUX) \
 	  laypnr -exit flow/checks/clock_report.tcl > $$log 2>&1; then \
 	  grep -h "^clocks:" $$log; echo "clocks-top-bad: the bad case passed"; exit 1; \
 	fi; \
 	grep -h "^clocks: FAIL" $$log; \
-	grep -q "^clocks: FAIL func25 slow core_clk .* across .*(u_port3 late" $$log \
+	grep -q "^clocks: FAIL func25 fast core_clk .* across .*(u_port3 late" $$log \
 	  || { echo "clocks-top-bad: the skew across partitions did not fail on u_port3"; exit 1; }; \
+	grep -q "^clocks: FAIL func25 fast core_clk  *u_port3  *insertion" $$log \
+	  || { echo "clocks-top-bad: the core_clk insertion of u_port3 did not fail"; exit 1; }; \
+	grep -q "^clocks: PASS func25 fast core_clk  *u_port0  *insertion" $$log \
+	  || { echo "clocks-top-bad: the core_clk insertion of u_port0 failed as well"; exit 1; }; \
+	[ $$(grep -c "^clocks: FAIL func25 fast port_clk_25_[0-7]  *u_port[0-7]  *insertion" $$log) -eq 8 ] \
+	  || { echo "clocks-top-bad: the port clock insertion did not fail in every partition"; exit 1; }; \
+	grep -q "^clocks: FAIL func25 fast SRAM pair u_column3.u_pair .* lead  *-[0-9.]* to  *-" $$log \
+	  || { echo "clocks-top-bad: the lead of the column 3 pair did not fail below zero"; exit 1; }; \
+	log=$(CHECKS_LOGS)/clocks_top_scan_bad.log; \
+	echo "clocks-top-bad: shift at the fast corner, expected to fail"; \
+	if LEVEL=top MODE=shift CORNER=fast $(CHECK_FLAT_ENV) TOP_SPEF=$(CHECK_TOP_BAD_SHIFT) \
+	  laypnr -exit flow/checks/clock_report.tcl > $$log 2>&1; then \
+	  grep -h "^clocks:" $$log; echo "clocks-top-bad: the bad case passed"; exit 1; \
+	fi; \
+	grep -h "^clocks: FAIL" $$log; \
+	grep -q "^clocks: FAIL shift  fast scan_clk  *all  *.*skew" $$log \
+	  || { echo "clocks-top-bad: the skew of scan_clk over the top did not fail"; exit 1; }; \
+	grep -q "^clocks: PASS shift  fast scan_clk  *u_port5  *.*skew" $$log \
+	  || { echo "clocks-top-bad: the scan_clk skew within u_port5 failed as well"; exit 1; }; \
 	echo "clocks-top-bad: the bad case failed as planted"
 
 # The top's wire into u_port0's core_time[24] pin is drawn ten times as long,
