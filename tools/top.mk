@@ -27,7 +27,7 @@ TOP_PORT_SPEF := $(PORT_ROUTED_DEF:.def=.spef)
 
 TOP_PNR_ENV = TOP_BUILD=$(TOP_BUILD) PORT_VIEWS=$(TOP_VIEWS)
 
-.PHONY: synth-top views-top floorplan-top place-top timing-top picture-top early-top
+.PHONY: synth-top views-top floorplan-top place-top timing-top picture-top early-top early-top-synth
 
 synth-top: $(TOP_SYNTH)
 views-top: $(TOP_PORT_LIB)
@@ -91,3 +91,7 @@ $(TOP_PICTURE): $(TOP_PLACED_DEF) $(TOP_FLOW)/image.tcl
 # Constraints and taps of the placed top
 early-top: $(TOP_PLACED_DEF)
 	signoff run signoff/fhr_top.toml --early $(TOP_PLACED_DEF) --out $(TOP_SIGNOFF_OUT) -j $(TOP_CHECK_THREADS)
+
+# The top's constraints on its synthesized netlist, without the partition's views
+early-top-synth: $(TOP_SYNTH)
+	signoff run signoff/fhr_top.toml --early $(TOP_SYNTH) --out $(TOP_SIGNOFF_OUT) -j $(TOP_CHECK_THREADS)
