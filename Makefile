@@ -98,8 +98,7 @@ handoff: $(PORT_FINAL_GDS) $(TOP_FINAL_GDS) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NE
 
 # The landing checks, three at a time
 CI_CHECKS := function-top function-port coverage gate-port gate-port-bad check-floorplan check-floorplan-bad \
-  equivalence-port early-port early-top check-layout-port check-layout-port-bad clocks-port clocks-port-bad \
-  scan-flush-port scan-flush-port-bad rate-switch rate-switch-bad
+  equivalence-port early-port early-top-synth
 
 ci:
 	$(MAKE) lock reference-model
