@@ -4,17 +4,24 @@ module fhr_clock_mux_rate (
   input  logic clk_fast,
   input  logic clk_slow,
   input  logic rst_n,
+  input  logic core_rst_n,
   input  logic select_slow,
   output logic clk_out
 );
 
+  // Fast cycles of a partition reset after which the slow clock has stopped
+  localparam int SLOW_STOP_CYCLES = 12;
+
   logic fast_rst_n;
+  logic fast_core_rst_n;
   logic fast_select_slow;
   logic slow_acknowledge_seen;
   logic want_slow;
   logic grant_slow;
   logic fast_enable;
   logic fast_reset_slow;
+  logic [SLOW_STOP_CYCLES-1:0] partition_reset_cycles;
+  logic slow_stopped;
   logic slow_rst_n;
   logic slow_granted;
   logic slow_hold;
@@ -23,14 +30,21 @@ module fhr_clock_mux_rate (
   logic fast_clk_gated;
   logic slow_clk_gated;
 
-  // The reset reaches the mux only through synchronizers and selects the
-  // fast clock, so a port running at 25G keeps its clock through a reset.
-  // No flop here has an asynchronous reset for that reason.
+  // The resets reach the mux only through synchronizers, and no flop here has
+  // an asynchronous reset, so a port running at 25G keeps its clock through a
+  // reset.
   fhr_sync_bit u_fast_reset (
     .clk(clk_fast),
     .rst_n(1'b1),
     .d(rst_n),
     .q(fast_rst_n)
+  );
+
+  fhr_sync_bit u_fast_core_reset (
+    .clk(clk_fast),
+    .rst_n(1'b1),
+    .d(core_rst_n),
+    .q(fast_core_rst_n)
   );
 
   fhr_sync_bit u_slow_reset (
@@ -61,16 +75,34 @@ module fhr_clock_mux_rate (
   // grant is in flight when the fast clock starts, however the select moves.
   // A running fast clock ignores the acknowledge because no grant has been
   // raised since it started. A reset at 10G stops the fast clock whatever
-  // its power-up state, since stopping it can never cut a pulse short.
+  // its state, since stopping it can never cut a pulse short.
   assign fast_reset_slow = ~fast_rst_n & fast_select_slow;
 
+  // Count the cycles of a partition reset, port and core together
   always_ff @(posedge clk_fast) begin
-    if (grant_slow) begin
-      grant_slow <= want_slow | ~slow_acknowledge_seen;
+    partition_reset_cycles <= {partition_reset_cycles[SLOW_STOP_CYCLES-2:0], ~fast_rst_n & ~fast_core_rst_n};
+  end
+
+  // A partition reset, port and core together as at power-up, selects the
+  // fast clock from any start state without the handshake. The slow side
+  // stops its clock at most 28.8 ns after the reset is asserted, even when
+  // its synchronizer takes an extra edge, and the fast enable is set 35.8 to
+  // 41 ns after it, inside the 50 ns minimum. A port reset alone keeps the
+  // handshake, so a port at 10G stays stopped until that reset ends.
+  assign slow_stopped = &partition_reset_cycles;
+
+  always_ff @(posedge clk_fast) begin
+    if (slow_stopped) begin
+      grant_slow <= 1'b0;
+      fast_enable <= 1'b1;
     end else begin
-      grant_slow <= want_slow & ~slow_acknowledge_seen;
+      if (grant_slow) begin
+        grant_slow <= want_slow | ~slow_acknowledge_seen;
+      end else begin
+        grant_slow <= want_slow & ~slow_acknowledge_seen;
+      end
+      fast_enable <= ~want_slow & ~grant_slow & ~fast_reset_slow & (fast_enable | ~slow_acknowledge_seen);
     end
-    fast_enable <= ~want_slow & ~grant_slow & ~fast_reset_slow & (fast_enable | ~slow_acknowledge_seen);
   end
 
   // slow side
@@ -81,15 +113,14 @@ module fhr_clock_mux_rate (
     .q(slow_granted)
   );
 
-  // A reset holds the slow clock off until the grant is seen low, and the
-  // held side acknowledges as if granted, from the cycle in which the reset
-  // is seen: a grant that falls in that cycle must not drop the acknowledge,
-  // or the fast side would start its clock inside the reset. This also
-  // settles the mux from an unknown start, and a reset at 10G stops the
-  // clock until it ends.
+  // A reset stops the slow clock from the edge at which it is seen and holds
+  // it off until the grant is seen low. The held side acknowledges as if
+  // granted from that same edge: a grant that falls in that cycle must not
+  // drop the acknowledge, or the fast side would start its clock inside a
+  // port reset at 10G.
   always_ff @(posedge clk_slow) begin
     slow_hold <= ~slow_rst_n | (slow_hold & slow_granted);
-    slow_enable <= slow_granted & ~slow_hold;
+    slow_enable <= slow_granted & ~slow_hold & slow_rst_n;
     slow_acknowledge <= slow_granted | slow_hold | ~slow_rst_n;
   end
 

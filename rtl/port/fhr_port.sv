@@ -1,7 +1,7 @@
 // Port partition
 
 module fhr_port #(
-  parameter int RE_PER_CYCLE = 4
+  parameter int RE_PER_CYCLE = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -102,6 +102,7 @@ module fhr_port #(
     .clk_fast(port_clk_25),
     .clk_slow(port_clk_10),
     .rst_n(port_rst_n),
+    .core_rst_n(core_rst_n),
     .select_slow(rate_select),
     .clk_out(rate_clock)
   );
