@@ -48,8 +48,8 @@ Architecture review
      - critical
      - Each pair is clocked 25 to 35 ps earlier than its write and arbiter
        registers, within the 80 ps skew, using the write side's spare setup.
-     - hold at the fast corner in sign-off, and the skew report of each
-       pair's offset
+     - hold at the fast corner in sign-off, and ``make clocks-top``, which
+       judges each pair's lead at both corners
    * - D4
      - Port 2 is reading a 48-PRB section of eAxC 5 when eAxC 1's section for
        the same symbol arrives. A word-level grant gives eAxC 1 the next word,
@@ -124,8 +124,8 @@ Architecture review
        RE_PER_CYCLE chosen to reach a cell count could look like logic added
        for size.
      - minor
-     - The value sets the narrowest width that keeps line rate (4 bits at
-       four REs a cycle), which the specification states.
+     - The value sets the narrowest width that keeps line rate (8 bits at
+       two REs a cycle), which the specification states.
      - test=narrow and the cell counts in the run record
 
 Interface review

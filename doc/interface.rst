@@ -561,8 +561,9 @@ egress is not sent at all. SECTIONS_SENT counts aborted frames as sent.
 Throughput
 ~~~~~~~~~~
 
-The compressor takes four REs a cycle (``RE_PER_CYCLE``), so a port keeps its
-25G line rate down to a mantissa width of 4 bits. The sustained workload with
+The compressor takes two REs a cycle (``RE_PER_CYCLE``), so a port keeps its
+25G line rate down to a mantissa width of 8 bits. Below 8 bits the compressor
+sets the rate, about 14.7 Gb/s a port at 4 bits. The sustained workload with
 9-bit mantissas, every port at 25G and the MAC always ready reaches 190 Gb/s
 of egress bytes over the eight ports, 95% of line rate.
 

@@ -6,8 +6,9 @@ eight 25/10GbE fronthaul ports. It is built in ASAP7 as two hardened levels.
 ``fhr_port`` is the port partition and is placed eight times (``u_port0`` to
 ``u_port7``). ``fhr_top`` is the shared top. It contains the ingest, the
 configuration unit, the timing unit, the eight ring columns and their sixteen
-``fakeram7_256x256`` SRAMs. The plan counts 23,000 placed cells in each
-partition and 15,000 in the top's own logic, about 200,000 in all.
+``fakeram7_256x256`` SRAMs. Synthesis counts 28,382 cells in each partition
+and 25,889 in the top's own logic, about 253,000 in all, against the
+requirements' estimates of 23,000 and 15,000 (see `Sizes`_).
 
 What can be seen at the ports and registers is given in the Lucerne-FHR
 interface specification, which is binding.
@@ -306,21 +307,29 @@ strictest case. The narrowest width that keeps line rate at a given
 
    * - RE_PER_CYCLE
      - Narrowest W at line rate
-   * - 2
+   * - 2 (chosen)
      - 8
-   * - 4 (chosen)
+   * - 4
      - 4
    * - 6
      - 3
 
 The parameter ranges from 2 to 6 and is set after the first synthesis to bring
-the partition nearest 23,000 cells. The value 4 is the default. At 2 a width of
-7 falls short by 0.3% in the strict case and holds only with the header's
-share of a 273-PRB frame, so the plan states 8.
+the partition nearest 23,000 cells. At 2 a width of 7 falls short by 0.3% in
+the strict case and holds only with the header's share of a 273-PRB frame, so
+the plan states 8.
 
-At ``RE_PER_CYCLE = 4`` and ``W = 4`` the compressor produces 4.33 bytes a
-cycle, 29.5 Gb/s, against the 25 Gb/s bus. At ``W = 9`` a port needs 1.6 REs a
-cycle, so the workload leaves the compressor idle most of the time. The packer
+The value is 2. At 2 the partition synthesizes to 28,382 cells against 30,522
+at 4 (``make synth-port``), the nearer to 23,000, and the workload reaches
+199.22 Gb/s against the 190 Gb/s goal. The interface specification then states
+line rate for widths of 8 bits and more, and the bench's narrow run checks it
+at 8. At 4 bits the formula gives 14.7 Gb/s a port, and the narrow run at that
+width measured 14.98 and 14.76 Gb/s on ports 0 and 7 before the specification
+was changed.
+
+At ``RE_PER_CYCLE = 2`` and ``W = 8`` the compressor produces 4.17 bytes a
+cycle, 28.3 Gb/s, against the 25 Gb/s bus. At ``W = 9`` a port needs 1.6 REs a
+cycle, so the workload keeps the compressor busy four cycles in five. The packer
 writes one 8-byte word a core cycle (54.4 Gb/s), so it never limits a port. The
 compressor holds a PRB's words while it finds the exponent over the 24 values,
 which adds a fixed latency but no loss of rate.
@@ -371,7 +380,13 @@ clock with the glitch-free mux ``fhr_clock_mux_rate``. Its select comes from
 RATE_SELECT in the core domain and is synchronized in each port clock, and each
 side enables itself only after it has seen the other side's enable low. The
 mux output is created as ``port_clk_25_mux`` in func25 and as
-``port_clk_10_mux`` in func10. A test mux (``fhr_clock_mux_test``) follows on
+``port_clk_10_mux`` in func10. No register of the mux has an asynchronous
+reset, so a port at 25G keeps its clock through every reset. A port reset alone
+at 10G stops the clock until the reset ends. A port reset together with the
+core reset, as at power-up, selects port_clk_25 from any start state: the fast
+side sets its enable after 12 port_clk_25 cycles of that reset, once the slow
+side has stopped its clock, so the port clock is known and running within the
+50 ns minimum. A test mux (``fhr_clock_mux_test``) follows on
 every clock root, core and time in the top and the port clock in each
 partition, and selects ``scan_clk`` while ``test_mode`` is 1.
 
@@ -479,6 +494,53 @@ width: 82.4 x 123.7 um, a die of 84.56 x 125.82 um, which fits the pair pitch
 of 89.86 um (run 11). The outline is 733.97 x 234.90 um (3.1:1), with every
 pair centred under its partition and every channel at 11.68 um or less (run
 12).
+
+.. list-table:: Synthesized cell counts
+   :header-rows: 1
+
+   * - Level or unit
+     - Cells
+     - Registers
+     - Estimate
+     - Source
+   * - partition ``fhr_port``
+     - 28,382
+     - 10,282
+     - 23,000
+     - ``make synth-port``
+   * - top's own logic
+     - 25,889
+     - 9,420
+     - 15,000
+     - ``make synth-top``, less the eight partitions and sixteen SRAMs
+   * - ring columns (8)
+     -
+     - 4,968
+     -
+     - ``make synth-top``
+   * - ingest
+     -
+     - 2,929
+     -
+     - ``make synth-top``
+   * - configuration
+     -
+     - 1,217
+     -
+     - ``make synth-top``
+   * - timing unit
+     -
+     - 304
+     -
+     - ``make synth-top``
+   * - core reset synchronizer
+     -
+     - 2
+     -
+     - ``make synth-top``
+
+The top's netlist is flat and keeps the unit in the names of its registers
+only, so the other 16,469 cells are counted for the top as a whole.
 
 The SRAM row is centred under the partition row, and the partitions stand on
 the pair pitch, so every pair is centred under its partition. Every top

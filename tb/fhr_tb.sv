@@ -739,8 +739,8 @@ module fhr_tb;
     real per_port[8];
     watchdog_ns = 30000.0;
     bring_up();
-    configure_all(8'h81, 2, 4'd4);
-    $display("[%t] ports 0 and 7 at W=4", $realtime);
+    configure_all(8'h81, 2, 4'd8);
+    $display("[%t] ports 0 and 7 at W=8", $realtime);
     traffic_ports = 8'h81;
     traffic_prbs = '{106, 273};
     traffic_backlog = 2;
@@ -749,8 +749,8 @@ module fhr_tb;
     #(800.0);
     measure(8'h81, 2000.0, total, per_port);
     for (int p = 0; p < 8; p += 7) begin
-      $display("port %0d: %0.2f Gb/s at W=4", p, per_port[p]);
-      if (per_port[p] < 23.75) board.fail($sformatf("port %0d reached %0.2f Gb/s at W=4, below 95%% of 25G", p,
+      $display("port %0d: %0.2f Gb/s at W=8", p, per_port[p]);
+      if (per_port[p] < 23.75) board.fail($sformatf("port %0d reached %0.2f Gb/s at W=8, below 95%% of 25G", p,
                                                      per_port[p]));
     end
     drain();

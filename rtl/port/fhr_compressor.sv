@@ -1,7 +1,7 @@
 // Block floating point compressor
 
 module fhr_compressor #(
-  parameter  int RE_PER_CYCLE = 4,
+  parameter  int RE_PER_CYCLE = 2,
   localparam int LANE_UNIT = (RE_PER_CYCLE % 4 == 0) ? 4 : ((RE_PER_CYCLE % 2 == 0) ? 2 : 1),
   localparam int COUNT_BITS = $clog2(RE_PER_CYCLE + 1),
   localparam int CHUNK_BITS = 8 + 32 * RE_PER_CYCLE,

@@ -1,7 +1,7 @@
 // Frame packer
 
 module fhr_packer #(
-  parameter  int RE_PER_CYCLE = 4,
+  parameter  int RE_PER_CYCLE = 2,
   localparam int LANE_UNIT = (RE_PER_CYCLE % 4 == 0) ? 4 : ((RE_PER_CYCLE % 2 == 0) ? 2 : 1),
   localparam int CHUNK_BITS = 8 + 32 * RE_PER_CYCLE,
   localparam int UNIT_BITS = (2 * LANE_UNIT < 8) ? 2 * LANE_UNIT : 8,

@@ -1,7 +1,7 @@
 // Port partition, core side
 
 module fhr_port_core #(
-  parameter int RE_PER_CYCLE = 4
+  parameter int RE_PER_CYCLE = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

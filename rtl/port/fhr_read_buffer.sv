@@ -1,7 +1,7 @@
 // Read buffer
 
 module fhr_read_buffer #(
-  parameter  int RE_PER_CYCLE = 4,
+  parameter  int RE_PER_CYCLE = 2,
   // lanes step in units that divide every beat, PRB and word boundary
   localparam int LANE_UNIT = (RE_PER_CYCLE % 4 == 0) ? 4 : ((RE_PER_CYCLE % 2 == 0) ? 2 : 1),
   localparam int LANE_STEPS = fhr_pkg::RE_PER_WORD / LANE_UNIT

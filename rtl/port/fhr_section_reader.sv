@@ -1,7 +1,7 @@
 // Section reader
 
 module fhr_section_reader #(
-  parameter  int RE_PER_CYCLE = 4,
+  parameter  int RE_PER_CYCLE = 2,
   localparam int LANE_UNIT = (RE_PER_CYCLE % 4 == 0) ? 4 : ((RE_PER_CYCLE % 2 == 0) ? 2 : 1),
   localparam int LANE_STEPS = fhr_pkg::RE_PER_WORD / LANE_UNIT,
   localparam int COUNT_BITS = $clog2(RE_PER_CYCLE + 1)
