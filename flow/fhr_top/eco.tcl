@@ -55,11 +55,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Size each SRAM pair's clock buffer for its lead at both corners
+# Hang each SRAM pair's clock buffer for its lead at both corners
 # The tree step sets each pair's lead from estimated wires at one corner,
 # and the extracted wires move it by up to 50 ps, differently at the two
-# corners. Each pair's own buffer takes the size and threshold whose lead
-# lies nearest the middle of 25 to 35 ps at the worse corner.
+# corners, because a tap with more wire in its path slows less from the fast
+# corner to the slow one. Each pair's own buffer takes the net of the core
+# tree within reach and the size and threshold whose lead lies nearest the
+# middle of 25 to 35 ps at the worse corner, counting 0.1 ps for each
+# micrometre of new wire. Nets that lose the buffer are routed again below.
 proc late_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -74,16 +77,59 @@ proc mean_late {pins scene} {
   }
   expr {$total / [llength $pins]}
 }
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list $x $y
+}
 set lead_low 25.0
 set lead_high 35.0
 set lead_middle [expr {($lead_low + $lead_high) / 2}]
 set lead_scenes {slow fast}
+set lead_reach 60.0
+set lead_wire_cost 0.1
 set lead_masters {}
 foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
   foreach flavour {R L SL} {
     lappend lead_masters ${size}_ASAP7_75t_$flavour
   }
 }
+set dbu [$block getDbUnitsPerMicron]
+
+# Collect the nets of the core tree above the gates
+set tree_nets {}
+set front [list [[[$block findInst u_core_clock_mux.u_cell] findITerm Y] getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+  }
+  set front $next
+}
+set lead_nets {}
+foreach net $tree_nets {
+  set sram_load 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeram7_256x256"} {
+      set sram_load 1
+    }
+  }
+  if {!$sram_load} {
+    lappend lead_nets $net
+  }
+}
+puts "eco: [llength $lead_nets] nets of the core tree above the gates to hang SRAM clocks on"
+
+set moved_nets {}
 foreach column [lsort -integer [lmap inst [get_cells u_column*.u_pair.u_sram_a] {
     regexp {u_column(\d+)} [get_full_name $inst] -> number; set number}]] {
   set registers [get_pins "u_column$column.sram_*/CLK u_column$column.write_data*/CLK"]
@@ -93,29 +139,51 @@ foreach column [lsort -integer [lmap inst [get_cells u_column*.u_pair.u_sram_a] 
     dict set register_late $scene [mean_late $registers $scene]
   }
   set driver [lindex [get_pins -of_objects [get_nets -of_objects [lindex $sram_pins 0]] -filter "direction == output"] 0]
-  set buffer [get_cells -of_objects $driver]
-  set buffer_name [get_full_name $buffer]
-  set start [get_property $buffer ref_name]
-  set best $start
+  set buffer_name [get_full_name [get_cells -of_objects $driver]]
+  set buffer [$block findInst $buffer_name]
+  set input [$buffer findITerm A]
+  set start_net [$input getNet]
+  set start_master [[$buffer getMaster] getName]
+  lassign [pin_location $input] buffer_x buffer_y
+  set best {}
   set best_cost 1e9
-  set best_leads {}
   set start_leads {}
-  foreach master [concat [list $start] $lead_masters] {
-    replace_cell $buffer_name $master
-    set leads [lmap scene $lead_scenes {expr {[dict get $register_late $scene] - [mean_late $sram_pins $scene]}}]
-    if {$master eq $start && $start_leads eq {}} {
-      set start_leads $leads
+  foreach net $lead_nets {
+    set reach 0.0
+    if {$net ne $start_net} {
+      set nearest 1e9
+      foreach iterm [$net getITerms] {
+        lassign [pin_location $iterm] x y
+        set nearest [expr {min($nearest, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
+      }
+      if {$nearest > $lead_reach} continue
+      set reach $nearest
     }
-    set cost [tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $lead_middle)}}]]
-    if {$cost < $best_cost} {
-      set best $master
-      set best_cost $cost
-      set best_leads $leads
+    $input disconnect
+    $input connect $net
+    foreach master [concat [list $start_master] $lead_masters] {
+      replace_cell $buffer_name $master
+      set leads [lmap scene $lead_scenes {expr {[dict get $register_late $scene] - [mean_late $sram_pins $scene]}}]
+      if {$net eq $start_net && $master eq $start_master && $start_leads eq {}} {
+        set start_leads $leads
+      }
+      set cost [expr {[tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $lead_middle)}}]] + $lead_wire_cost * $reach}]
+      if {$cost < $best_cost} {
+        set best [list $net $master $leads]
+        set best_cost $cost
+      }
     }
   }
-  replace_cell $buffer_name $best
-  puts [format "eco: column %d SRAM lead %s ps with %s, now %s ps with %s" $column \
-    [join [lmap lead $start_leads {format %.1f $lead}] /] $start [join [lmap lead $best_leads {format %.1f $lead}] /] $best]
+  lassign $best net master leads
+  $input disconnect
+  $input connect $net
+  replace_cell $buffer_name $master
+  if {$net ne $start_net} {
+    lappend moved_nets [$start_net getName]
+  }
+  puts [format "eco: column %d SRAM lead %s ps on %s with %s, now %s ps on %s with %s" $column \
+    [join [lmap lead $start_leads {format %.1f $lead}] /] [$start_net getName] $start_master \
+    [join [lmap lead $leads {format %.1f $lead}] /] [$net getName] $master]
 }
 
 # Repair hold in shift, and place the new buffers
@@ -145,6 +213,9 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach name $moved_nets {
+  dict set nets $name [$block findNet $name]
 }
 dict for {name net} $nets {
   set wire [$net getWire]
