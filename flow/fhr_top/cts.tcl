@@ -184,6 +184,18 @@ foreach iterm $root_sinks {
   dict incr column_sinks $column
 }
 set loaded_columns [lsort -integer [dict keys $column_sinks]]
+
+# Remove the root of a column that took no sinks
+foreach column $columns {
+  if {$column ni $loaded_columns} {
+    set root [dict get $register_roots $column]
+    set root_buffer [$block findInst core_column$column]
+    odb::dbInst_destroy $root_buffer
+    odb::dbNet_destroy $root
+    dict unset register_roots $column
+    puts "cts: column $column has no register of its own, its root removed"
+  }
+}
 puts "cts: register sinks by column [lmap column $columns {expr {[dict exists $column_sinks $column] ? [dict get $column_sinks $column] : 0}}]"
 
 # Build the gated branches first, then the column trees over them
@@ -287,14 +299,21 @@ estimate_parasitics -placement
 set port_latency [view_latency $port_views/fhr_port_slow.lib]
 set column_arrival [dict create]
 set port_arrival [dict create]
-foreach column $columns {
+foreach column $loaded_columns {
   dict set column_arrival $column [mean_arrival [tree_registers [[dict get $register_roots $column] getName]]]
+}
+foreach column $columns {
   dict set port_arrival $column [expr {[get_property [get_pins u_port$column/core_clk] arrival_max_rise] + $port_latency}]
 }
 set balance_target [tcl::mathfunc::max {*}[dict values $column_arrival] {*}[dict values $port_arrival]]
 foreach column $columns {
-  set column_buffers [delay_pin core_column$column/A [expr {$balance_target - [dict get $column_arrival $column]}] column_delay$column]
   set port_buffers [delay_pin core_port${column}_feed0/A [expr {$balance_target - [dict get $port_arrival $column]}] port_delay$column]
+  if {$column ni $loaded_columns} {
+    puts [format "cts: column %d partition %.1f ps, target %.1f ps: %d delay buffers" \
+      $column [dict get $port_arrival $column] $balance_target $port_buffers]
+    continue
+  }
+  set column_buffers [delay_pin core_column$column/A [expr {$balance_target - [dict get $column_arrival $column]}] column_delay$column]
   puts [format "cts: column %d registers %.1f ps, partition %.1f ps, target %.1f ps: %d and %d delay buffers" \
     $column [dict get $column_arrival $column] [dict get $port_arrival $column] $balance_target $column_buffers $port_buffers]
 }
