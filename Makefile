@@ -13,6 +13,7 @@ include tools/port_route.mk
 include flow/fhr_port/final.mk
 include tools/top.mk
 include tools/top_route.mk
+include tools/units.mk
 include flow/fhr_top/final.mk
 include tools/checks.mk
 include tools/sims.mk
