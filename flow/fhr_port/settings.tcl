@@ -31,11 +31,11 @@ set site_width 0.054
 set horizontal_pin_layer M4
 set vertical_pin_layer M5
 set north_pin_span 24.0
-set core_side_ports {ring_* cfg_* core_clk core_rst_n core_time* port_active}
+set core_side_ports {ring_* cfg_* core_clk scan_clk core_rst_n core_time* port_active}
 set ring_ports {ring_*}
 set ring_pin_span 56.0
 set north_ports {egress_* port_clk_25 port_clk_10 port_rst_n}
-set west_ports {scan_in* scan_clk scan_en test_mode}
+set west_ports {scan_in* scan_en test_mode}
 set east_ports {scan_out*}
 
 # Routing

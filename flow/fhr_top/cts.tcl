@@ -44,6 +44,36 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Place each clock gate among its registers
+# The placer leaves a gate where its enable logic pulls it, up to 130 um from
+# the 522 write registers that it clocks, and the tree behind it then takes
+# six levels and over 200 ps. A column tree balances its plain registers to
+# its slowest gate, so one such gate made a whole column 230 ps late. Each
+# gate moves to the centre of its registers, and the rows are legalized.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  incr moved_gates
+}
+detailed_placement
+puts "cts: $moved_gates clock gates placed among their registers"
+
 # Take the SRAM clock pins off the root
 # The tree builder would put them on a macro tree of their own, far from
 # their registers. They go back on the register tree once it is built.
@@ -383,6 +413,33 @@ proc pair_lead {column} {
   set registers [get_pins "u_column$column.sram_*/CLK u_column$column.write_data*/CLK"]
   expr {[mean_arrival $registers] - [mean_arrival [get_pins "u_column$column.u_pair.u_sram_*/clk"]]}
 }
+
+# Bring late gated branches forward
+# A gate whose registers come in well after the balance target, such as a
+# write gate with 512 registers spread along its column, widens the top's
+# skew. Its clock pin is moved to a net of the core tree that switches
+# earlier by what it is late.
+set branch_tolerance 10.0
+set advanced 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gate [$inst getName]
+  if {$gate eq "u_ingest.u_input_gate.u_cell"} continue
+  set registers [tree_registers [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]]
+  if {![llength $registers]} continue
+  set late [expr {[mean_arrival $registers] - $balance_target}]
+  if {$late <= $branch_tolerance} continue
+  lassign [location [get_pins $gate/CLK]] x y
+  set net [$block findNet [nearest_net [expr {[arrival $gate/CLK] - $late}] $x $y]]
+  set clock_iterm [$inst findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  estimate_parasitics -placement
+  puts [format "cts: gate %s %.1f ps late, now %.1f ps on %s" $gate $late \
+    [expr {[mean_arrival $registers] - $balance_target}] [$net getName]]
+  incr advanced
+}
+puts "cts: $advanced late gated branches brought forward"
 
 # Clock the ingest input registers a little ahead of the rest
 # The ingest inputs may change at the mean clock arrival itself (no minimum

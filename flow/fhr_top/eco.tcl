@@ -63,6 +63,8 @@ foreach inst [$block getInsts] {
 # tree within reach and the size and threshold whose lead lies nearest the
 # middle of 25 to 35 ps at the worse corner, counting 0.1 ps for each
 # micrometre of new wire. Nets that lose the buffer are routed again below.
+# Buffers weaker than BUFx4 are left out, as they drive the long wire to
+# the macros' pins beyond the clock slew limit.
 proc late_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -88,7 +90,7 @@ set lead_scenes {slow fast}
 set lead_reach 60.0
 set lead_wire_cost 0.1
 set lead_masters {}
-foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
+foreach size {BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {
   foreach flavour {R L SL} {
     lappend lead_masters ${size}_ASAP7_75t_$flavour
   }
