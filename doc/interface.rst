@@ -247,6 +247,30 @@ whose ring is full, or that would start a fifth section, waits, and so does the
 whole ingest stream behind it. Only an enabled eAxC that is not in reset can
 hold the stream in this way, and it frees space as its sections are sent.
 
+Flow control
+~~~~~~~~~~~~
+
+``ingest_tready`` is high from the fifth core_clk edge after core_rst_n is
+released, and it stays high as long as no beat that the ingest has taken must
+wait. The ingest holds at most the three beats that it took last. One of them
+must wait only while:
+
+* it belongs to a configuration packet whose response has not yet been
+  taken, which includes a packet behind a response held by ``resp_tready``;
+* it is a fragment beat for a ring that is full, or the header word of a
+  fifth section in its ring;
+* it closes an open section with an abort mark, which takes a cycle of its
+  own: the first fragment of a section whose eAxC still has an open section,
+  or a fragment of an open section whose port is in reset;
+* it is an item for a port that is reading its rings, because a ring read
+  takes the port's SRAM pair before a write. The beat taken before the three
+  counts here as well, since its write can hold the next one. A port reads
+  its rings from the time one of its sections becomes eligible until that
+  section's frame has left the egress.
+
+In every other cycle ``ingest_tready`` is high, however many sections the
+other rings hold.
+
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -435,10 +459,16 @@ Offsets from 0x1000 + 0x100 * p.
      - sections dropped as late, wraps
 
 The five Ethernet registers are written only while every eAxC of the port is
-disabled and its ring is empty; otherwise the write is REFUSED. An accepted
-write takes effect, and is answered, only once the port has built the header
-of every frame whose words have left the ring. A section's Ethernet header is
-therefore never mixed from two settings.
+disabled and its rings are empty; otherwise the write is REFUSED. An accepted
+write is answered at once. Its first response word can be taken at most 24
+core_clk edges after the edge that took the packet, unless an earlier
+response is still owed or a fragment beat ahead of the packet waits at the
+ingest. Frames whose words had left the rings when the write was accepted may
+still be in flight, and they keep the header that they were built with. Every
+section whose header word is written after the write takes the new value,
+and the first of them waits until the frames in flight have left the
+compressor and the packer. A frame's Ethernet header is therefore never mixed
+from two settings.
 
 LATE_COUNT is a copy of the port-domain counter that the core side refreshes
 continuously through a handshake. A read returns the copy at once and never

@@ -2,6 +2,7 @@
 # Lucerne-FHR reference model
 
 import argparse
+import copy
 import sys
 
 import numpy as np
@@ -12,6 +13,9 @@ RE_PER_PRB = 12
 MAX_PRB = 273
 FRAME_HEADER_BYTES = 36
 EAXC_PER_PORT = 8
+
+STATUS_OK = 0
+STATUS_REFUSED = 2
 
 
 def signed32(value):
@@ -152,6 +156,35 @@ class PortConfig:
         opening = (symbol_time - self.window_open[eaxc]) & 0xFFFFFFFF
         closing = (symbol_time - self.window_close[eaxc]) & 0xFFFFFFFF
         return opening, closing
+
+
+ETHERNET_FIELDS = {1: "eth_dst_hi", 2: "eth_dst_lo", 3: "eth_src_hi", 4: "eth_src_lo", 5: "vlan_tci"}
+
+
+class Port:
+    """Register state of one port as the frame headers see it, in stream order."""
+
+    def __init__(self):
+        self.config = PortConfig()
+        self.enabled = [False] * EAXC_PER_PORT
+        self.ring_words = [0] * EAXC_PER_PORT
+
+    def ethernet_write(self, offset, value):
+        """Return the status of a write to ETH_DST_HI .. VLAN_TCI.
+
+        The write is refused while an eAxC of the port is enabled or a ring
+        holds words. Frames whose words have left the rings may still be in
+        flight, and they keep the header that their sections took.
+        """
+        if any(self.enabled) or any(self.ring_words):
+            return STATUS_REFUSED
+        self.config = copy.deepcopy(self.config)
+        setattr(self.config, ETHERNET_FIELDS[offset], value & (0xFFFF if offset in (1, 3, 5) else 0xFFFFFFFF))
+        return STATUS_OK
+
+    def header_written(self):
+        """Return the settings that a section takes when its header word is written."""
+        return self.config
 
 
 def build_frame(config, header_word, iq, ud_iq_width, seqid):
@@ -319,6 +352,24 @@ def self_test():
     prefix = aborted_prefix(config, make_header(0, 1, 0, section_header_field(1, 0, 4)),
                             words[1:2], 9, 0)
     results.append(check("one I/Q word holds one complete PRB", len(prefix), 36 + 28))
+
+    print("Ethernet write")
+    port = Port()
+    port.config = config
+    port.enabled[2] = True
+    port.ring_words[2] = 19
+    before = port.header_written()
+    results.append(check("refused while an eAxC is enabled", port.ethernet_write(3, 0x0299), STATUS_REFUSED))
+    port.enabled[2] = False
+    results.append(check("refused while a ring holds words", port.ethernet_write(3, 0x0299), STATUS_REFUSED))
+    port.ring_words[2] = 0
+    results.append(check("accepted with the rings empty", port.ethernet_write(3, 0x0299), STATUS_OK))
+    after = port.header_written()
+    old_frame = build_frame(before, header, iq, 9, 0)
+    new_frame = build_frame(after, header, iq, 9, 1)
+    results.append(check("a frame in flight keeps the old source MAC", old_frame[6:8], bytes([0x02, 0x66])))
+    results.append(check("the next section takes the new source MAC", new_frame[6:8], bytes([0x02, 0x99])))
+    results.append(check("the rest of the header is unchanged", new_frame[8:24], old_frame[8:24]))
 
     print("release order")
     order = release_order([

@@ -11,7 +11,7 @@ BENCH_CELL_FILES := tb/fhr_cells.sv
 BENCH_RTL := rtl/common/fhr_pkg.sv $(filter-out rtl/common/fhr_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv)) sim/fakeram7_256x256.sv
 BENCH_TB := tb/fhr_frame_pkg.sv tb/fhr_scoreboard_pkg.sv tb/fhr_ingest_driver.sv tb/fhr_egress_monitor.sv \
-  tb/fhr_response_monitor.sv tb/fhr_tb.sv
+  tb/fhr_response_monitor.sv tb/fhr_tb.sv tb/fhr_bound_checks.sv
 
 BENCH_FLAGS := --binary --timing --top-module fhr_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTIDRIVEN -j 4 --Mdir $(BENCH_DIR)/obj

@@ -20,7 +20,9 @@ module fhr_ingest_driver (
   int beat;
   longint stall_cycles;
   longint busy_cycles;
+  longint low_cycles;
   int reset_edges;
+  int run_edges;
   int waiting;
 
   initial begin
@@ -28,7 +30,9 @@ module fhr_ingest_driver (
     beat = 0;
     stall_cycles = 0;
     busy_cycles = 0;
+    low_cycles = 0;
     reset_edges = 0;
+    run_edges = 0;
     waiting = 0;
     tvalid = 1'b0;
     tlast = 1'b0;
@@ -59,6 +63,14 @@ module fhr_ingest_driver (
     // Check ready in reset
     reset_edges = rst_n ? 0 : reset_edges + 1;
     if (reset_edges > 2 && tready && board.judging) board.fail("ingest_tready is high during core reset");
+
+    // Check ready out of reset, where only a beat that may wait can hold it low
+    run_edges = rst_n ? run_edges + 1 : 0;
+    if (run_edges > 4 && !tready && board.judging) begin
+      low_cycles++;
+      if (!board.ingest_may_stall())
+        board.fail("ingest_tready is low with no response owed and no beat that may wait");
+    end
 
     // Drop a packet cut by core reset
     if (!rst_n && current != null && beat > 0) current = null;

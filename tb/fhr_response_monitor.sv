@@ -17,6 +17,7 @@ module fhr_response_monitor (
 
   logic [31:0] first_word;
   bit have_first;
+  bit offered;
   bit held;
   logic [31:0] held_data;
   logic held_last;
@@ -24,6 +25,7 @@ module fhr_response_monitor (
 
   initial begin
     have_first = 0;
+    offered = 0;
     held = 0;
     reset_edges = 0;
     tready = 1'b1;
@@ -34,8 +36,13 @@ module fhr_response_monitor (
     if (!rst_n) begin
       if (reset_edges > 2 && tvalid && board.judging) board.fail("resp_tvalid is high during core reset");
       have_first = 0;
+      offered = 0;
       held = 0;
     end else if (board.judging) begin
+      if (tvalid && !have_first && !offered) begin
+        board.response_offered_ns = $realtime;
+        offered = 1;
+      end
       if (held && (!tvalid || tdata != held_data || tlast != held_last))
         board.fail("response word changed before it was taken");
       if (tvalid && tready) begin
@@ -48,6 +55,7 @@ module fhr_response_monitor (
           if (!tlast) board.fail($sformatf("response word 1 (%08h) has tlast clear", tdata));
           board.response(first_word, tdata);
           have_first = 0;
+          offered = 0;
         end
       end
       held = tvalid && !tready;

@@ -26,6 +26,9 @@ package fhr_scoreboard_pkg;
   // Ticks from a window's opening to the first beat of a frame that waited for it
   localparam int PUNCTUAL_TICKS = 4;
 
+  // Core cycles from an Ethernet write's acceptance to its first response word
+  localparam int ETHERNET_ANSWER_CYCLES = 24;
+
   // Ingest packet
 
   class fhr_packet;
@@ -85,7 +88,19 @@ package fhr_scoreboard_pkg;
     logic [31:0] data;
     logic [31:0] mask;
     logic [31:0] address;
+    realtime     accepted_ns;
+    bit          timed;
+    int          eth_port;
+    int          eth_offset;
+    logic [31:0] eth_value;
   } response_t;
+
+  // Beat taken by the ingest, as far as it can make the stream wait
+  typedef struct {
+    int entry;
+    int port;
+    bit abort;
+  } ingest_record_t;
 
   class fhr_scoreboard;
 
@@ -124,6 +139,14 @@ package fhr_scoreboard_pkg;
     logic [31:0] response_data[int];
     int response_status[int];
     int responses_checked;
+    realtime response_offered_ns;
+    real core_period_ns;
+    int eth_answers;
+    int eth_answer_min;
+    int eth_answer_max;
+    int eth_unsure[8];
+    bit packet_abort;
+    ingest_record_t recent[$];
 
     // environment seen by the bench
     reset_state_t port_state[8];
@@ -170,6 +193,10 @@ package fhr_scoreboard_pkg;
       punctual_checked = 0;
       response_ready_percent = 100;
       ingest_gap_percent = 0;
+      core_period_ns = 1.176;
+      eth_answers = 0;
+      eth_answer_min = 0;
+      eth_answer_max = 0;
       ref_time = '0;
       for (int p = 0; p < 8; p++) begin
         port_state[p] = STATE_RESET;
@@ -181,6 +208,7 @@ package fhr_scoreboard_pkg;
         frame_open[p] = 0;
         frames_aborted[p] = 0;
         sections_dropped[p] = 0;
+        eth_unsure[p] = 0;
       end
       clear_core();
     endfunction
@@ -211,6 +239,8 @@ package fhr_scoreboard_pkg;
       end
       discard_count = 0;
       discard_known = 1;
+      for (int p = 0; p < 8; p++) eth_unsure[p] = 0;
+      recent.delete();
       in_packet = 0;
       packet_section = null;
       open_by_id.delete();
@@ -258,6 +288,7 @@ package fhr_scoreboard_pkg;
 
     // Ingest beats
     function void ingest_beat(logic [511:0] data, logic [18:0] user, logic last, fhr_packet handle);
+      ingest_record_t record;
       if (!in_packet) begin
         in_packet = 1;
         packet_beats = 0;
@@ -265,9 +296,20 @@ package fhr_scoreboard_pkg;
         packet_first = data;
         packet_handle = handle;
         packet_config = user[0];
+        packet_abort = 0;
         if (!packet_config) fragment_start(user);
       end
       packet_beats++;
+
+      record.entry = (packet_config || packet_discard || packet_section == null) ? -1 : packet_section.entry;
+      record.port = (record.entry >= 0) ? record.entry / 8 : -1;
+      record.abort = packet_abort && packet_beats == 1;
+      if (packet_config && packet_first[63:48] == 16'h0) begin
+        if (packet_first[47:44] == 4'h1 && packet_first[43:40] < 4'h8) record.port = int'(packet_first[42:40]);
+        else if (packet_first[47:44] == 4'h0) record.port = int'(packet_first[37:35]);
+      end
+      recent.push_back(record);
+      if (recent.size() > 4) void'(recent.pop_front());
 
       if (!packet_config) begin
         if (packet_discard) begin
@@ -297,6 +339,9 @@ package fhr_scoreboard_pkg;
       entry = find_entry(id);
       port = (entry >= 0) ? entry / 8 : -1;
       packet_discard = 0;
+
+      // An open section is first closed with an abort mark, which takes a cycle of its own.
+      if (open_by_id.exists(id) && (first || port < 0 || port_state[port] != STATE_RUNNING)) packet_abort = 1;
 
       if (first) discarding_id.delete(id);
       if (entry < 0 || discarding_id.exists(id) || (!first && !open_by_id.exists(id))) begin
@@ -404,6 +449,10 @@ package fhr_scoreboard_pkg;
       response.data = '0;
       response.mask = '1;
       response.status = STATUS_OK;
+      response.accepted_ns = $realtime;
+      response.timed = expected.size() == 0 && !beats_may_wait(0);
+      response.eth_port = -1;
+      pending_eth_port = -1;
 
       if (!single_beat || (opcode != 8'h01 && opcode != 8'h02)) begin
         response.status = STATUS_MALFORMED;
@@ -421,6 +470,20 @@ package fhr_scoreboard_pkg;
       if (response.status != STATUS_OK) begin
         response.data = '0;
         if (response.status != STATUS_ANY) response.mask = '1;
+      end
+
+      // An Ethernet write whose status the bench cannot tell takes effect when it is answered OK
+      if (pending_eth_port >= 0) begin
+        if (response.status == STATUS_OK) begin
+          ethernet_apply(pending_eth_port, pending_eth_offset, pending_eth_value, 0.0);
+        end else if (response.status == STATUS_ANY) begin
+          note($sformatf("port %0d Ethernet write while sections may still be in its rings; status not judged",
+                         pending_eth_port));
+          response.eth_port = pending_eth_port;
+          response.eth_offset = pending_eth_offset;
+          response.eth_value = pending_eth_value;
+          eth_unsure[pending_eth_port]++;
+        end
       end
       expected.push_back(response);
     endfunction
@@ -482,6 +545,13 @@ package fhr_scoreboard_pkg;
       return STATUS_OK;
     endfunction
 
+    // A write is accepted once every eAxC of the port is disabled and its
+    // rings are empty, even while frames whose words have left the rings are
+    // still in flight. Those keep the header they were written with.
+    int pending_eth_port;
+    int pending_eth_offset;
+    logic [31:0] pending_eth_value;
+
     function int ethernet_write(int port, int offset, logic [31:0] value);
       bit stuck;
       bit moving;
@@ -493,11 +563,15 @@ package fhr_scoreboard_pkg;
         if (eligible_now(pending[port][k], -64)) moving = 1;
         else stuck = 1;
       end
-      if (moving) begin
-        note($sformatf("port %0d Ethernet write while sections drain; status not judged", port));
-        return STATUS_ANY;
-      end
       if (stuck) return STATUS_REFUSED;
+      pending_eth_port = port;
+      pending_eth_offset = offset;
+      pending_eth_value = value;
+      return moving ? STATUS_ANY : STATUS_OK;
+    endfunction
+
+    // Sections whose header word came after the write take the new value.
+    function void ethernet_apply(int port, int offset, logic [31:0] value, realtime after_ns);
       case (offset)
         'h01: config_value[port].eth_dst_hi = value[15:0];
         'h02: config_value[port].eth_dst_lo = value;
@@ -505,7 +579,15 @@ package fhr_scoreboard_pkg;
         'h04: config_value[port].eth_src_lo = value;
         default: config_value[port].vlan_tci = value[15:0];
       endcase
-      return STATUS_OK;
+      if (after_ns == 0.0) return;
+      foreach (pending[port][k]) begin
+        if (pending[port][k].header_ns < after_ns) continue;
+        pending[port][k].config_value.eth_dst_hi = config_value[port].eth_dst_hi;
+        pending[port][k].config_value.eth_dst_lo = config_value[port].eth_dst_lo;
+        pending[port][k].config_value.eth_src_hi = config_value[port].eth_src_hi;
+        pending[port][k].config_value.eth_src_lo = config_value[port].eth_src_lo;
+        pending[port][k].config_value.vlan_tci = config_value[port].vlan_tci;
+      end
     endfunction
 
     function int register_read(logic [31:0] address, output logic [31:0] data, output logic [31:0] mask);
@@ -556,6 +638,7 @@ package fhr_scoreboard_pkg;
         ['h20:'h27], 'h30: mask = '0;
         default: return STATUS_BAD_ADDRESS;
       endcase
+      if (offset >= 'h01 && offset <= 'h05 && eth_unsure[port] > 0) mask = '0;
       return STATUS_OK;
     endfunction
 
@@ -572,6 +655,14 @@ package fhr_scoreboard_pkg;
       end
       wanted = expected.pop_front();
       responses_checked++;
+      if (wanted.eth_port >= 0) begin
+        eth_unsure[wanted.eth_port]--;
+        if (status == STATUS_OK)
+          ethernet_apply(wanted.eth_port, wanted.eth_offset, wanted.eth_value, wanted.accepted_ns);
+      end
+      if (wanted.address[31:12] == 20'h1 && wanted.address[7:0] >= 8'h01 && wanted.address[7:0] <= 8'h05 &&
+          wanted.opcode == 8'h01 && status == STATUS_OK && wanted.timed)
+        ethernet_answer(wanted, int'((response_offered_ns - wanted.accepted_ns) / core_period_ns + 0.5));
       if (word0[7:0] != wanted.opcode || word0[31:16] != wanted.tag)
         fail($sformatf("response for opcode %02h tag %04h, expected opcode %02h tag %04h (address %08h)",
                        word0[7:0], word0[31:16], wanted.opcode, wanted.tag, wanted.address));
@@ -581,6 +672,70 @@ package fhr_scoreboard_pkg;
       else if (((word1 ^ wanted.data) & wanted.mask) != 0)
         fail($sformatf("address %08h tag %04h: data %08h, expected %08h under mask %08h", wanted.address,
                        wanted.tag, word1, wanted.data, wanted.mask));
+    endfunction
+
+    // An accepted Ethernet write is answered at once, while frames may still be in flight.
+    function void ethernet_answer(response_t wanted, int cycles);
+      if (eth_answers == 0 || cycles < eth_answer_min) eth_answer_min = cycles;
+      if (cycles > eth_answer_max) eth_answer_max = cycles;
+      eth_answers++;
+      if (cycles > ETHERNET_ANSWER_CYCLES)
+        fail($sformatf("Ethernet write to %08h answered after %0d core cycles, at most %0d allowed", wanted.address,
+                       cycles, ETHERNET_ANSWER_CYCLES));
+    endfunction
+
+    // Ring occupancy as the bench sees it, never below the design's own:
+    // words leave the ring before their frame leaves the egress.
+    function int ring_words_at_most(int entry);
+      int count;
+      count = 0;
+      foreach (pending[entry / 8][k]) begin
+        if (pending[entry / 8][k].entry == entry) count += pending[entry / 8][k].words.size();
+      end
+      return count;
+    endfunction
+
+    function int ring_sections_at_most(int entry);
+      int count;
+      count = 0;
+      foreach (pending[entry / 8][k]) begin
+        if (pending[entry / 8][k].entry == entry) count++;
+      end
+      return count;
+    endfunction
+
+    // A port may read its rings once a section is eligible, until its frame has
+    // left. Sections written while time is invalid are not read before it returns.
+    function bit port_may_read(int port);
+      if (port_state[port] != STATE_RUNNING) return 1;
+      foreach (pending[port][k]) begin
+        if (time_state == STATE_RESET && pending[port][k].header_ns > time_lost_ns + 200.0) continue;
+        if (eligible_now(pending[port][k], -64)) return 1;
+      end
+      return frame_open[port];
+    endfunction
+
+    // True when one of the three beats that the ingest took last may still
+    // wait: a beat that closes an open section with an abort mark, or a word
+    // for a ring that may be full or hold four sections. With reads set, an
+    // item for a port that may be reading its rings counts too, because a
+    // ring read takes the SRAM pair before a write. The fourth beat back
+    // counts there, since its item can hold the next one.
+    function bit beats_may_wait(bit reads);
+      foreach (recent[k]) begin
+        if (reads && recent[k].port >= 0 && port_may_read(recent[k].port)) return 1;
+        if (k + 3 < recent.size()) continue;
+        if (recent[k].abort) return 1;
+        if (recent[k].entry < 0) continue;
+        if (ring_words_at_most(recent[k].entry) >= 32 || ring_sections_at_most(recent[k].entry) >= 4) return 1;
+      end
+      return 0;
+    endfunction
+
+    // ingest_tready may be low only while a configuration packet is owed its
+    // response, from its first beat on, or a beat taken last may wait.
+    function bit ingest_may_stall();
+      return expected.size() > 0 || (in_packet && packet_config) || beats_may_wait(1);
     endfunction
 
     // Egress frames

@@ -658,6 +658,11 @@ module fhr_tb;
              board.responses_checked, board.sections_dropped[0] + board.sections_dropped[1] +
              board.sections_dropped[2] + board.sections_dropped[3] + board.sections_dropped[4] +
              board.sections_dropped[5] + board.sections_dropped[6] + board.sections_dropped[7]);
+    $display("ingest_tready low in %0d core cycles, each while a response was owed or a beat could wait",
+             u_ingest.low_cycles);
+    if (board.eth_answers > 0)
+      $display("%0d Ethernet writes answered in %0d to %0d core cycles", board.eth_answers, board.eth_answer_min,
+               board.eth_answer_max);
     if (board.frames_checked == 0 && test_name != "config") board.fail("no frame was checked");
     if (board.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d checks failed in %s", board.errors, test_name);
@@ -872,6 +877,52 @@ module fhr_tb;
     send_section(0, 24, 32'h4000);
     drain(5000.0);
     cfg_read_expect(port_register(0, 'h20), 32'h3);
+    ethernet_write_in_flight();
+    cfg_read_expect(port_register(0, 'h20), 32'h8);
+  endtask
+
+  // Hold three frames of port 0 in the egress until its ring is empty, then
+  // write all five Ethernet registers. Each write must be accepted and
+  // answered at once. The held frames keep the old header, and the two
+  // sections sent after the writes take the new one.
+  task automatic ethernet_write_in_flight();
+    logic [31:0] status;
+    logic [31:0] value[5];
+    int log_size;
+    int polls;
+    $display("[%t] Ethernet writes with three frames of port 0 in flight", $realtime);
+    log_size = board.port_log[0].size();
+    board.egress_ready_percent[0] = 0;
+    for (int k = 0; k < 3; k++) send_section(0, 1, 32'h4000);
+    wait_ingest_idle();
+    polls = 0;
+    do begin
+      #(50.0);
+      cfg_read(32'h0300, status);
+      polls++;
+    end while (status != 32'h0 && polls < 40);
+    if (status != 32'h0) board.fail($sformatf("entry 0 holds %0d words with its frames held", status[5:0]));
+
+    cfg_write(32'd0, {15'h0, 1'b0, entry_id(0)});
+    cfg_sync();
+    value = '{32'h0000_02C3, $urandom, 32'h0000_02D4, $urandom, 32'($urandom_range(16'hFFFF))};
+    for (int k = 0; k < 5; k++) begin
+      cfg_expect(8'h01, port_register(0, 'h01 + k), value[k], STATUS_OK);
+      cfg_sync(1000);
+    end
+    if (board.port_log[0].size() != log_size || board.frame_open[0])
+      board.fail("port 0 sent a held frame before its Ethernet writes were answered");
+    for (int k = 0; k < 5; k++) cfg_read_expect(port_register(0, 'h01 + k), value[k]);
+
+    cfg_write(32'd0, {15'h0, 1'b1, entry_id(0)});
+    send_section(0, 1, 32'h4000);
+    send_section(0, 2, 32'h4000);
+    #(300.0);
+    board.egress_ready_percent[0] = 100;
+    drain(5000.0);
+    if (board.port_log[0].size() != log_size + 5)
+      board.fail($sformatf("port 0 sent %0d frames around its Ethernet writes, expected 5",
+                           board.port_log[0].size() - log_size));
   endtask
 
   // Disable each port's open section once its words have all been read, then enable it again
@@ -1289,6 +1340,65 @@ module fhr_tb;
     cfg_write(32'h0239, 32'h0);
     #(300.0);
     drain();
+    ring_room_while_time_invalid();
+  endtask
+
+  // With time invalid, every entry of ports 4 to 7 gets three sections and
+  // every entry of ports 0 to 3 a one-word section with the header of its
+  // next section right behind it. No ring is full and no port reads, so the
+  // ingest must take the whole burst without dropping ingest_tready.
+  task automatic ring_room_while_time_invalid();
+    fhr_packet fragments[$];
+    fhr_packet burst[$];
+    logic [31:0] symbol;
+    longint low;
+    int entry;
+    traffic_frag_random = 0;
+    for (int p = 0; p < 8; p++) begin
+      for (int e = 0; e < 8; e++) begin
+        cfg_write(port_register(p, 'h10 + e), 32'hFFFF);
+        cfg_write(port_register(p, 'h18 + e), 32'h0);
+      end
+    end
+    for (int i = 0; i < 64; i++) cfg_write(32'(i), {15'h0, 1'b1, entry_id(i)});
+    cfg_sync();
+
+    $display("[%t] reference lost, three sections in every ring of ports 4 to 7", $realtime);
+    @(negedge time_clk);
+    time_ref_valid = 1'b0;
+    time_lost();
+    #(400.0);
+    cfg_read_expect(32'h0401, 32'h0);
+
+    // Openings rise in stream order, so each port sends in that order.
+    symbol = board.ref_time + 32'h4000;
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 32; i < 64; i++) begin
+        void'(build_section(entry_id(i), 1, symbol, 0, fragments));
+        burst = {burst, fragments};
+        symbol += 32'd4;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < 8; e++) begin
+        entry = 8 * p + e;
+        void'(build_section(entry_id(entry), 1, symbol, 1, fragments));
+        burst = {burst, fragments};
+        void'(build_section(entry_id(entry), 1, symbol + 32'd2, 0, fragments));
+        burst = {burst, fragments};
+        symbol += 32'd4;
+      end
+    end
+    low = u_ingest.low_cycles;
+    foreach (burst[f]) ingest_queue.push_back(burst[f]);
+    wait_ingest_idle();
+    $display("[%t] one-word sections sent back to back on every entry of ports 0 to 3", $realtime);
+    if (u_ingest.low_cycles != low)
+      board.fail($sformatf("ingest_tready fell in %0d cycles with room in every ring", u_ingest.low_cycles - low));
+
+    #(200.0);
+    time_valid_on();
+    drain(10000.0);
   endtask
 
   task automatic test_reset_alone();
@@ -1731,6 +1841,7 @@ module fhr_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     board.verbose = $test$plusargs("verbose");
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    board.core_period_ns = core_period;
     void'($urandom(seed));
     watchdog_ns = 100000.0;
     tag_count = $urandom_range(65535);
