@@ -17,6 +17,7 @@ include tools/units.mk
 include flow/fhr_top/final.mk
 include tools/checks.mk
 include tools/sims.mk
+include formal/formal.mk
 
 .PHONY: help ci lock reference-model function-top function-port coverage signoff signoff-port signoff-top handoff
 
@@ -53,17 +54,18 @@ coverage:
 	signoff run signoff/fhr_top.toml --only coverage --out $(BUILD)/signoff_coverage_top -j $(CHECK_THREADS)
 
 # Whole sign-off of each level, the partition first
+# Give SIGNOFF_ARGS=--record after a change that moves the recorded figures.
 signoff-port: $(PORT_FINAL_GDS)
-	signoff run signoff/fhr_port.toml --out $(BUILD)/signoff/fhr_port -j $(CHECK_THREADS)
+	signoff run signoff/fhr_port.toml --out $(BUILD)/signoff/fhr_port -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: $(TOP_FINAL_GDS) signoff-port
-	signoff run signoff/fhr_top.toml --out $(BUILD)/signoff/fhr_top -j $(CHECK_THREADS)
+	signoff run signoff/fhr_top.toml --out $(BUILD)/signoff/fhr_top -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
 
 # Everything from the RTL to both sign-offs, then the own checks
 # The own checks run even where a sign-off fails, and make reports every miss.
 signoff:
 	-$(MAKE) signoff-top
-	$(MAKE) -k check-layout-port check-layout-top clocks-port clocks-top flat-top sims \
+	$(MAKE) -k check-layout-port check-layout-top clocks-port clocks-top flat-top sims formal \
 	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff \
 	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(TOP_FINAL_DEF)
 
