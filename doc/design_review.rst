@@ -193,3 +193,70 @@ Interface review
      - major
      - A ring reset of an enabled entry is REFUSED at once.
      - test=ring_reset and test=config
+
+Closure review
+--------------
+
+Once both levels had passed sign-off, the design and its tests were reviewed
+again against the targets that the sign-off command does not judge. The
+findings below changed the RTL after its freeze, the clock trees and the
+tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At power-up a port at 25G left ``egressN_clk`` unknown for about
+       30 ns after its reset, because the rate mux's fast enable has no reset
+       so that a running port keeps its clock through a later reset.
+     - major
+     - A port reset together with the core reset selects port_clk_25 within
+       12 port_clk_25 cycles from any start state. A port reset alone keeps
+       its old behaviour.
+     - ``make xprop-top`` and test=rate
+   * - C2
+     - The partition answered an Ethernet write at once, while the interface
+       specification had the answer follow the headers in flight.
+     - minor
+     - The specification now states the RTL's behaviour: the answer comes
+       within 24 core cycles, frames in flight keep the old header, and every
+       section written later takes the new one.
+     - test=config (three frames held in flight across the write)
+   * - C3
+     - Seven mutants survived on the argument that no legal stimulus can
+       show them, which rests on the bench's own stimulus.
+     - minor
+     - The crossing handshake of LATE_COUNT, the rule for ``ingest_tready``
+       and the stream rules that the gate and compressor rely on are checked
+       in every run; four mutants are proven equal under those rules.
+     - the bound checks of ``make bench``, test=ring_reset, ``make formal``
+   * - C4
+     - The trees missed the 595 ps insertion target by over 150 ps and the
+       80 ps skew target in the top and in shift, and the own clock check
+       printed insertion without a limit.
+     - major
+     - SLVT trees in both levels, clock gates placed among their registers,
+       the partitions' scan pins fed with their core pins; the clock check
+       judges every clock target.
+     - ``make clocks-top`` and ``make clocks-port``
+   * - C5
+     - Flat timing missed setup on 17 ingest inputs by 9.1 ps, while the
+       sign-off view passed.
+     - major
+     - The ingest input registers are clocked ahead of the mean clock
+       arrival, so that the inputs need no hold padding, and the shorter tree
+       narrows the spread of OCV.
+     - ``make flat-top``
+   * - C6
+     - The outline is 3.1:1 against about 4.5:1.
+     - minor
+     - A third floorplan was built (run 19). Within the die-area goal no
+       outline wider than about 3.8:1 is possible, and that one failed
+       detailed routing, so the miss stays listed.
+     - run 19 record

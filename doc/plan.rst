@@ -499,48 +499,53 @@ pair centred under its partition and every channel at 11.68 um or less (run
    :header-rows: 1
 
    * - Level or unit
-     - Cells
-     - Registers
+     - Instances
+     - Cells each
+     - Registers each
      - Estimate
-     - Source
    * - partition ``fhr_port``
+     - 8
      - 28,382
      - 10,282
      - 23,000
-     - ``make synth-port``
-   * - top's own logic
+   * - top's own logic, flat
+     - 1
      - 25,889
      - 9,420
      - 15,000
-     - ``make synth-top``, less the eight partitions and sixteen SRAMs
-   * - ring columns (8)
-     -
-     - 4,968
-     -
-     - ``make synth-top``
-   * - ingest
-     -
+   * - ingest ``fhr_ingest``, alone
+     - 1
+     - 11,029
      - 2,929
      -
-     - ``make synth-top``
-   * - configuration
-     -
+   * - configuration ``fhr_config``, alone
+     - 1
+     - 4,135
      - 1,217
      -
-     - ``make synth-top``
-   * - timing unit
+   * - ring column ``fhr_ring_column``, alone, without its SRAMs
+     - 8
+     - 1,407
+     - 621
      -
+   * - timing unit ``fhr_time_unit``, alone
+     - 1
+     - 923
      - 304
      -
-     - ``make synth-top``
-   * - core reset synchronizer
-     -
+   * - glue in ``fhr_top``
+     - 1
+     - 18
      - 2
      -
-     - ``make synth-top``
 
-The top's netlist is flat and keeps the unit in the names of its registers
-only, so the other 16,469 cells are counted for the top as a whole.
+The partition's count comes from ``make synth-port`` and the top's from
+``make synth-top``, less the eight partitions and sixteen SRAMs. The units
+come from ``make sizes-top-units``, which synthesizes each one alone with the
+top's script and clock. They add up to 27,361 cells, 5.7% over the top's own
+25,889: alone, each unit keeps an inverter between each register and its
+output port (3,341 in all), which the flat top folds into the next unit's
+logic. The register counts agree exactly with the flat top.
 
 The SRAM row is centred under the partition row, and the partitions stand on
 the pair pitch, so every pair is centred under its partition. Every top
