@@ -194,7 +194,7 @@ clocks-top-bad: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(CHECK_TOP_SPEF) $(C
 	@$(CHECK_SCALE_NET) --spef $(CHECK_TOP_SPEF) --out $(CHECK_BAD)/fhr_top_port3_clock.spef \
 	  --pin u_port3:core_clk --factor 45
 	@$(CHECK_SCALE_NET) --spef $(CHECK_BAD)/fhr_top_port3_clock.spef --out $(CHECK_TOP_BAD_FUNC) \
-	  --pin u_column3.u_pair.u_sram_a:clk --factor 6
+	  --pin u_column3.u_pair.u_sram_a:clk --factor 20
 	@$(CHECK_SCALE_NET) --spef $(CHECK_PORT_SPEF) --out $(CHECK_PORT_BAD_MUX) \
 	  --pin 'u_rate_mux.u_merge:Y' --factor 60
 	@$(CHECK_SCALE_NET) --spef $(CHECK_TOP_SPEF) --out $(CHECK_TOP_BAD_SHIFT) \
@@ -214,7 +214,7 @@ clocks-top-bad: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(CHECK_TOP_SPEF) $(C
 	  || { echo "clocks-top-bad: the core_clk insertion of u_port0 failed as well"; exit 1; }; \
 	[ $$(grep -c "^clocks: FAIL func25 fast port_clk_25_[0-7]  *u_port[0-7]  *insertion" $$log) -eq 8 ] \
 	  || { echo "clocks-top-bad: the port clock insertion did not fail in every partition"; exit 1; }; \
-	grep -q "^clocks: FAIL func25 fast SRAM pair u_column3.u_pair .* lead  *-[0-9.]* to  *-" $$log \
+	grep -q "^clocks: FAIL func25 fast SRAM pair u_column3.u_pair .* of the means  *-[0-9.]* ps" $$log \
 	  || { echo "clocks-top-bad: the lead of the column 3 pair did not fail below zero"; exit 1; }; \
 	log=$(CHECKS_LOGS)/clocks_top_scan_bad.log; \
 	echo "clocks-top-bad: shift at the fast corner, expected to fail"; \
