@@ -294,13 +294,13 @@ the check fails for the planted reason.
      - core_clk skew and slew, port_clk_25 insertion
    * - ``make clocks-top-bad``
      - func25: the top's wire into ``u_port3/core_clk`` drawn 45 times as
-       long, its wire to the column 3 SRAM pair's clock pins six times as
+       long, its wire to the column 3 SRAM pair's clock pins twenty times as
        long, and the rate mux's output net sixty times as long in every
        partition copy. Shift: the top's wire into ``u_port5/scan_clk`` drawn
        six times as long
      - func25: skew across partitions with ``u_port3`` late, core_clk
        insertion of ``u_port3`` while ``u_port0`` passes, the insertion of
-       all eight port clocks, a negative lead for the column 3 pair. Shift:
+       all eight port clocks, a negative mean lead for the column 3 pair. Shift:
        scan_clk skew over the top while ``u_port5``'s own passes
    * - ``make flat-top-bad``
      - the top's wire into ``u_port0/core_time[24]`` drawn ten times as long
