@@ -99,3 +99,29 @@ scheme = "qualified"
 from = ["u_time_unit.offset"]
 reason = "the offset is held while the request is up and is loaded only once the synchronized request is seen"
 
+# Paths between the top's core registers and the partitions' pins
+# In the functional modes test_mode is held low, so every register behind
+# these partition pins runs on core_clk, and the paths are core_clk paths that
+# the slack check times through the partitions' views. The views also carry
+# the arcs of scan_clk for shift, and a view cannot show that test_mode picks
+# one clock, so the search puts the pins in a domain core_clk+scan_clk.
+[[crossing]]
+scheme = "other"
+modes = ["func25", "func10"]
+from = ["u_column*.ring_wr_valid", "u_column*.ring_wr_last", "u_column*.ring_wr_kind", "u_column*.ring_wr_first",
+  "u_column*.write_held_address", "u_column*.u_pair.u_sram_a.rd_out", "u_column*.u_pair.u_sram_b.rd_out",
+  "u_time_unit.core_time_valid", "u_time_unit.core_time", "u_column*.cfg_write", "u_column*.cfg_valid",
+  "u_config.g_entry[*].entry_value", "u_column*.write_data"]
+to = ["u_port*.ring_wr_valid", "u_port*.ring_wr_last", "u_port*.ring_wr_kind", "u_port*.ring_wr_first",
+  "u_port*.ring_wr_eaxc", "u_port*.ring_rd_data", "u_port*.core_time_valid", "u_port*.core_time",
+  "u_port*.cfg_write", "u_port*.cfg_valid", "u_port*.cfg_eaxc_enable", "u_port*.cfg_addr", "u_port*.cfg_wdata",
+  "u_port*.ring_wr_time"]
+reason = "core_clk paths into the partitions: in the functional modes test_mode holds each partition's registers on core_clk, and the slack check times these paths through the partitions' views"
+
+[[crossing]]
+scheme = "other"
+modes = ["func25", "func10"]
+from = ["u_port*.ring_free_first", "u_port*.ring_rd_addr", "u_port*.cfg_rvalid", "u_port*.cfg_rerror",
+  "u_port*.cfg_rdata", "u_port*.ring_free_valid", "u_port*.ring_free_reset", "u_port*.ring_free_eaxc",
+  "u_port*.port_active", "u_port*.ring_rd_valid"]
+reason = "core_clk paths out of the partitions: in the functional modes test_mode holds each partition's registers on core_clk, and the slack check times these paths through the partitions' views"
