@@ -89,11 +89,13 @@ foreach inst [$block getInsts] {
 set columns [lsort -integer [dict keys $sram_pins]]
 puts "cts: [expr {2 * [llength $columns]}] SRAM clock pins taken off the root"
 
-# Take the partitions' scan pins off scan_clk
+# Give the partitions' scan pins a net of their own
 # In shift the partitions' chains must switch with the top's registers, which
-# take scan_clk through the test mux and the whole core trunk. Each scan pin
-# is fed below from its partition's core feed, which carries scan_clk in
-# shift, so that both pins of a partition see one arrival in every mode.
+# take scan_clk through the test mux and the whole core trunk. Their scan pins
+# leave the scan_clk net here and are delayed to match once the trunk stands.
+# Fed from the core feed they switched with the top, but then differed from
+# the RTL, where they take scan_clk, and the partition's bench refuses a
+# scan pin that runs at the core clock's period (run 20).
 set scan_net [$block findNet scan_clk]
 set scan_port_pins {}
 foreach iterm [$scan_net getITerms] {
@@ -104,7 +106,18 @@ foreach iterm [$scan_net getITerms] {
 foreach iterm $scan_port_pins {
   $iterm disconnect
 }
-puts "cts: [llength $scan_port_pins] partition scan pins taken off scan_clk"
+set scan_port_net [odb::dbNet_create $block scan_clk_ports]
+$scan_port_net setSigType CLOCK
+set scan_port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] scan_clk_ports_root]
+set scan_pin_box [[$block findBTerm scan_clk] getBBox]
+$scan_port_buffer setLocation [expr {[$scan_pin_box xMax] + 2000}] [$scan_pin_box yMin]
+$scan_port_buffer setPlacementStatus PLACED
+[$scan_port_buffer findITerm A] connect $scan_net
+[$scan_port_buffer findITerm Y] connect $scan_port_net
+foreach iterm $scan_port_pins {
+  $iterm connect $scan_port_net
+}
+puts "cts: [llength $scan_port_pins] partition scan pins on their own net"
 
 # Find the column centres
 set column_x [dict create]
@@ -189,7 +202,6 @@ foreach column $columns {
   set channel_net [place_clock_buffer core_port${column}_feed0 $trunk_buffer [dict get $column_x $column] $channel_y [dict get $tap_nets $column]]
   set pin_net [place_clock_buffer core_port${column}_feed1 BUFx12f_ASAP7_75t_SL $pin_x $row_gap_y $channel_net]
   dict set port_feeds $column $pin_net
-  [[$block findInst u_port$column] findITerm scan_clk] connect $pin_net
 }
 
 # Give each column's registers a root of their own behind its tap
@@ -243,7 +255,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
 set tree_nets [lmap column $loaded_columns {[dict get $register_roots $column] getName}]
-lappend tree_nets [[[[$block findInst u_time_clock_mux.u_cell] findITerm Y] getNet] getName] scan_clk
+lappend tree_nets [[[[$block findInst u_time_clock_mux.u_cell] findITerm Y] getNet] getName] scan_clk scan_clk_ports
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
@@ -351,6 +363,18 @@ puts [format "cts: partition latency %.1f ps from its view" $port_latency]
 
 set mux_scan [get_property [get_pins u_core_clock_mux.u_cell/B1] arrival_max_rise]
 set mux_core [get_property [get_pins u_core_clock_mux.u_cell/A1] arrival_max_rise]
+
+# Delay each partition's scan pin to its core pin's arrival in shift
+# In shift scan_clk enters the trunk at the test mux, so a partition's core
+# pin then sees the mux's scan input plus the trunk from the mux to that pin.
+foreach column $columns {
+  set core_pin [get_property [get_pins u_port$column/core_clk] arrival_max_rise]
+  set scan_pin [get_property [get_pins u_port$column/scan_clk] arrival_max_rise]
+  set shift_target [expr {$mux_scan + $core_pin - $mux_core}]
+  set scan_buffers [delay_pin u_port$column/scan_clk [expr {$shift_target - $scan_pin}] scan_delay$column]
+  puts [format "cts: partition %d scan pin %.1f ps, its core pin in shift %.1f ps: %d delay buffers" \
+    $column $scan_pin $shift_target $scan_buffers]
+}
 
 # Delay the time tree's scan input to the core registers' arrival in shift
 # In shift both trees carry scan_clk, so the time unit's crossings into its
