@@ -364,16 +364,6 @@ puts [format "cts: partition latency %.1f ps from its view" $port_latency]
 set mux_scan [get_property [get_pins u_core_clock_mux.u_cell/B1] arrival_max_rise]
 set mux_core [get_property [get_pins u_core_clock_mux.u_cell/A1] arrival_max_rise]
 
-# Feed the partitions' scan net from the core mux's scan input
-# The tree builder balances the scan_clk port's sinks to the deepest register
-# behind the test muxes, so the scan net's root came in about 450 ps late and
-# its pins 115 to 130 ps after the core pins in shift. Taken from the net at
-# the mux's scan input, it leads them and is delayed to them below.
-set scan_root_input [$scan_port_buffer findITerm A]
-$scan_root_input disconnect
-$scan_root_input connect [[[$block findInst u_core_clock_mux.u_cell] findITerm B1] getNet]
-estimate_parasitics -placement
-
 # Delay each partition's scan pin to its core pin's arrival in shift
 # In shift scan_clk enters the trunk at the test mux, so a partition's core
 # pin then sees the mux's scan input plus the trunk from the mux to that pin.
