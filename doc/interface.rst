@@ -512,8 +512,11 @@ started, even if its eAxC is disabled meanwhile.
 A section arrives at the gate in the port domain ahead of its window. The gate
 holds it until the port time is not before ``open`` and sends it then. A section
 that reaches the head of the gate when the port time is after ``close`` is
-dropped and counted in LATE_COUNT. While core_time is invalid no section is
-released or counted, and sections wait.
+dropped and counted in LATE_COUNT. A section that waits at the gate is dropped
+and counted in the same way once the port time is after ``close``, so the gate
+sends a section only at a port time that is neither before ``open`` nor after
+``close``, and never sends one whose window closes before it opens. While
+core_time is invalid no section is released or counted, and sections wait.
 
 Egress frame
 ~~~~~~~~~~~~

@@ -1676,6 +1676,75 @@ module fhr_tb;
     #(300.0);
     drain();
     for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h30), 32'h2);
+    send_zero_windows();
+  endtask
+
+  // Windows of no length and reversed windows
+
+  // Queue three sections on eAxC 6 and three on eAxC 7 of every idle port.
+  // eAxC 6 opens and closes at the same tick, and the port time takes every
+  // tick value on its way, so the gate must send each of its sections then.
+  // eAxC 7 closes one tick before it opens, so the gate must hold each of its
+  // sections until the opening and then drop it as late.
+  task automatic send_zero_windows();
+    logic [31:0] start;
+    logic [31:0] opening;
+    logic [31:0] late_before[8];
+    logic [31:0] late_after;
+    int serial;
+    fhr_packet fragments[$];
+    traffic_on = 0;
+    wait_ingest_idle();
+    for (int p = 0; p < 8; p++) wait_port_idle(p);
+
+    // Set the windows of eAxC 6 and 7
+    for (int p = 0; p < 8; p++) begin
+      cfg_write(port_register(p, 'h10 + 6), 32'h0100);
+      cfg_write(port_register(p, 'h18 + 6), 32'h0100);
+      cfg_write(port_register(p, 'h10 + 7), 32'h0100);
+      cfg_write(port_register(p, 'h18 + 7), 32'h0101);
+      cfg_write(32'(8 * p + 6), {15'h0, 1'b1, entry_id(8 * p + 6)});
+      cfg_write(32'(8 * p + 7), {15'h0, 1'b1, entry_id(8 * p + 7)});
+    end
+    cfg_sync();
+    for (int p = 0; p < 8; p++) cfg_read(port_register(p, 'h30), late_before[p]);
+
+    // Queue the sections, with the tick of each opening drawn per port
+    start = board.ref_time;
+    $display("[%t] sections in windows of no length and reversed windows from %08h", $realtime, start + 32'd60);
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        opening = start + 32'd60 + 32'(24 * k) + 32'($urandom_range(3));
+        serial = build_section(entry_id(8 * p + 6), $urandom_range(1, 2), opening + 32'h0100, 0, fragments);
+        board.punctual[serial] = 1;
+        foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+        opening = start + 32'd72 + 32'(24 * k) + 32'($urandom_range(3));
+        serial = build_section(entry_id(8 * p + 7), $urandom_range(1, 2), opening + 32'h0100, 0, fragments);
+        board.must_drop[serial] = 1;
+        foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+      end
+    end
+    wait_ingest_idle();
+
+    // Check that every section of eAxC 6 left in its tick
+    while (time_before(board.ref_time, start + 32'd160)) #(50.0);
+    for (int p = 0; p < 8; p++) begin
+      foreach (board.pending[p][k]) begin
+        if (board.pending[p][k].outcome == OUTCOME_FULL && board.punctual.exists(board.pending[p][k].serial))
+          board.fail($sformatf("port %0d did not send %s in its window of no length at %08h", p,
+                               board.pending[p][k].name(), board.pending[p][k].opening));
+      end
+    end
+    drain(2000.0);
+
+    // Check that only the reversed windows were counted late
+    for (int p = 0; p < 8; p++) begin
+      cfg_read(port_register(p, 'h30), late_after);
+      if (late_after != late_before[p] + 32'd3)
+        board.fail($sformatf("port %0d LATE_COUNT went from %0d to %0d over three reversed windows", p,
+                             late_before[p], late_after));
+    end
+    $display("[%t] %0d frames checked against their windows", $realtime, board.punctual_checked);
   endtask
 
   // Count egress clock cycles on every port against the selected rate
@@ -1798,6 +1867,52 @@ module fhr_tb;
     board.response_ready_percent = 50;
     #(300.0);
     drain(30000.0);
+    overrun_every_ring();
+  endtask
+
+  // Overrun the ring of every eAxC, one at a time. Each eAxC takes 42 words
+  // in three sections (24, 16 and 12 PRBs) whose windows make them eligible
+  // only once the first 32 words are in its ring, 16 ticks after the eAxC
+  // before it. The other ten words wait at the ingest and enter as the port
+  // frees the ring, a word at a time once the first few reads are out.
+  task automatic overrun_every_ring();
+    fhr_packet fragments[$];
+    int prbs[3] = '{24, 16, 12};
+    logic [31:0] eligible;
+    longint stalls;
+    int entry;
+
+    // Open the windows of every eAxC and enable every entry
+    for (int p = 0; p < 8; p++) begin
+      board.egress_ready_percent[p] = 100;
+      for (int e = 2; e < 8; e++) begin
+        cfg_write(port_register(p, 'h10 + e), 32'hFFFF);
+        cfg_write(port_register(p, 'h18 + e), 32'h0);
+        cfg_write(32'(8 * p + e), {15'h0, 1'b1, entry_id(8 * p + e)});
+      end
+    end
+    board.ingest_gap_percent = 0;
+    board.response_ready_percent = 100;
+    traffic_frag_random = 0;
+    cfg_sync();
+
+    // Eligible at open - LEAD_TIME, with open = T - 0xFFFF
+    $display("[%t] 42 words on every eAxC in turn, eligible after the first 32", $realtime);
+    eligible = board.ref_time + 32'd16;
+    stalls = u_ingest.stall_cycles;
+    for (int e = 0; e < 8; e++) begin
+      for (int p = 0; p < 8; p++) begin
+        entry = 8 * p + e;
+        for (int k = 0; k < 3; k++) begin
+          void'(build_section(entry_id(entry), prbs[k], eligible + 32'd16 + 32'hFFFF, 0, fragments));
+          foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+        end
+        eligible += 32'd16;
+      end
+    end
+    wait_ingest_idle();
+    $display("ingest stalled for %0d cycles on full rings", u_ingest.stall_cycles - stalls);
+    drain(20000.0);
   endtask
 
   task automatic test_vectors();
