@@ -198,23 +198,23 @@ clocks-top-bad: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(CHECK_TOP_SPEF) $(C
 	@$(CHECK_SCALE_NET) --spef $(CHECK_PORT_SPEF) --out $(CHECK_PORT_BAD_MUX) \
 	  --pin 'u_rate_mux.u_merge:Y' --factor 60
 	@$(CHECK_SCALE_NET) --spef $(CHECK_TOP_SPEF) --out $(CHECK_TOP_BAD_SHIFT) \
-	  --pin u_port5:scan_clk --factor 6
+	  --pin u_port5:scan_clk --factor 100
 	@log=$(CHECKS_LOGS)/clocks_top_bad.log; \
-	echo "clocks-top-bad: func25 at the fast corner, expected to fail"; \
-	if LEVEL=top MODE=func25 CORNER=fast $(CHECK_FLAT_ENV) TOP_SPEF=$(CHECK_TOP_BAD_FUNC) PORT_SPEF=$(CHECK_PORT_BAD_MUX) \
+	echo "clocks-top-bad: func25 at the slow corner, expected to fail"; \
+	if LEVEL=top MODE=func25 CORNER=slow $(CHECK_FLAT_ENV) TOP_SPEF=$(CHECK_TOP_BAD_FUNC) PORT_SPEF=$(CHECK_PORT_BAD_MUX) \
 	  laypnr -exit flow/checks/clock_report.tcl > $$log 2>&1; then \
 	  grep -h "^clocks:" $$log; echo "clocks-top-bad: the bad case passed"; exit 1; \
 	fi; \
 	grep -h "^clocks: FAIL" $$log; \
-	grep -q "^clocks: FAIL func25 fast core_clk .* across .*(u_port3 late" $$log \
+	grep -q "^clocks: FAIL func25 slow core_clk .* across .*(u_port3 late" $$log \
 	  || { echo "clocks-top-bad: the skew across partitions did not fail on u_port3"; exit 1; }; \
-	grep -q "^clocks: FAIL func25 fast core_clk  *u_port3  *insertion" $$log \
+	grep -q "^clocks: FAIL func25 slow core_clk  *u_port3  *insertion" $$log \
 	  || { echo "clocks-top-bad: the core_clk insertion of u_port3 did not fail"; exit 1; }; \
-	grep -q "^clocks: PASS func25 fast core_clk  *u_port0  *insertion" $$log \
+	grep -q "^clocks: PASS func25 slow core_clk  *u_port0  *insertion" $$log \
 	  || { echo "clocks-top-bad: the core_clk insertion of u_port0 failed as well"; exit 1; }; \
-	[ $$(grep -c "^clocks: FAIL func25 fast port_clk_25_[0-7]  *u_port[0-7]  *insertion" $$log) -eq 8 ] \
+	[ $$(grep -c "^clocks: FAIL func25 slow port_clk_25_[0-7]  *u_port[0-7]  *insertion" $$log) -eq 8 ] \
 	  || { echo "clocks-top-bad: the port clock insertion did not fail in every partition"; exit 1; }; \
-	grep -q "^clocks: FAIL func25 fast SRAM pair u_column3.u_pair .* of the means  *-[0-9.]* ps" $$log \
+	grep -q "^clocks: FAIL func25 slow SRAM pair u_column3.u_pair .* of the means  *-[0-9.]* ps" $$log \
 	  || { echo "clocks-top-bad: the lead of the column 3 pair did not fail below zero"; exit 1; }; \
 	log=$(CHECKS_LOGS)/clocks_top_scan_bad.log; \
 	echo "clocks-top-bad: shift at the fast corner, expected to fail"; \
@@ -223,8 +223,8 @@ clocks-top-bad: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(CHECK_TOP_SPEF) $(C
 	  grep -h "^clocks:" $$log; echo "clocks-top-bad: the bad case passed"; exit 1; \
 	fi; \
 	grep -h "^clocks: FAIL" $$log; \
-	grep -q "^clocks: FAIL shift  fast scan_clk  *all  *.*skew" $$log \
-	  || { echo "clocks-top-bad: the skew of scan_clk over the top did not fail"; exit 1; }; \
+	grep -q "^clocks: FAIL shift  fast scan_clk  *across .*(u_port5 late" $$log \
+	  || { echo "clocks-top-bad: the scan_clk skew across partitions did not fail on u_port5"; exit 1; }; \
 	grep -q "^clocks: PASS shift  fast scan_clk  *u_port5  *.*skew" $$log \
 	  || { echo "clocks-top-bad: the scan_clk skew within u_port5 failed as well"; exit 1; }; \
 	echo "clocks-top-bad: the bad case failed as planted"
