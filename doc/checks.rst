@@ -297,17 +297,18 @@ the check fails for the planted reason.
        long, its wire to the column 3 SRAM pair's clock pins twenty times as
        long, and the rate mux's output net sixty times as long in every
        partition copy. Shift: the top's wire into ``u_port5/scan_clk`` drawn
-       six times as long
+       a hundred times as long
      - func25: skew across partitions with ``u_port3`` late, core_clk
        insertion of ``u_port3`` while ``u_port0`` passes, the insertion of
        all eight port clocks, a negative mean lead for the column 3 pair. Shift:
-       scan_clk skew over the top while ``u_port5``'s own passes
+       scan_clk skew across the partitions with ``u_port5`` late, while
+       ``u_port5``'s own passes
    * - ``make flat-top-bad``
      - the top's wire into ``u_port0/core_time[24]`` drawn ten times as long
      - core_clk setup on a path into ``u_port0``
 
 ``tests/cases/scale_spef_net.py`` writes the faulty SPEF files into
-``build/checks/bad`` at run time. The top's faults are planted at the fast
-corner, where the layouts of run 17 meet every clock limit but the SRAM lead,
-so each expected failure is one that the good layout does not show. The
-top's target runs two sessions and takes about a minute and a half.
+``build/checks/bad`` at run time. The top's functional faults are planted
+at the slow corner and its shift fault at the fast corner, where the layout
+of run 21 passes every item that the target expects to fail. The top's
+target runs two sessions and takes about three minutes.
