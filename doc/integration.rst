@@ -3,7 +3,7 @@ Lucerne-FHR integration notes
 
 Lucerne-FHR is delivered as one hard block, ``fhr_top``, which contains eight
 hardened ``fhr_port`` partitions and sixteen ``fakeram7_256x256`` SRAMs. Its
-outline is 733.97 x 234.90 um in ASAP7, with the long axis east to west. You
+outline is 731.38 x 231.66 um in ASAP7 (run 21), with the long axis east to west. You
 place it between the SerDes and MAC ring to the north and the DDR subsystem to
 the south. The ports and their behaviour are given in the Lucerne-FHR
 interface specification. These notes give what you need to place, clock,
@@ -69,7 +69,7 @@ Clocks
      - What the chip must provide
    * - core_clk
      - 850 MHz
-     - from the chip PLL. The block's tree was planned at 595 ps of insertion delay; the routed top of run 17 has a mean of 656 ps over its own registers at the slow corner (see the README).
+     - from the chip PLL. The block's tree reaches its latest register 533 ps after the pin at the slow corner with OCV (run 21), against the planned 595 ps.
    * - port_clk_25_N
      - 390.625 MHz
      - from the MAC of port N
@@ -163,7 +163,10 @@ While ``test_mode`` is 1, a test mux on every clock root selects ``scan_clk``
 and every clock gate is enabled. The block has 18 scan chains, each inside one
 clock domain and one level, so none needs a lockup latch. Chain 0 is the top's
 core domain, chain 1 its time domain, and chains ``2 + 2p`` and ``3 + 2p`` are
-the core and port domains of partition ``p``.
+the core and port domains of partition ``p``. In shift the partitions'
+registers take scan_clk up to 180 ps after the top's own registers (run 21),
+so drive the scan inputs and sample the scan outputs with the budgets that
+the block's shift constraints give, which count from the top's registers.
 
 Power grid
 ----------
@@ -184,4 +187,3 @@ them as estimates:
 * The SRAM timing (218 ps clock to output) and the hold offsets of the SRAM
   clocks, from the typical-only SRAM model with a 10% derate.
 * The SRAM power of 3.5 mW each and the IR drop that depends on it.
-* The block's clock insertion delay, until the top's tree is closed.

@@ -490,10 +490,21 @@ was 108.5 um wide, the partition row 918 um long against an SRAM row of
 707 um, and the end pairs stood 80 um off their partitions' centres. The
 512-bit read buses then ran sideways over the SRAMs on M6, and the top's first
 global route overflowed (run 08). The core is therefore drawn at 1.5 height to
-width: 82.4 x 123.7 um, a die of 84.56 x 125.82 um, which fits the pair pitch
-of 89.86 um (run 11). The outline is 733.97 x 234.90 um (3.1:1), with every
-pair centred under its partition and every channel at 11.68 um or less (run
-12).
+width, which fits the pair pitch of 89.86 um (run 11). At ``RE_PER_CYCLE = 2``
+the partition synthesizes to 28,382 cells, and its core is 80.14 x 120.42 um,
+a die of 82.30 x 122.58 um. The outline is 731.38 x 231.66 um (3.16:1), with
+every pair centred under its partition and every channel at 11.68 um or less
+(run 20).
+
+This misses the requirements' outline of about 4.5:1. With the SRAM band
+(10.8 + 84 + 11.04 um), the north band, seven partition pitches of at least
+the partition's width plus a channel, and two 10 um side bands, an outline
+of 4.5:1 within the die-area goal of 176,000 um2 would need partitions at
+most 88.7 um tall and so at least 113.5 um wide at 58% utilization; it comes
+to 189,300 um2, 7.6% over the goal. The widest outline within the goal, at
+about 3.8:1 with 95 um partitions, was built as run 19 and left 58 markers
+after detailed routing, with one column's registers 250 ps late after the
+tree.
 
 .. list-table:: Synthesized cell counts
    :header-rows: 1
@@ -620,28 +631,71 @@ The port clocks enter on the north edge beside their egress pins and travel a
 few micrometres into their partition. ``time_clk`` reaches only the timing unit
 in the ingest band.
 
-As built (runs 12 to 17), the trunk is binary with arms of equal length: a
-root buffer at the centre of the ingest band, two repeaters on each of the two
-180 um arms, one on each 90 um arm and one tap under each column, so that
-every tap has the same five buffer stages. Each tap feeds its partition's
-clock pins through two repeaters and its column's registers through a root of
-their own, under which the tree builder builds the column tree once the gated
-branches of the column stand. A column's registers then come in as late as
-its deepest gated branch, and a partition's registers a view's latency
-(314 ps for the partition of run 15) after its pin. Delay buffers at each
-column root and each partition feed bring all of them to the latest. In
-run 17 that is the partitions, at 696 ps at the slow corner in the placement
-estimate, against the plan's 595 ps.
+The insertion target holds at the slow corner with the late OCV derate of
+5%, so a register's clock path may take 567 ps before the derate. It is
+shared out as follows, with the figures of the build of run 21 at the slow
+corner before derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget
+     - Run 21
+   * - clock pin and test mux
+     - 60 ps
+     - about 45 ps
+   * - the trunk's five stages and two feed repeaters to a partition pin
+     - 250 ps
+     - about 230 ps
+   * - the partition's own tree, from its pin to its registers
+     - 230 ps
+     - 222 ps (its view's latency)
+   * - margin for routing and the spread of the registers
+     - 27 ps
+     -
+
+The trunk is binary with arms of equal length: a root buffer at the centre
+of the ingest band, two repeaters on each of the two 180 um arms, one on each
+90 um arm and one tap under each column, so that every tap has the same
+stages. Each tap feeds its partition's core pin through two repeaters, and its
+column's registers through a root of their own, under
+which the tree builder builds the column tree once the gated branches of the
+column stand. Every buffer of both levels' trees is a super-low-threshold
+cell: against regular-threshold buffers this took a quarter off the
+insertion delay and off the early-to-late spread of OCV (run 18). Each clock
+gate of the top is placed at the centre of its registers before the tree,
+because a write gate left 130 um from its registers built a six-level branch
+of over 200 ps, to which its column tree then delayed every plain register.
+
+A column's registers come in as late as its deepest gated branch, and a
+partition's registers a view's latency after its pin. Delay buffers at each
+column root and each partition feed bring all of them to the latest, which
+in run 21 are the partitions, at 495 ps at the slow corner in the placement
+estimate. A gated branch that still comes in more than 10 ps after that is
+moved to an earlier net of the tree. The ingest input registers are moved to
+a net that clocks them ahead of the mean: their inputs may change at the
+mean clock arrival itself, and a register clocked after it would need hold
+padding on all its inputs, which grows to half the 530 ps setup budget at
+the slow corner.
 
 In shift both the core tree and the time tree carry scan_clk. The time tree
 is a few buffers deep, so its scan input at the test mux is delayed to the
-core registers' shift-mode arrival (17 buffers in run 17), and the time
+core registers' shift-mode arrival (17 buffers in run 21), and the time
 unit's crossings into its core copies then need only ordinary hold repair.
-The partitions' scan pins take scan_clk from its port on a net of their own,
-and arrive 45 to 93 ps after their core pins do in shift in the placement
-estimate. A scan-clock trunk copied from the core trunk was tried and brought
-them within 7 ps, but its routed arms came out 39 ps apart. The top's chains
-are stitched again by clock leaf after the tree.
+Each partition's scan pin lies beside its core pin on the core side and takes
+scan_clk on a net of its own, delayed to its core pin's arrival in shift.
+Fed from the core feed instead, the scan pins switched with the top's
+registers (run 20), but the layout then differed from the RTL, and the RTL
+cannot make that connection because the partition's scan pin would run at
+the core clock's period in the functional modes. The top's chains are
+stitched again by clock leaf after the tree.
+
+Each SRAM pair is hung on the register tree by a buffer of its own, on the
+net whose arrival gives the 30 ps lead in the placement estimate. The ECO
+step measures the lead again on the extracted wires at both corners and
+moves the buffer to another net of the tree within 60 um, or resizes it,
+where that brings the lead nearer the window.
 
 Power grid
 ----------

@@ -178,18 +178,19 @@ released, because they fire on the unknown resets before them.
        request and response, core_time
 
 The run passes when no sample is unknown and every egress clock gives at least
-300 edges. It fails today on two outputs, on every port and both seeds:
+300 edges. It passes on both seeds with the RTL of commit 4c71c23. Two
+findings of this run were fixed in the RTL before that:
 
-* ``egressN_tlast`` is unknown whenever ``egressN_tvalid`` is low, from the
-  release to the end of the run. The output register of ``fhr_egress`` that
-  drives it has no reset, and it loads the last flag of the gate output even
-  when no beat is offered.
-* ``egressN_clk`` is unknown for 25 to 31 ns after the power-up reset ends
+* ``egressN_tlast`` was unknown whenever ``egressN_tvalid`` was low, because
+  the output register of ``fhr_egress`` loaded the gate's last flag with no
+  beat offered (commit 3eccec1).
+* ``egressN_clk`` was unknown for 25 to 31 ns after the power-up reset ended
   (70 ns to at most 101.9 ns). The fast-side enable of ``fhr_clock_mux_rate``
-  keeps its unknown power-up value through the reset, because the slow side
-  acknowledges throughout the reset, and it only settles once the slow side's
-  hold has cleared after the release. In silicon the port clock can therefore
-  stay stopped through the power-up reset until about 30 ns after it ends.
+  kept its unknown power-up value through the reset, since no register of the
+  mux has an asynchronous reset, so that a port at 25G keeps its clock
+  through a later reset. A port reset together with the core reset, as at
+  power-up, now sets the fast enable after 12 port_clk_25 cycles, and the
+  clock is known about 38 ns after the reset is asserted (commit 4c71c23).
 
 The top-level outputs and every partition boundary net stay known.
 
@@ -258,8 +259,7 @@ Planted faults
 --------------
 
 Each ``-bad`` target derives its faulty input in the build folder at run time
-and passes only when the simulation fails on the planted fault itself, since
-``scan-flush-top`` and ``xprop-top`` already fail on the findings above.
+and passes only when the simulation fails on the planted fault itself.
 
 .. list-table::
    :header-rows: 1
