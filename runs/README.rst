@@ -18,7 +18,11 @@ are of the partition of commit 1d62a14 with the RTL of commit 3eccec1, run 12
 of the top of commit bb6ce23, and run 14 of the top of commit c1bfa56 with
 the RTL of the freeze (6584b35). Run 15 is of the partition scripts of commit
 1d62a14 with the RTL of commit f1c6aac, and runs 16 and 17 of the top of
-commits 0a3d553 and 23f9d99 on the partition of run 15.
+commits 0a3d553 and 23f9d99 on the partition of run 15. Run 18 is of the top
+scripts of commits 180613e to 2c2c55b on the RTL and floorplan of run 17,
+run 19 of commit 4ba0809 with a partition aspect of 1.11, run 20 of a clean
+checkout of commit 285be92 (``make signoff``), and run 21 of the top of
+commit 06b666c on the partition of run 20.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +198,51 @@ commits 0a3d553 and 23f9d99 on the partition of run 15.
      - not reported
      - 0 beyond a stock block's
      - 60,344 cells, 7,725 um2 of own cells; PASS
+   * - 18
+     - fhr_top
+     - routed and extracted, no sign-off
+     - +87.9 ps
+     - 0
+     - +14.2 ps (fast, every mode)
+     - 12,200 after repair, 0 after the extra passes
+     - 0
+     - run 17's outline, SLVT trees; flat timing +80.3 ps
+   * - 19
+     - fhr_top
+     - detailed routing, stopped
+     - +2.0 ps at global route
+     - 0
+     - not timed
+     - 33,859 after repair, converged in the extra passes
+     - 58 markers, no extraction
+     - outline 810.86 x 214.92 um (3.77:1)
+   * - 20
+     - fhr_port
+     - whole sign-off from a clean checkout
+     - +124.2 ps
+     - 0
+     - +7.4 ps (shift, fast)
+     - 0 after the extra passes
+     - 0
+     - 36,171 cells, 6,314 um2, 65.9%, die 10,088 um2; PASS
+   * - 20
+     - fhr_top
+     - whole sign-off, stopped
+     - not reported
+     - 0
+     - not reported
+     - 0 after the extra passes
+     - not reached
+     - FAIL on crossings and equiv (the partitions' scan pins)
+   * - 21
+     - fhr_top
+     - whole sign-off
+     - +123.1 ps
+     - 0
+     - +15.1 ps (fast, every mode)
+     - 0 after the extra passes
+     - 0 beyond a stock block's
+     - 57,116 cells, 7,453 um2 of own cells, die 169,431 um2; PASS
 
 Areas for the die goal
 ----------------------
@@ -209,14 +258,14 @@ Cell areas count standard cells with taps; macro areas are their outlines.
      - Routed cell area
      - Outline
    * - fhr_port
-     - 6,298 um2 in a 10,190 um2 core, 62% (run 11)
-     - 6,822 um2, 67.4% (run 15)
-     - 84.56 x 125.82 um, 10,640 um2
+     - 5,594 um2 with scan in a 9,650 um2 core, 58% (run 20)
+     - 6,314 um2, 65.9% (run 20)
+     - 82.30 x 122.58 um, 10,088 um2 (run 20)
    * - fhr_top, own cells
      - 5,722 um2 of movable cells (run 14, placement)
-     - 7,725 um2 (run 17)
-     - 733.97 x 234.90 um, 172,409 um2, with eight partitions (85,119 um2)
-       and sixteen SRAMs (44,688 um2)
+     - 7,453 um2 (run 21)
+     - 731.38 x 231.66 um, 169,430 um2 (run 21), with eight partitions
+       (80,703 um2) and sixteen SRAMs (44,688 um2)
 
 Records
 -------
@@ -239,3 +288,7 @@ Records
    15_port_signoff
    16_top_signoff
    17_top_signoff
+   18_clock_tree_rework
+   19_third_floorplan
+   20_clean_signoff
+   21_top_signoff
