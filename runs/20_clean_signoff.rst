@@ -44,9 +44,9 @@ The build of commit 8f9a1a9 also showed how much the column trees depend on
 placement: with the same flow, two columns' trees took 345 and 398 ps from
 their roots to their plain registers, which the tree builder balanced to the
 deepest gated branch nearby, and the balance target rose from 497 to 635 ps.
-A trial that hangs each gate deeper than 130 ps on its column's tap and
-delays it to the target (branch ``deep-gate-trial``) brought the worse column
-from 635 to 550 ps at the tree stage; it was not taken further.
+A change to the tree step that hangs each gate deeper than 130 ps on its
+column's tap and delays it to the target brought the worse column from 635
+to 550 ps at the tree stage; it was not kept or taken further.
 
 Figures of the partition, from its sign-off report:
 
