@@ -16,10 +16,11 @@ include tools/top_route.mk
 include tools/units.mk
 include flow/fhr_top/final.mk
 include tools/checks.mk
+include tools/handoff.mk
 include tools/sims.mk
 include formal/formal.mk
 
-.PHONY: help ci lock reference-model function-top function-port coverage signoff signoff-port signoff-top handoff
+.PHONY: help ci lock reference-model function-top function-port coverage signoff signoff-port signoff-top handoff handoff-bad
 
 help:
 	@echo "make ci          the landing checks"
@@ -66,7 +67,7 @@ signoff-top: $(TOP_FINAL_GDS) signoff-port
 signoff:
 	-$(MAKE) signoff-top
 	$(MAKE) -k check-layout-port check-layout-top clocks-port clocks-top flat-top sims formal \
-	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff \
+	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff handoff-bad \
 	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(TOP_FINAL_DEF)
 
 # Files that a layout step writes beside its main output
@@ -84,20 +85,51 @@ scan-flush-port scan-flush-port-bad: $(PORT_PLACED_DEF)
 scan-flush-top scan-flush-top-bad xprop-top: $(TOP_PLACED_DEF) $(PORT_PLACED_DEF)
 
 # Hand-off views of both levels
+# The extraction rules of the kit hold one wire corner, so each corner's SPEF
+# is the same extraction under the corner's name.
 HANDOFF := $(BUILD)/handoff
-handoff: $(PORT_FINAL_GDS) $(TOP_FINAL_GDS) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(TOP_HANDOFF_LIB)
-	@mkdir -p $(HANDOFF)/fhr_port $(HANDOFF)/fhr_top
-	cp $(PORT_FINAL_GDS) $(PORT_FINAL_DEF) $(PORT_ROUTED_DEF:.def=.spef) $(HANDOFF)/fhr_port/
-	cp $(TOP_VIEWS)/fhr_port.lef $(TOP_VIEWS)/fhr_port_slow.lib $(TOP_VIEWS)/fhr_port_typical.lib \
-	  $(TOP_VIEWS)/fhr_port_fast.lib $(HANDOFF)/fhr_port/
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_INPUTS := $(PORT_FINAL_GDS) $(TOP_FINAL_GDS) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PORT_SPEF) \
+  $(CHECK_TOP_SPEF) $(TOP_HANDOFF_LIB) $(HANDOFF_SDCS)
+
+handoff: $(HANDOFF_INPUTS)
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/fhr_port $(HANDOFF)/fhr_top
+	cp $(PORT_FINAL_GDS) $(HANDOFF)/fhr_port/fhr_port.gds
+	cp $(PORT_FINAL_DEF) $(HANDOFF)/fhr_port/fhr_port.def
 	cp $(CHECK_PORT_NETLIST) $(HANDOFF)/fhr_port/fhr_port.v
-	cp $(PORT_SDC_DIR)/*.sdc $(HANDOFF)/fhr_port/
-	cp $(TOP_FINAL_GDS) $(TOP_FINAL_DEF) $(TOP_ROUTED_DEF:.def=.spef) $(HANDOFF)/fhr_top/
+	cp $(TOP_VIEWS)/fhr_port.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/fhr_port_$(corner).lib) $(HANDOFF)/fhr_port/
+	for corner in $(HANDOFF_CORNERS); do cp $(CHECK_PORT_SPEF) $(HANDOFF)/fhr_port/fhr_port_$$corner.spef; done
+	cp $(HANDOFF_PORT_SDCS) $(HANDOFF)/fhr_port/
+	cp $(TOP_FINAL_GDS) $(HANDOFF)/fhr_top/fhr_top.gds
+	cp $(TOP_FINAL_DEF) $(HANDOFF)/fhr_top/fhr_top.def
 	cp $(CHECK_TOP_NETLIST) $(HANDOFF)/fhr_top/fhr_top.v
-	cp $(TOP_HANDOFF)/fhr_top.lef $(TOP_HANDOFF)/fhr_top_slow.lib $(TOP_HANDOFF)/fhr_top_typical.lib \
-	  $(TOP_HANDOFF)/fhr_top_fast.lib $(HANDOFF)/fhr_top/
-	cp $(TOP_SDC_DIR)/*.sdc $(HANDOFF)/fhr_top/
+	cp $(TOP_HANDOFF)/fhr_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/fhr_top_$(corner).lib) $(HANDOFF)/fhr_top/
+	for corner in $(HANDOFF_CORNERS); do cp $(CHECK_TOP_SPEF) $(HANDOFF)/fhr_top/fhr_top_$$corner.spef; done
+	cp $(HANDOFF_TOP_SDCS) $(HANDOFF)/fhr_top/
+	$(HANDOFF_CHECK) --folder $(HANDOFF)/fhr_port --level fhr_port --closed-with $(TOP_VIEWS) | tee $(HANDOFF)/check_port.log
+	$(HANDOFF_CHECK) --folder $(HANDOFF)/fhr_top --level fhr_top | tee $(HANDOFF)/check_top.log
 	@ls -l $(HANDOFF)/fhr_port $(HANDOFF)/fhr_top
+
+# A pin dropped from the top's LEF, and the partition's fast view replaced by
+# its slow one, each expected to fail
+HANDOFF_CHECK := set -o pipefail; python3 scripts/check_handoff.py
+HANDOFF_BAD := $(BUILD)/handoff_bad
+
+handoff-bad:
+	@test -s $(HANDOFF)/check_top.log || { echo "handoff-bad: run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)
+	@cp -r $(HANDOFF)/fhr_port $(HANDOFF)/fhr_top $(HANDOFF_BAD)/
+	@echo "handoff-bad: LEF without egress3_tvalid, expected to fail"
+	python3 tests/cases/drop_lef_pin.py $(HANDOFF)/fhr_top/fhr_top.lef egress3_tvalid $(HANDOFF_BAD)/fhr_top/fhr_top.lef
+	@if $(HANDOFF_CHECK) --folder $(HANDOFF_BAD)/fhr_top --level fhr_top > $(HANDOFF_BAD)/top.log; then \
+	  echo "handoff-bad: the dropped pin passed"; exit 1; fi
+	@grep "FAIL.*egress3_tvalid" $(HANDOFF_BAD)/top.log || { echo "handoff-bad: failed, but not on the pin"; exit 1; }
+	@echo "handoff-bad: slow view as the fast one, expected to fail"
+	cp $(HANDOFF)/fhr_port/fhr_port_slow.lib $(HANDOFF_BAD)/fhr_port/fhr_port_fast.lib
+	@if $(HANDOFF_CHECK) --folder $(HANDOFF_BAD)/fhr_port --level fhr_port --closed-with $(TOP_VIEWS) \
+	  > $(HANDOFF_BAD)/port.log; then echo "handoff-bad: the slow view passed as the fast one"; exit 1; fi
+	@grep "FAIL.*fhr_port_fast.lib" $(HANDOFF_BAD)/port.log || { echo "handoff-bad: failed, but not on the view"; exit 1; }
+	@echo "handoff-bad: both planted faults failed"
 
 # The landing checks, three at a time
 CI_CHECKS := function-top function-port coverage gate-port gate-port-bad check-floorplan check-floorplan-bad \
