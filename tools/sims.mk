@@ -5,6 +5,9 @@ SIMS_THREADS ?= 4
 SIMS_SEED ?= 1
 SIMS_XPROP_SEEDS ?= 1 2
 SIMS_RATE_SEEDS ?= 1 2
+SIMS_RATE_ALL_SEEDS ?= 1 2 3 4
+SIMS_FINAL_RATE_SEEDS ?= 1 2 3 4 5 6 7 8
+SIMS_RATE_SWITCHES ?= 16
 SIMS_POPPY = poppy sim -nospecify --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS)
 
 # Inputs: the placed partition netlist and the top's placed layout
@@ -26,12 +29,13 @@ SIMS_FLAVOURS := sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /'
 SIMS_SCAN_FILES := tests/sims/fhr_scan_flush.sv
 SIMS_XPROP_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_xprop_port_watch.sv tests/sims/fhr_xprop_top_tb.sv
 SIMS_RATE_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_rate_switch_tb.sv
+SIMS_RATE_ALL_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_rate_switch_all_tb.sv
 
-.PHONY: sims scan-flush-port scan-flush-top xprop-top rate-switch
-.PHONY: sims-bad scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad
+.PHONY: sims scan-flush-port scan-flush-top xprop-top rate-switch rate-switch-all rate-switch-final
+.PHONY: sims-bad scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad rate-switch-all-bad
 
-sims: scan-flush-port scan-flush-top xprop-top rate-switch
-sims-bad: scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad
+sims: scan-flush-port scan-flush-top xprop-top rate-switch rate-switch-all rate-switch-final
+sims-bad: scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad rate-switch-all-bad
 
 # Inputs are taken as they stand, and never built from here, because the
 # layout targets would rebuild a whole level.
@@ -211,3 +215,62 @@ rate-switch-bad:
 	grep -q 'shorter than' $$dir/run.log || { echo "rate-switch-bad: failed, but with no short pulse"; exit 1; }; \
 	grep -e 'shorter than' -e 'short pulses' -e '^ERROR' $$dir/run.log | head -8; \
 	echo "rate-switch-bad: the unsynchronized mux failed"
+
+# Rate switching under traffic on every port ($1 extra options, $2 log, $3 design files)
+define sims_rate_all
+$(SIMS_POPPY) $(3) sim/fakeram7_256x256.sv $(SIMS_CELL_MODELS) $(SIMS_RATE_ALL_FILES) \
+  --top fhr_rate_switch_all_tb +switches=$(SIMS_RATE_SWITCHES) $(1) > $(2) 2>&1
+endef
+
+# Every seed, then the table of all ($1 target, $2 folder, $3 seeds, $4 extra options, $5 design files)
+# Each seed runs to its end even where an earlier one failed, and the table
+# is written from whatever logs there are.
+define sims_rate_seeds
+failed=0; logs=""; \
+for seed in $(3); do \
+  echo "$(1): seed $$seed, $(SIMS_RATE_SWITCHES) switches a port, Poppy, $(SIMS_THREADS) threads"; \
+  start=$$(date +%s); \
+  $(call sims_rate_all,--seed $$seed +seed=$$seed $(4),$(2)/seed$$seed.log,$(5)); status=$$?; \
+  grep -e '^rate-switch: port [0-7]:' -e 'shorter than' -e 'is unknown' -e 'expected .* for' -e 'frame [0-9]*:' \
+    -e 'not settled' -e '^ERROR' -e '^RATE SWITCH' $(2)/seed$$seed.log | head -40; \
+  echo "$(1): seed $$seed took $$(( $$(date +%s) - start )) s"; \
+  if [ $$status -ne 0 ] || ! grep -q '^RATE SWITCH PASS' $(2)/seed$$seed.log; then failed=1; fi; \
+  logs="$$logs $(2)/seed$$seed.log"; \
+done; \
+echo "$(1): table of seeds $(strip $(3)) in $(2)/table.rst"; \
+python3 tests/sims/rate_switch_table.py --out $(2)/table.rst $$logs > $(2)/table.log 2>&1 || failed=1; \
+grep '^rate-table:' $(2)/table.log | head -40
+endef
+
+# Every port of the top RTL, with the mux outputs watched as well
+rate-switch-all:
+	@dir=$(SIMS_BUILD)/rate_all; rm -rf $$dir; mkdir -p $$dir; \
+	$(call sims_rate_seeds,rate-switch-all,$$dir,$(SIMS_RATE_ALL_SEEDS),-D RATE_MUX_WATCH,$(SIMS_RTL)); \
+	[ $$failed -eq 0 ] && echo "rate-switch-all: PASS" || { echo "rate-switch-all: FAIL"; exit 1; }
+
+# Every port of the final netlists, watched at egressN_clk
+rate-switch-final:
+	@$(sims_top_netlist); \
+	dir=$(SIMS_BUILD)/rate_final; rm -rf $$dir; mkdir -p $$dir; \
+	echo "rate-switch-final: $(SIMS_TOP_USED) with $(SIMS_PORT_NETLIST)"; \
+	$(SIMS_FLAVOURS) $(SIMS_TOP_USED) > $$dir/fhr_top.v; \
+	$(SIMS_FLAVOURS) $(SIMS_PORT_NETLIST) > $$dir/fhr_port.v; \
+	$(call sims_rate_seeds,rate-switch-final,$$dir,$(SIMS_FINAL_RATE_SEEDS),,$$dir/fhr_top.v $$dir/fhr_port.v); \
+	[ $$failed -eq 0 ] && echo "rate-switch-final: PASS" || { echo "rate-switch-final: FAIL"; exit 1; }
+
+# The bench of every port on the mux that switches without synchronizing
+SIMS_UNSYNCHRONIZED_ALL_RTL = $(patsubst rtl/common/fhr_clock_mux_rate.sv,$(SIMS_BUILD)/rate_all_bad/fhr_clock_mux_rate.sv,$(SIMS_RTL))
+
+rate-switch-all-bad:
+	@dir=$(SIMS_BUILD)/rate_all_bad; rm -rf $$dir; mkdir -p $$dir; \
+	echo "rate-switch-all-bad: unsynchronized rate mux on every port, expected to fail"; \
+	python3 tests/cases/unsynchronized_rate_mux.py rtl/common/fhr_clock_mux_rate.sv $$dir/fhr_clock_mux_rate.sv || exit 1; \
+	log=$$dir/seed$(SIMS_SEED).log; \
+	if $(call sims_rate_all,-D RATE_MUX_WATCH --seed $(SIMS_SEED) +seed=$(SIMS_SEED),$$log,$(SIMS_UNSYNCHRONIZED_ALL_RTL)); then \
+	  echo "rate-switch-all-bad: the unsynchronized mux passed"; exit 1; fi; \
+	grep -q 'shorter than' $$log || { echo "rate-switch-all-bad: failed, but with no short pulse"; exit 1; }; \
+	grep -e 'shorter than' -e '^ERROR' $$log | head -8; \
+	if python3 tests/sims/rate_switch_table.py --out $$dir/table.rst $$log > $$dir/table.log 2>&1; then \
+	  echo "rate-switch-all-bad: the table passed the failed run"; exit 1; fi; \
+	grep -e 'failed$$' -e 'pulse of' $$dir/table.log | head -4; \
+	echo "rate-switch-all-bad: the unsynchronized mux failed, and so did its table"
