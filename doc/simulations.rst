@@ -35,9 +35,17 @@ writes into ``build/sims/``.
    * - ``make rate-switch``
      - rate switches under traffic on port 0 of the top RTL, seeds 1 and 2
      - 30 s
+   * - ``make rate-switch-all``
+     - rate switches under traffic on all eight ports of the top RTL, seeds
+       1 to 4
+     - 30 s
+   * - ``make rate-switch-final``
+     - the same on the top netlist with the partition netlist in all eight
+       copies, seeds 1 to 8
+     - 5 min
    * - ``make sims``, ``make sims-bad``
-     - all four, and all four planted faults
-     - 3 min together
+     - all six, and all five planted faults
+     - about 8 min together
 
 The targets read the layouts as they stand and never build them, because a
 stale layout would otherwise start a rebuild of a whole level. Build them with
@@ -64,6 +72,11 @@ at other builds.
      - ``build/sims``, 4, 1
    * - ``SIMS_XPROP_SEEDS``, ``SIMS_RATE_SEEDS``
      - 1 2
+   * - ``SIMS_RATE_ALL_SEEDS``, ``SIMS_FINAL_RATE_SEEDS``
+     - 1 2 3 4, and 1 to 8
+   * - ``SIMS_RATE_SWITCHES``
+     - 16, the switches of each port in a seed of ``rate-switch-all`` and
+       ``rate-switch-final``
 
 The gate-level runs read the kit's Verilog cell models in place. The kit
 models only the RVT flavour, so a copy of each netlist in the build folder
@@ -255,6 +268,85 @@ interface specification (Resets) takes for a switch into 10G. The pause is
 reported but not checked, and the 50 ns minimum of the port reset still
 covers it.
 
+Rate switching on every port
+----------------------------
+
+The bench ``fhr_rate_switch_all_tb`` runs all eight ports at once and switches
+each one on its own. ``make rate-switch-all`` runs it on the top RTL and
+``make rate-switch-final`` on the netlists, with the top netlist given in
+``SIMS_TOP_NETLIST`` (or written from ``SIMS_TOP_DEF``) and
+``SIMS_PORT_NETLIST`` in every partition copy. In ``make signoff`` these are
+the final netlists of both levels.
+
+Port p carries one eAxC with ID 0x0151 + 0x100 p and its window opened wide.
+Its sections are those of the port 0 bench, frames of 708 bytes in 89 beats,
+with I/Q drawn for each port, and its MAC is ready on seven cycles in eight at
+random. The bench keeps one section queued behind the frame that a port is
+sending. A deeper queue would hold the whole ingest stream, because a ring of
+32 words holds less than two sections.
+
+Every port waits for its first frame and then makes ``SIMS_RATE_SWITCHES``
+switches (16 by default), alternately to 10G and back to 25G. Before each
+write to RATE_SELECT it waits 40 to 400 core cycles and, in seven cases of
+eight, until a frame is on its egress and then up to 40 more clock cycles, so
+that most pauses fall inside a frame. Each switch opens a window at its write,
+which closes at the second period in a row at the new rate. The first period
+in the window that equals neither rate is the pause, and a switch whose pause
+comes while a frame is between its first and last beat is inside that frame.
+
+The bench samples the egress stream at the falling edge of egressN_clk, so
+that the netlist runs without delays and without races at the rising edge.
+In the RTL the define ``RATE_MUX_WATCH`` adds a watch on every
+``u_rate_mux.clk_out``. The netlists keep no such net, so only egressN_clk is
+watched there.
+
+The first frame of a port leaves before its first switch and is the
+reference. Every later frame is compared beat by beat (data and tkeep) with
+the reference, its ecpriSeqid advanced by one a frame, through their longest
+common subsequence. An expected beat outside that subsequence is lost and a
+received beat outside it is repeated, so a corrupted beat counts once as
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Pass criterion
+   * - pulse width
+     - no high or low pulse shorter than 1.280 ns at egressN_clk, and in the
+       RTL at the mux output, and no unknown edge
+   * - settling
+     - every switch at its new rate within 300 ns of the write's response
+   * - frequency
+     - from 300 ns after each write's response until the next write, every
+       period equals the selected one within 2 ps
+   * - beats
+     - no beat lost or repeated, every frame 708 bytes, none aborted
+   * - traffic
+     - on every port as many frames as sections, and the switches finished
+       within 2 µs a switch plus 10 µs
+   * - switches
+     - on every port at least one switch inside a frame in each direction
+
+Each seed ends with three lines a port and a verdict, ``RATE SWITCH PASS`` or
+``RATE SWITCH FAIL``. Seed 1 of the RTL gave for port 3::
+
+   rate-table: port 3 25to10 switches 8 inside 8 shortest_ns 1.280 beats 712 lost 0 repeated 0
+   rate-table: port 3 10to25 switches 8 inside 8 shortest_ns 1.280 beats 712 lost 0 repeated 0
+   rate-table: port 3 all switches 16 inside 16 shortest_ns 1.280 beats 1869 lost 0 repeated 0
+
+The shortest pulse of a direction is taken in the windows of its switches.
+Its beats, lost and repeated beats are those of the frames that one of its
+switches paused, and the ``all`` line counts every frame of the port.
+
+``tests/sims/rate_switch_table.py`` sums these lines over the seeds and writes
+the table per port and direction to ``table.rst`` in the target's folder
+(``build/sims/rate_all/`` or ``build/sims/rate_final/``) and to the log. It
+exits with 1 on a missing log, a log with no verdict or with a line it cannot
+read, a missing port or direction, a failed seed, and a summed row with a
+short pulse or a lost or repeated beat. The table is written in every case.
+
 Planted faults
 --------------
 
@@ -286,3 +378,8 @@ and passes only when the simulation fails on the planted fault itself.
      - a copy of ``fhr_clock_mux_rate`` whose select drives the output
        directly
      - twelve pulses shorter than 1.280 ns, the shortest 0.071 ns
+   * - ``rate-switch-all-bad``
+     - the same copy of ``fhr_clock_mux_rate`` in every port, seed 1 of the
+       bench of every port
+     - 105 pulses shorter than 1.280 ns at the eight egress clocks, 9 to 17
+       a port, the shortest 0.004 ns, and the table script exits with 1

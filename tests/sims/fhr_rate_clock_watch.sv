@@ -11,7 +11,9 @@ module fhr_rate_clock_watch #(
   input logic clk,
   input logic enable,
   input logic steady,
-  input logic slow
+  input logic slow,
+  input logic window,
+  output realtime window_shortest
 );
 
   localparam realtime SLACK = 0.002ns;
@@ -26,6 +28,21 @@ module fhr_rate_clock_watch #(
   int      wrong_periods;
   int      steady_periods;
   realtime period;
+
+  initial begin
+    window_shortest = 1.0e9;
+  end
+
+  // Shortest pulse that ends while the window is open
+  always @(posedge window) begin
+    window_shortest = 1.0e9;
+  end
+
+  function automatic void window_pulse(realtime width);
+    if (window === 1'b1 && width < window_shortest) begin
+      window_shortest = width;
+    end
+  endfunction
 
   function automatic void short_pulse(string level, realtime width);
     short_pulses++;
@@ -46,6 +63,7 @@ module fhr_rate_clock_watch #(
         if (last_fall >= 0.0) begin
           shortest_low = ($realtime - last_fall) < shortest_low ? $realtime - last_fall : shortest_low;
           longest_low = ($realtime - last_fall) > longest_low ? $realtime - last_fall : longest_low;
+          window_pulse($realtime - last_fall);
           if ($realtime - last_fall < SHORTEST - SLACK) begin
             short_pulse("low", $realtime - last_fall);
           end
@@ -65,6 +83,7 @@ module fhr_rate_clock_watch #(
       end else begin
         if (last_rise >= 0.0) begin
           shortest_high = ($realtime - last_rise) < shortest_high ? $realtime - last_rise : shortest_high;
+          window_pulse($realtime - last_rise);
           if ($realtime - last_rise < SHORTEST - SLACK) begin
             short_pulse("high", $realtime - last_rise);
           end
