@@ -41,6 +41,9 @@ and shift) at the slow and fast corners.
    * - ``make flat-top``
      - setup and hold of the top with its partitions, flat
      - 3 min
+   * - ``make handoff``
+     - the hand-off views of both levels against each other
+     - 30 s after the views are written
 
 Each result that a check prints is marked ``PASS``, ``FAIL`` or ``note``, so
 you can find the misses with ``grep FAIL``. The logs of the clock and timing
@@ -265,6 +268,44 @@ worst paths of each that cross a partition boundary. It fails on any negative
 slack, at either corner, and when more than 1% of the nets have no wires in the
 SPEF files, which means that a SPEF file does not belong to its netlist.
 
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of each level in ``build/handoff/LEVEL/``
+and runs ``scripts/check_handoff.py`` on each folder. The check reads every
+file itself and fails on a missing or empty file or on any of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Fails when
+   * - LEF
+     - the macro is not named after the level, has no size, a pin has no
+       shape, or the supply pins are other than VDD and VSS
+   * - Liberty, each corner
+     - the library is not ``LEVEL_CORNER``, its nominal voltage is not the
+       corner's (0.63, 0.7 and 0.77 V), the cell's pins differ from the LEF's,
+       it has no timing arc, or two corners' files are equal
+   * - netlist
+     - the level's module is missing or its ports differ from the LEF's pins
+   * - SPEF, each corner
+     - it names another design or lacks a port
+   * - SDC, each mode
+     - it is written for another design, has no core_clk or no port delay,
+       still calls a procedure or sources a file, or shift equals func25
+   * - GDS
+     - it has more than one top cell, the top cell is not the level, or its
+       extent is not the LEF's outline within 1 nm
+   * - partition abstract
+     - the partition's LEF or Liberty differs from the view that the top was
+       built with (``build/fhr_top/views``)
+
+The mode constraints are written by ``flow/handoff/sdc.tcl``, which reads
+each mode's SDC on the final layout with its trees built, so that the port
+budgets that count from the mean clock arrival become plain numbers.
+
 Planted faults
 --------------
 
@@ -306,6 +347,13 @@ the check fails for the planted reason.
    * - ``make flat-top-bad``
      - the top's wire into ``u_port0/core_time[24]`` drawn ten times as long
      - core_clk setup on a path into ``u_port0``
+   * - ``make handoff-bad``
+     - a copy of the hand-off folders with ``egress3_tvalid`` taken out of
+       the top's LEF (``tests/cases/drop_lef_pin.py``), and the partition's
+       slow Liberty copied over its fast one
+     - the top's Liberty and netlist pins against the LEF; the fast view's
+       library name, voltage and equality with the slow one, and its
+       difference from the view the top was built with
 
 ``tests/cases/scale_spef_net.py`` writes the faulty SPEF files into
 ``build/checks/bad`` at run time. The top's functional faults are planted

@@ -3,131 +3,191 @@ Lucerne-FHR integration notes
 
 Lucerne-FHR is delivered as one hard block, ``fhr_top``, which contains eight
 hardened ``fhr_port`` partitions and sixteen ``fakeram7_256x256`` SRAMs. Its
-outline is 731.38 x 231.66 um in ASAP7 (run 21), with the long axis east to west. You
-place it between the SerDes and MAC ring to the north and the DDR subsystem to
-the south. The ports and their behaviour are given in the Lucerne-FHR
-interface specification. These notes give what you need to place, clock,
-power and time the block in the chip.
-
-Hand-off views
---------------
-
-The project's Makefile builds every view from a clean checkout. The README
-says which targets build them and how far sign-off has come.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - View
-     - Contents
-   * - GDS
-     - ``fhr_top`` with the partitions and SRAMs merged in
-   * - LEF
-     - abstract of ``fhr_top``: outline, pins, M1 to M7 obstructions and the M7
-       supply straps
-   * - Liberty
-     - timing view of ``fhr_top``, one file for the slow corner (SS, 0.63 V,
-       100 C) and one for the fast corner
-   * - netlist
-     - gate-level Verilog of ``fhr_top``, with the partitions as instances of
-       their own netlist
-   * - SPEF
-     - parasitics of the top and of each partition, at each corner
-   * - SDC
-     - constraints for func25, func10 and shift
+outline is 731.376 x 231.660 um in ASAP7, with the long axis east to west.
+You place it between the SerDes and MAC ring to the north and the DDR
+subsystem to the south. The ports and their behaviour are given in the
+Lucerne-FHR interface specification. These notes give what you need to place,
+clock, power and time the block in the chip. Every figure names the run that
+made it, and the runs are listed in the project's run table.
 
 Pins
 ----
 
+Every signal pin is on M5 on the north and south edges and on M4 on the west
+and east edges. No pin is on the corners' first micron but ``scan_in[0]`` and
+``scan_in[1]``, which sit 0.8 um above the south-west corner on the west edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 42 16 10 32
 
    * - Pins
      - Edge
-   * - ingest_*, resp_*, core_clk, core_rst_n, time_clk, time_rst_n,
-       time_ref_valid, time_ref_symbol
-     - centre of the south edge
-   * - egressN_*, egressN_clk, port_clk_25_N, port_clk_10_N, port_rst_n_N
-     - north edge, above partition N, ports in MAC order from west (0) to
+     - Layer
+     - Position (um from the west or south corner)
+   * - egressN_tdata, egressN_tkeep, egressN_tuser, egressN_tlast,
+       egressN_tvalid, egressN_tready, egressN_clk
+     - north
+     - M5
+     - above partition N, 39 to 681, ports in MAC order from west (0) to
        east (7)
+   * - port_clk_25_N, port_clk_10_N, port_rst_n_N
+     - north
+     - M5
+     - beside the egress group of port N, 63 to 692
+   * - ingest_tdata, ingest_tkeep, ingest_tuser, ingest_tlast,
+       ingest_tvalid, ingest_tready
+     - south
+     - M5
+     - 317 to 415
+   * - resp_tdata, resp_tkeep, resp_tlast, resp_tvalid, resp_tready
+     - south
+     - M5
+     - 374 to 412
+   * - core_clk, core_rst_n, time_clk, time_rst_n, time_ref_valid,
+       time_ref_symbol
+     - south
+     - M5
+     - 377 to 400
    * - scan_clk, scan_en, test_mode, scan_in, scan_out
-     - west and east edges
+     - west and east
+     - M4
+     - 0.8 to 136
 
 Each port's clocks and reset sit beside its egress pins, so the MAC of port N
-connects to one group of pins about 95 um wide.
+connects to one group of pins about 95 um wide. Chain ``c`` enters at
+``scan_in[c]`` and leaves at ``scan_out[c]``, chains 0 to 9 on the west edge
+and 10 to 17 on the east edge.
 
 Clocks
 ------
+
+The clocks are asynchronous to each other, and you must not constrain paths
+between them at chip level. The block contains its own synchronizers. The
+insertion delays below are measured from the block's pin to the register clock
+pins at the slow corner with 5% OCV, on the latest register (make
+``clocks-top``, run 22).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Frequency
-     - What the chip must provide
+     - Insertion delay
+     - Skew
+     - Source in the chip
    * - core_clk
      - 850 MHz
-     - from the chip PLL. The block's tree reaches its latest register 533 ps after the pin at the slow corner with OCV (run 21), against the planned 595 ps.
+     - 533.3 ps to the top's registers, 508.4 to 523.1 ps to the
+       partitions' registers
+     - 66.3 ps in the top, 19.8 ps in each partition, 14.6 ps across
+       partitions
+     - chip PLL
    * - port_clk_25_N
      - 390.625 MHz
-     - from the MAC of port N
+     - 253.0 ps through the rate and test muxes
+     - 4.2 ps
+     - MAC of port N
    * - port_clk_10_N
      - 156.25 MHz
-     - from the MAC of port N, running while the port may use 10G
+     - 262.8 ps through the rate and test muxes
+     - 4.2 ps
+     - MAC of port N, running while the port may use 10G
    * - time_clk
      - 122.88 MHz
-     - from the timing reference, sent with its data
+     - 163.4 ps
+     - 2.6 ps
+     - timing reference, sent with its data
    * - scan_clk
      - 100 MHz
-     - from the tester, in shift only
+     - 788.9 ps to the top's registers and 902.8 ps to the partitions'
+       registers, in shift
+     - 66.3 ps in the top, 14.5 ps across partitions, 180.1 ps over all
+       registers
+     - tester, in shift only
 
-The clocks are asynchronous to each other. You must not constrain paths
-between them at chip level. The block contains its own synchronizers.
+The planned core_clk insertion delay is 595 ps, and the block's tree stays
+under it at every register.
 
 The MAC of port N must sample and drive the egress stream on ``egressN_clk``.
-This output is the port clock after the block's glitch-free rate mux. Never
+This output is the port clock after the block's glitch-free rate mux, and it
+leaves the block 277.6 ps after the port_clk_25_N edge at 25G and 287.3 ps
+after the port_clk_10_N edge at 10G (slow corner, run 22). Never
 use ``port_clk_25_N`` or ``port_clk_10_N`` for the egress stream, because only
 ``egressN_clk`` shows the edge at which the rate changes. During a rate switch
-the clock pauses, and no high or low pulse on it is shorter than 1280 ps. The
-block's egress timing assumes that the MAC uses 45% of the port period for the
-egress outputs and 50% for ``egressN_tready``, counted on ``egressN_clk``.
+the clock pauses, and no high or low pulse on it is shorter than 1280 ps.
 
 Port timing
 -----------
 
-The block assumes the following budgets outside it. The core figures count from
-the mean clock arrival at the block's port registers, so the block's own
-insertion delay cancels out of them.
+Each port is timed against one clock. The core budgets count from the mean
+clock arrival at the block's port registers, so the block's own insertion
+delay cancels out of them. The figures are the delays outside the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Timed against
      - Outside the block
    * - ingest_tdata, ingest_tkeep, ingest_tuser, ingest_tlast, ingest_tvalid
-     - 530 ps input delay on core_clk
+     - core_clk
+     - 530 ps input delay
    * - resp_tdata, resp_tkeep, resp_tlast, resp_tvalid
-     - 530 ps output delay on core_clk
+     - core_clk
+     - 530 ps output delay
    * - ingest_tready (out), resp_tready (in)
-     - 590 ps on core_clk
+     - core_clk
+     - 590 ps
    * - time_ref_valid, time_ref_symbol
-     - 40% of the time_clk period (3255 ps), from the time_clk pin
-   * - egressN outputs
-     - 45% of the port period on egressN_clk
+     - time_clk, from its pin
+     - 40% of the period, 3255 ps
+   * - egressN_tdata, egressN_tkeep, egressN_tuser, egressN_tlast,
+       egressN_tvalid
+     - egressN_clk (from port_clk_25_N in func25, port_clk_10_N in func10)
+     - 45% of the port period, 1152 ps at 25G and 2880 ps at 10G
    * - egressN_tready
-     - 50% of the port period on egressN_clk
+     - egressN_clk
+     - 50% of the port period, 1280 ps at 25G and 3200 ps at 10G
+   * - core_rst_n, time_rst_n, port_rst_n_N
+     - none (asynchronous)
+     - within one core period (1176 ps) of the pin, no hold check
+   * - scan_in, scan_out, and every data port in shift
+     - scan_clk, from the mean arrival at the top's registers
+     - 4000 ps, no minimum
+   * - scan_en, test_mode
+     - static
+     - held by case analysis in every mode
+
+Every port has 4 fF of load and is driven by a BUFx2 in the block's
+constraints. The hand-off SDC of each mode gives these budgets as numbers.
 
 Resets
 ------
 
 Each clock domain has its own active-low reset, which you may assert
-asynchronously and in any order. core_rst_n and each port_rst_n_N must stay low for at least 50 ns, and time_rst_n for at least 30 ns.
-``port_rst_n_N`` also returns port N to 25G. Both clocks of port N must run
-when its reset is released, because the reset is released through a
-synchronizer in each of them. What each reset clears, and what the ports do while
-one domain alone is in reset, is given in the interface specification.
+asynchronously and in any order. The resets are released through a
+synchronizer in every domain that they reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Note
+   * - core_rst_n
+     - 50 ns
+     - core logic, rings and configuration
+   * - port_rst_n_N
+     - 50 ns
+     - port N's egress, gate and RATE_SELECT, which returns to 25G. Both
+       clocks of port N must run while the reset is released.
+   * - time_rst_n
+     - 30 ns
+     - timing unit
+
+What each reset clears, and what the ports do while one domain alone is in
+reset, is given in the interface specification.
 
 Time reference
 --------------
@@ -135,10 +195,10 @@ Time reference
 ``time_ref_symbol`` gives the reference's time of each time_clk edge, in
 time_clk ticks, and ``time_ref_valid`` says that the reference is locked. The
 block takes the offset in the first cycle that ``time_ref_valid`` is high after
-a reset or after it was low, and holds it. If the
-reference has to jump, you drop ``time_ref_valid`` and raise it again once the
-new time is locked. Sections wait while it is low. Section times ``T`` in the
-ingest are counted in the same ticks.
+a reset or after it was low, and holds it. If the reference has to jump, you
+drop ``time_ref_valid`` and raise it again once the new time is locked.
+Sections wait while it is low. Section times ``T`` in the ingest are counted
+in the same ticks.
 
 Test
 ----
@@ -163,23 +223,89 @@ While ``test_mode`` is 1, a test mux on every clock root selects ``scan_clk``
 and every clock gate is enabled. The block has 18 scan chains, each inside one
 clock domain and one level, so none needs a lockup latch. Chain 0 is the top's
 core domain, chain 1 its time domain, and chains ``2 + 2p`` and ``3 + 2p`` are
-the core and port domains of partition ``p``. In shift the partitions'
-registers take scan_clk up to 180 ps after the top's own registers (run 21),
-so drive the scan inputs and sample the scan outputs with the budgets that
-the block's shift constraints give, which count from the top's registers.
+the core and port domains of partition ``p``. Drive the scan inputs and sample
+the scan outputs with the shift budgets above, which count from the top's
+registers.
 
-Power grid
-----------
+Power
+-----
 
-The top straps M7 over the whole outline, and the partitions and SRAMs connect
-to those straps inside the block. You connect the chip grid to the block at
-via points on its M7 straps, on VDD and VSS alike, and you must not route
-signals on M7 over the block. The block's static IR drop limit is 3% of the
-supply a rail, measured from those via points, of which 2% is the top's and 1%
-each partition's. Any drop in the chip grid comes on top.
+The block has one supply, VDD at 0.7 V, and ground VSS. Both are pins on M7:
+straps 0.544 um wide that run north to south over the whole outline at a
+pitch of 5.4 um, VDD and VSS alternating. Connect the chip grid to them
+through M8 vias along every strap, and do not route signals on M7 over the
+block. Inside, the M7 straps feed the partitions' M6 pins through M6 to M7
+vias, and the SRAMs' M4 pins through a macro grid on M5 and M6.
 
-Estimates
----------
+The static IR drop limit of 3% a rail is shared as 2% in the top and 1% in
+each partition, measured from the M7 straps. Any drop in the chip grid comes
+on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at the workload
+     - Static IR drop
+     - Share of the limit
+   * - fhr_top, with partitions and SRAMs
+     - 158.2 mW
+     - 0.43%
+     - 2%
+   * - fhr_port, each
+     - 5.83 mW
+     - 0.23%
+     - 1%
+
+Both figures come from the sign-off runs of run 22, with the SRAMs counted
+at 3.5 mW each.
+
+Using the partition abstract
+----------------------------
+
+You need the partition's views only to time the top at the hierarchy, for
+example after an ECO of the top. The partition's LEF and its Liberty at the
+slow, typical and fast corners are exactly the files with which the top was
+built and signed off. Each Liberty was written from the routed partition with
+its clock tree and extracted wires, from constraints without driving cells,
+in a session with that corner alone, so the fast view carries the fast
+clock-to-output. Read them as a macro named ``fhr_port`` beside the cell
+libraries. The top's own views already contain the partitions, so the chip
+level never needs the partition's files.
+
+A view leaves out the paths inside the partition. For timing across the
+hierarchy, read the partition netlist once and its SPEF once for every copy
+(``read_spef -path u_portN``). In run 22 the flat functional slacks were
++112.4 ps setup (slow) and +8.6 ps hold (fast) against +123.1 ps and +15.1 ps
+through the views.
+
+Known misses
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure
+   * - SRAM pair clock lead
+     - columns 0, 1, 2 and 7 miss the 25 to 35 ps window at one corner or
+       both, 5.3 to 45.1 ps slow and 6.1 to 44.1 ps fast (run 22). Hold at
+       every SRAM input passes sign-off.
+   * - scan_clk skew in shift
+     - 180.1 ps over all registers at the slow corner against 80 ps (run 22).
+       The top's registers spread over 66.3 ps and the partitions over 14.5
+       ps between them.
+   * - flat hold in shift
+     - -44.2 ps on 17 endpoints (slow) and -64.8 ps on 35 (fast) in flat timing
+       (run 22), response outputs and the partitions' write-pointer
+       synchronizer stages among them. Shift timing through the views passes.
+   * - outline
+     - 3.16:1 against about 4.5:1. 4.5:1 needs 189,300 um2, above the
+       die-area goal of 176,000 um2.
+   * - surviving mutant
+     - the compressor's busy term in the partition is caught by no check
+       and has no proof.
 
 The following figures rest on models that are not final, and you should treat
 them as estimates:
@@ -187,3 +313,52 @@ them as estimates:
 * The SRAM timing (218 ps clock to output) and the hold offsets of the SRAM
   clocks, from the typical-only SRAM model with a 10% derate.
 * The SRAM power of 3.5 mW each and the IR drop that depends on it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view of both levels from the signed-off
+layout into ``build/handoff/fhr_port/`` and ``build/handoff/fhr_top/``, and
+checks them with ``scripts/check_handoff.py``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - File
+     - Written by
+     - Checked with
+   * - ``LEVEL.gds``
+     - ``make final-port``, ``make final-top``
+     - sign-off's DRC and LVS at each level; the hand-off check reads one
+       top cell of the level's name on the LEF outline
+   * - ``LEVEL.lef``
+     - ``make views-top`` (partition), ``make views-final-top`` (top)
+     - the hand-off check: size, pins with shapes, VDD and VSS; the
+       partition LEF equals the one the top was built and signed off with
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - as the LEF, one corner a session
+     - the top's sign-off timing on the partition views against flat timing
+       (``make flat-top``, run 22: setup +123.1 against +112.4 ps, hold +15.1
+       against +8.6 ps); the hand-off check: pins equal to the LEF's, the
+       corner's voltage, timing arcs, no two corners equal
+   * - ``LEVEL.v``
+     - the netlist step of ``make flat-top``
+     - sign-off's LVS and equivalence against the RTL; the hand-off check:
+       ports equal to the LEF pins
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the routing step (partition), the ECO step (top)
+     - the flat timing and clock checks read it; the hand-off check: design
+       name and every port. The kit's extraction rules hold one wire corner,
+       so the three files are the same extraction.
+   * - ``LEVEL_func25.sdc``, ``LEVEL_func10.sdc``, ``LEVEL_shift.sdc``
+     - ``make handoff``, from the mode's constraints on the final layout
+     - sign-off's timing runs the same mode files; the hand-off check:
+       clocks, port budgets, no project procedures left
+   * - ``LEVEL.def``
+     - ``make final-port``, ``make final-top``
+     - the layout and clock checks read it
+
+The check fails on a missing or empty file and on any disagreement, and
+``make handoff-bad`` shows it failing on a LEF without one pin and on a slow
+view given as the fast one.
