@@ -31,8 +31,9 @@ SIMS_XPROP_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_xprop_port_watch
 SIMS_RATE_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_rate_switch_tb.sv
 SIMS_RATE_ALL_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_rate_switch_all_tb.sv
 
-.PHONY: sims scan-flush-port scan-flush-top xprop-top rate-switch rate-switch-all rate-switch-final
+.PHONY: sims scan-flush-port scan-flush-top xprop-top rate-switch rate-switch-all rate-switch-final rate-switch-sdf
 .PHONY: sims-bad scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad rate-switch-all-bad
+.PHONY: rate-switch-sdf-bad
 
 sims: scan-flush-port scan-flush-top xprop-top rate-switch rate-switch-all rate-switch-final
 sims-bad: scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad rate-switch-all-bad
@@ -274,3 +275,93 @@ rate-switch-all-bad:
 	  echo "rate-switch-all-bad: the table passed the failed run"; exit 1; fi; \
 	grep -e 'failed$$' -e 'pulse of' $$dir/table.log | head -4; \
 	echo "rate-switch-all-bad: the unsynchronized mux failed, and so did its table"
+
+# Rate switching with the slow corner's delays
+SIMS_SDF_RATE_SEEDS ?= 1 2
+SIMS_SDF_THREADS ?= 3
+SIMS_SDF_MIN_INSERTION ?= 0.1
+SIMS_SDF_BUILD = $(SIMS_BUILD)/rate_sdf
+SIMS_SDF = $(SIMS_SDF_BUILD)/fhr_top_slow.sdf
+SIMS_SDF_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PORT_SPEF)
+SIMS_SDF_SCOPE := fhr_rate_switch_all_tb.dut
+
+# The SDF names cells by flavour, and the simulator skips a cell whose
+# CELLTYPE differs from its model, so the copy read names the RVT twin.
+SIMS_SDF_FLAVOURS := sed -E 's/^(  \(CELLTYPE "[A-Za-z0-9_]+_ASAP7_75t_)(L|SL)"\)$$/\1R")/'
+
+# Both targets time the cells by their specify blocks and add the watch of
+# each egress clock's insertion.
+rate-switch-sdf rate-switch-sdf-bad: SIMS_THREADS = $(SIMS_SDF_THREADS)
+rate-switch-sdf rate-switch-sdf-bad: SIMS_POPPY = poppy sim --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS)
+rate-switch-sdf rate-switch-sdf-bad: SIMS_RATE_ALL_FILES += tests/sims/fhr_rate_insertion_watch.sv
+
+# SDF of the final netlists, written again whenever an input is newer
+define sims_sdf_write
+$(call sims_inputs,$(SIMS_SDF_INPUTS)); \
+if [ ! -s $(SIMS_SDF) ] || [ -n "$$(find $(SIMS_SDF_INPUTS) flow/handoff/sdf.tcl -newer $(SIMS_SDF))" ]; then \
+  mkdir -p $(SIMS_SDF_BUILD); \
+  echo "rate-switch-sdf: writing $(SIMS_SDF), func25 slow, laypnr, $(SIMS_SDF_THREADS) threads"; \
+  MODE=func25 CORNER=slow THREADS=$(SIMS_SDF_THREADS) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+    PORT_NETLIST=$(CHECK_PORT_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) PORT_SPEF=$(CHECK_PORT_SPEF) SDF_FILE=$(SIMS_SDF) \
+    laypnr -threads $(SIMS_SDF_THREADS) -exit flow/handoff/sdf.tcl > $(SIMS_SDF_BUILD)/sdf.log 2>&1 \
+    || { tail -20 $(SIMS_SDF_BUILD)/sdf.log; exit 1; }; \
+  grep -e '^flat:' -e '^sdf:' $(SIMS_SDF_BUILD)/sdf.log; \
+fi
+endef
+
+# Both netlists with RVT names ($1 folder)
+define sims_sdf_netlists
+$(SIMS_FLAVOURS) $(CHECK_TOP_NETLIST) > $(1)/fhr_top.v; \
+$(SIMS_FLAVOURS) $(CHECK_PORT_NETLIST) > $(1)/fhr_port.v
+endef
+
+# Annotation of every seed ($1 target, $2 logs)
+# A seed fails where a cell of the SDF is not in the design or its CELLTYPE
+# differs from the model.
+define sims_sdf_applied
+for log in $(2); do \
+  grep -q '^\[sdf\] .* cells [0-9]*/[0-9]* matched (0 not found, 0 CELLTYPE mismatch)' $$log || \
+    { echo "$(1): $$log: the SDF was not applied to every cell"; failed=1; }; \
+done
+endef
+
+# Insertion of every egress clock ($1 target, $2 logs)
+# A seed fails where an egress clock follows its port clock by less than
+# SIMS_SDF_MIN_INSERTION (ns), as it would in a netlist without delays.
+define sims_sdf_insertion
+for log in $(2); do \
+  awk -v least=$(SIMS_SDF_MIN_INSERTION) -v target=$(1) -v file=$$log \
+    '/^rate-insertion: port/ { ports++; if ($$7 < least || $$12 == 0) short++ } \
+     END { if (ports != 8) { printf "%s: %s: insertion of %d of 8 ports reported\n", target, file, ports; exit 1 } \
+           if (short > 0) { printf "%s: %s: %d of 8 ports follow by less than %s ns\n", target, file, short, least; exit 1 } }' \
+    $$log || failed=1; \
+done
+endef
+
+# Every port of the final netlists with the slow corner's delays
+rate-switch-sdf:
+	@$(sims_sdf_write); \
+	dir=$(SIMS_SDF_BUILD); rm -f $$dir/seed*.log $$dir/tchk_seed*.txt $$dir/table.*; \
+	echo "rate-switch-sdf: $(CHECK_TOP_NETLIST) with $(CHECK_PORT_NETLIST)"; \
+	$(call sims_sdf_netlists,$$dir); \
+	echo "rate-switch-sdf: CELLTYPE of every LVT and SLVT cell renamed to RVT in $$dir/fhr_top_slow_rvt.sdf"; \
+	$(SIMS_SDF_FLAVOURS) $(SIMS_SDF) > $$dir/fhr_top_slow_rvt.sdf; \
+	$(call sims_rate_seeds,rate-switch-sdf,$$dir,$(SIMS_SDF_RATE_SEEDS),--top fhr_rate_insertion_watch \
+	  -sdf max:$(SIMS_SDF_SCOPE)=$$dir/fhr_top_slow_rvt.sdf -tchk_report $$dir/tchk_seed$$seed.txt,$$dir/fhr_top.v $$dir/fhr_port.v); \
+	grep -h -e '^\[sdf\]' -e '^\[tchk\]' -e '^rate-insertion:' $$logs | cut -c1-400; \
+	$(call sims_sdf_applied,rate-switch-sdf,$$logs); \
+	$(call sims_sdf_insertion,rate-switch-sdf,$$logs); \
+	[ $$failed -eq 0 ] && echo "rate-switch-sdf: PASS" || { echo "rate-switch-sdf: FAIL"; exit 1; }
+
+# The same bench with no SDF, where every cell delay is zero
+rate-switch-sdf-bad:
+	@$(call sims_inputs,$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)); \
+	dir=$(SIMS_SDF_BUILD)/bad; rm -rf $$dir; mkdir -p $$dir; \
+	echo "rate-switch-sdf-bad: specify blocks without an SDF, expected to fail"; \
+	$(call sims_sdf_netlists,$$dir); \
+	log=$$dir/seed$(SIMS_SEED).log; failed=0; \
+	$(call sims_rate_all,--top fhr_rate_insertion_watch --seed $(SIMS_SEED) +seed=$(SIMS_SEED),$$log,$$dir/fhr_top.v $$dir/fhr_port.v); \
+	grep -e '^rate-insertion:' -e '^RATE SWITCH' $$log; \
+	$(call sims_sdf_insertion,rate-switch-sdf-bad,$$log); \
+	[ $$failed -ne 0 ] || { echo "rate-switch-sdf-bad: the run without delays passed"; exit 1; }; \
+	echo "rate-switch-sdf-bad: the run without delays failed"
