@@ -43,6 +43,10 @@ writes into ``build/sims/``.
      - the same on the top netlist with the partition netlist in all eight
        copies, seeds 1 to 8
      - 5 min
+   * - ``make rate-switch-sdf``
+     - the same with the slow corner's delays from an SDF of the final
+       layout, seeds 1 and 2, on three threads
+     - 1 min for the SDF, then 4 to 55 min a seed
    * - ``make sims``, ``make sims-bad``
      - all six, and all five planted faults
      - about 8 min together
@@ -75,8 +79,13 @@ at other builds.
    * - ``SIMS_RATE_ALL_SEEDS``, ``SIMS_FINAL_RATE_SEEDS``
      - 1 2 3 4, and 1 to 8
    * - ``SIMS_RATE_SWITCHES``
-     - 16, the switches of each port in a seed of ``rate-switch-all`` and
-       ``rate-switch-final``
+     - 16, the switches of each port in a seed of ``rate-switch-all``,
+       ``rate-switch-final`` and ``rate-switch-sdf``
+   * - ``SIMS_SDF_RATE_SEEDS``, ``SIMS_SDF_THREADS``
+     - 1 2, and 3
+   * - ``SIMS_SDF_MIN_INSERTION``
+     - 0.1, the least delay in ns from port_clk_25_N to egressN_clk that
+       ``rate-switch-sdf`` accepts
 
 The gate-level runs read the kit's Verilog cell models in place. The kit
 models only the RVT flavour, so a copy of each netlist in the build folder
@@ -347,6 +356,80 @@ exits with 1 on a missing log, a log with no verdict or with a line it cannot
 read, a missing port or direction, a failed seed, and a summed row with a
 short pulse or a lost or repeated beat. The table is written in every case.
 
+Rate switching with cell delays
+-------------------------------
+
+``make rate-switch-sdf`` runs the bench of every port on the final netlists
+again, this time with the delays of the slow corner, so that the egress
+clocks show the margin of their shortest pulse and any narrowing that the
+cells add. It reads the final netlists and SPEF files that ``make flat-top``
+reads (``CHECK_TOP_NETLIST``, ``CHECK_PORT_NETLIST``, ``CHECK_TOP_SPEF`` and
+``CHECK_PORT_SPEF``), runs the seeds in ``SIMS_SDF_RATE_SEEDS`` (1 and 2) on
+three threads, and writes the logs and the table to ``build/sims/rate_sdf/``.
+
+The router writes the SDF with ``flow/handoff/sdf.tcl``, which loads the top
+as the flat timing session does: the slow libraries, both netlists linked
+through the hierarchy, the SPEF of the top and of every partition copy, and
+the func25 constraints with the trees propagated. Every arc is written,
+including those that func25 disables, because the simulation runs each port
+at both rates. The file is written again whenever one of its inputs is newer.
+
+The simulator reads the late value of each delay triple and annotates every
+cell path, interconnect and timing check. Two further checks make sure that
+the delays are really there:
+
+* the simulator's annotation summary must show every cell of the SDF matched,
+  none missing and no CELLTYPE mismatch
+* a second top, ``fhr_rate_insertion_watch``, times every rising edge of
+  egressN_clk from the last rising edge of port_clk_25_N while the port runs
+  steadily at 25G, and prints the range per port. Every port must follow its
+  clock by at least ``SIMS_SDF_MIN_INSERTION`` (0.1 ns) on at least one
+  edge. The slow corner puts the insertion of these clocks at about
+  0.26 ns, and a netlist without delays gives 0.
+
+Apart from these, the pass criteria are those of the bench in the table
+above, unchanged. Note that the pulse limit of 1.280 ns, with its 2 ps slack,
+is the ideal half period of port_clk_25. Any difference between the rise and
+fall delays of the clock path narrows one phase of every period, so it counts
+as a short pulse even where no switch is in progress.
+
+On the layout of run 22 the target fails, and it is kept out of ``make
+sims`` for its run time. Every egress clock's low phase is 1.262 ns in steady
+state, so the pulse check fails with or without a switch, and in each seed
+tried one port sent no frame (``runs/22_release.rst``).
+
+``make rate-switch-sdf-bad`` runs seed ``SIMS_SEED`` with the cell models'
+specify blocks but no SDF, so that every delay is zero. It passes only when
+the insertion check fails on it.
+
+Approximations
+~~~~~~~~~~~~~~
+
+* Only the slow corner is simulated, with its late delays. Hold margins at the
+  fast corner, crosstalk and clock jitter are not covered.
+* The kit models only the RVT flavour, and the simulator skips a cell whose
+  CELLTYPE differs from the model it annotates. The target therefore
+  annotates a copy of the SDF in which every LVT and SLVT CELLTYPE names its
+  RVT twin. The delays stay those of the placed flavour.
+* The cell models declare ``timescale 1ns/10ps``, but the simulator rounds
+  each SDF value to the design's finest precision, which is the bench's 1 ps.
+  Pulses and insertion are therefore measured to 1 ps.
+* The bench drives the ingest and response ports on the ideal edge of
+  core_clk, while the mode constraints count their input delays from the
+  mean clock arrival at the registers (about 0.5 ns at the slow corner).
+  With delays, the registers at those ports therefore take each input a
+  cycle earlier than the handshake intends, which can corrupt a section
+  header. A port whose first section carries a wrong time holds it and
+  sends no frame, and the seed then runs to the bench's time limits.
+* Timing checks are annotated with their limits and run in the simulator's
+  report-only mode, in which a violation does not toggle the notifier of the
+  flop. The synchronizer first stages see asynchronous data by design, so
+  their violations are expected, and they are written to
+  ``tchk_seedN.txt`` in the target's folder without failing the run. A
+  flop whose data arrives too late or too early still takes a wrong value,
+  but never an unknown one, and the flat timing sessions remain the check of
+  setup and hold.
+
 Planted faults
 --------------
 
@@ -383,3 +466,8 @@ and passes only when the simulation fails on the planted fault itself.
        bench of every port
      - 105 pulses shorter than 1.280 ns at the eight egress clocks, 9 to 17
        a port, the shortest 0.004 ns, and the table script exits with 1
+   * - ``rate-switch-sdf-bad``
+     - the final netlists with their specify blocks but no SDF, seed 1 of
+       the bench of every port
+     - the bench passes, but every egress clock follows its port clock by
+       0.000 ns, below the 0.1 ns that the insertion check asks for
