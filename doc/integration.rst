@@ -115,7 +115,9 @@ leaves the block 277.6 ps after the port_clk_25_N edge at 25G and 287.3 ps
 after the port_clk_10_N edge at 10G (slow corner, run 22). Never
 use ``port_clk_25_N`` or ``port_clk_10_N`` for the egress stream, because only
 ``egressN_clk`` shows the edge at which the rate changes. During a rate switch
-the clock pauses, and no high or low pulse on it is shorter than 1280 ps.
+the clock pauses, and the switch adds no pulse shorter than the clock's own
+phases: 1280 ps without cell delays, and a low phase of 1262 ps at the slow
+corner (see Known misses).
 
 Port timing
 -----------
@@ -300,6 +302,11 @@ Known misses
      - -44.2 ps on 17 endpoints (slow) and -64.8 ps on 35 (fast) in flat timing
        (run 22), response outputs and the partitions' write-pointer
        synchronizer stages among them. Shift timing through the views passes.
+   * - egressN_clk duty cycle
+     - with the slow corner's delays the low phase is 1.262 ns and the high
+       phase 1.297 ns at 25G (run 22), under the 1.280 ns that the interface
+       specification gives for the shortest pulse. The simulation with these
+       delays also stalled one port in each seed, which is not explained.
    * - outline
      - 3.16:1 against about 4.5:1. 4.5:1 needs 189,300 um2, above the
        die-area goal of 176,000 um2.
