@@ -18,6 +18,7 @@ include flow/fhr_top/final.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/sims.mk
+include tools/activity.mk
 include formal/formal.mk
 
 .PHONY: help ci lock reference-model function-top function-port coverage signoff signoff-port signoff-top handoff handoff-bad
@@ -32,6 +33,7 @@ help:
 	@echo "make final-top   the routed top as DEF and GDS"
 	@echo "make signoff     both levels to GDS, sign-off of each, the own checks and simulations"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make activity    the workload's SAIF on the final netlists and its power"
 
 # Compare the locked limits
 lock:

@@ -430,6 +430,78 @@ Approximations
   but never an unknown one, and the flat timing sessions remain the check of
   setup and hold.
 
+Workload activity and power
+---------------------------
+
+``make activity`` runs the ``workload`` run of the testbench (``+test=workload
++seed=1``, traffic on all eight ports) on the final netlists of both levels and
+hands the chip team a SAIF file of that run, together with the power that it
+gives. The top netlist is simulated with every partition as the partition
+netlist and the SRAMs as the project's macro model, in four states, with every
+register starting from a random value. The testbench is the one that sign-off
+builds, without the bound checks, and it must still end on its own ``BENCH
+PASS``. The whole run is traced, reset and drain included, down to the pins of
+every cell of ``fhr_tb.dut``. The kit's cell models are read from copies in
+``build/activity/cells/``, because the simulator records no activity inside a
+module that is marked as a cell or holds timing checks. The copies leave out
+both, and keep the function that the other gate-level runs simulate. Verilator
+cannot take this run: with the trace, its build time and memory grow much
+faster than the number of partition copies (see ``tools/README.rst``).
+
+The power step reads the typical libraries, links both netlists as one
+hierarchy, reads the top SPEF and the partition SPEF once for each copy, and
+then the func25 constraints with propagated clocks. It reads the SAIF under the
+scope ``fhr_tb/dut`` and reports the power of the whole top, of the top's own
+cells, of the sixteen SRAMs together and of each partition copy. Note that
+the SRAM figure is what the SRAM Liberty model gives, which need not match the
+3.5 mW a macro that the power grid assumes (see the plan), and nothing is
+added to it. You give other inputs as below, and the netlists and SPEF files are
+never built from this target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Default
+   * - ``ACTIVITY_PORT_NETLIST``, ``ACTIVITY_TOP_NETLIST``
+     - ``CHECK_PORT_NETLIST`` and ``CHECK_TOP_NETLIST`` of ``tools/checks.mk``
+   * - ``ACTIVITY_PORT_SPEF``, ``ACTIVITY_TOP_SPEF``
+     - ``CHECK_PORT_SPEF`` and ``CHECK_TOP_SPEF``
+   * - ``ACTIVITY_RUN``, ``ACTIVITY_SEED``
+     - ``+test=workload +seed=1``, and 1 for the random start state
+   * - ``ACTIVITY_BUILD``
+     - ``build/activity``
+   * - ``ACTIVITY_SIM_THREADS``, ``ACTIVITY_THREADS``
+     - 2 for the simulation, which gains little from more and grows in
+       memory, and 4 for the power step
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Output in ``build/activity/``
+     - Contents
+   * - ``fhr_top_workload.saif``
+     - the activity of the whole run, scope ``fhr_tb/dut``
+   * - ``power.txt``
+     - the summary lines, the annotation counts and the power by group
+   * - ``power_cells.txt``
+     - the power of every leaf cell
+   * - ``cells/``
+     - the copies of the kit's cell models that the simulation reads
+   * - ``logs/``
+     - the simulation and power logs
+
+The target fails when the testbench does not pass on the netlists, when no
+SAIF is written, or when fewer than 95% of the pins of the design take their
+activity from the SAIF. The last check catches a SAIF that does not match the
+netlists, such as one from another build or with a renamed scope, where the
+power step would quietly fall back to default activities. ``make
+activity-bad`` renames the scope of ``u_port3`` in a copy of the SAIF and
+passes only when the power step stops on that check. Run ``make activity``
+first, because the bad case starts from its SAIF.
+
 Planted faults
 --------------
 
@@ -471,3 +543,6 @@ and passes only when the simulation fails on the planted fault itself.
        the bench of every port
      - the bench passes, but every egress clock follows its port clock by
        0.000 ns, below the 0.1 ns that the insertion check asks for
+   * - ``activity-bad``
+     - the scope of ``u_port3`` renamed in a copy of the workload SAIF
+     - the power step stops on the share of annotated pins, under 95%
