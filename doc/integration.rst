@@ -260,7 +260,12 @@ on top.
      - 1%
 
 Both figures come from the sign-off runs of run 22, with the SRAMs counted
-at 3.5 mW each.
+at 3.5 mW each. For your own power analysis, ``make activity`` writes the
+workload's activity on the final netlists of both levels as a SAIF
+(``build/activity/fhr_top_workload.saif``, scope ``fhr_tb/dut``). Read with
+the typical libraries, the SRAMs' own Liberty model and the extracted wires,
+it gives 105.5 mW for the top: 16.4 mW in the top's own cells, 39.6 mW in the
+SRAMs and 5.8 to 6.4 mW in each partition (run 22).
 
 Using the partition abstract
 ----------------------------
@@ -365,6 +370,11 @@ checks them with ``scripts/check_handoff.py``. None of them is committed.
    * - ``LEVEL.def``
      - ``make final-port``, ``make final-top``
      - the layout and clock checks read it
+   * - ``fhr_top_workload.saif`` (in ``build/activity/``)
+     - ``make activity``
+     - the workload passes on the netlists while it is written, and every
+       pin of the design takes its activity from it in the power step;
+       ``make activity-bad`` shows that step failing on a renamed scope
 
 The check fails on a missing or empty file and on any disagreement, and
 ``make handoff-bad`` shows it failing on a LEF without one pin and on a slow

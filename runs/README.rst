@@ -21,8 +21,10 @@ the RTL of the freeze (6584b35). Run 15 is of the partition scripts of commit
 commits 0a3d553 and 23f9d99 on the partition of run 15. Run 18 is of the top
 scripts of commits 180613e to 2c2c55b on the RTL and floorplan of run 17,
 run 19 of commit 4ba0809 with a partition aspect of 1.11, run 20 of a clean
-checkout of commit 285be92 (``make signoff``), and run 21 of the top of
-commit 06b666c on the partition of run 20.
+checkout of commit 285be92 (``make signoff``), run 21 of the top of
+commit 06b666c on the partition of run 20, and run 22 of a clean checkout of
+commit 099f988 (``make signoff`` and ``signoff run --release``, release 1.0),
+whose layouts equal those of runs 20 and 21.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +245,25 @@ commit 06b666c on the partition of run 20.
      - 0 after the extra passes
      - 0 beyond a stock block's
      - 57,116 cells, 7,453 um2 of own cells, die 169,431 um2; PASS
+   * - 22
+     - fhr_port
+     - whole sign-off and release bars from a clean checkout
+     - +124.2 ps
+     - 0
+     - +7.4 ps (shift, fast)
+     - 0 after the extra passes
+     - 0
+     - 36,171 cells, 6,314 um2, 65.9%, die 10,088 um2; PASS, release PASS
+   * - 22
+     - fhr_top
+     - whole sign-off and release bars from a clean checkout
+     - +123.1 ps
+     - 0
+     - +15.1 ps (fast, every mode)
+     - 0 after the extra passes
+     - 0 beyond a stock block's
+     - 57,116 cells, 7,453 um2 of own cells, die 169,431 um2; PASS, release
+       PASS
 
 Areas for the die goal
 ----------------------
@@ -292,3 +313,4 @@ Records
    19_third_floorplan
    20_clean_signoff
    21_top_signoff
+   22_release
