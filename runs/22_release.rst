@@ -44,9 +44,10 @@ The top's release run ended so (excerpt; the partition's is alike)::
 
 The release runs read the build of ``make signoff``, each with its own
 output folder (``build/signoff_release/``), the partition's while the top's
-sign-off ran. The release bars pass with ``signoff/pending`` holding the four
-misses of the own checks below, since none of its rows names an item of the
-sign-off command.
+sign-off ran. The release bars passed with ``signoff/pending`` holding the
+rows of four misses of the own checks below, none of which names an item of
+the sign-off command. The row of the fifth, ``rate-switch-sdf``, was added
+after the release runs.
 
 .. list-table::
    :header-rows: 1
