@@ -53,6 +53,13 @@ $(TOP_PORT_LIB): $(TOP_PORT_SOURCE) $(TOP_FLOW)/port_views.tcl $(TOP_SDC_DIR)/po
 	    laypnr -threads $(TOP_CHECK_THREADS) -exit $(TOP_FLOW)/port_views.tcl > $(TOP_LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	@for corner in slow fast; do \
+	  echo "views-top: shift view of fhr_port at the $$corner corner from $(TOP_PORT_SOURCE)"; \
+	  PORT_VIEWS=$(TOP_VIEWS) PORT_VIEW_DEF=$(TOP_PORT_SOURCE) PORT_VIEW_SPEF=$(TOP_PORT_SPEF) VIEW_CORNER=$$corner VIEW_MODE=shift \
+	    laypnr -threads $(TOP_CHECK_THREADS) -exit $(TOP_FLOW)/port_views.tcl > $(TOP_LOGS)/views_shift_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/views_shift_$$corner.log; exit 1; }; \
+	  cat $(TOP_VIEWS)/fhr_port_shift_$$corner.latency; \
+	done
 	@echo "$(TOP_PORT_SOURCE)" > $(TOP_VIEWS)/source.txt
 
 # Outline, macros, pins and power grid
