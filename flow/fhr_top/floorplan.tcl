@@ -56,9 +56,12 @@ proc snap_up {value grid} {
 }
 
 # Channel targets in um
+# The SRAM row is about 4 um shorter than the partition row and is centred
+# under it, so its end bays are the side band and half of that, which must
+# stay within the channel limit.
 set channel_limit 12.0
 set ring_channel 12.0
-set side_band 10.0
+set side_band 9.6
 set south_band 12.0
 set row_gap 11.0
 set north_band 3.0
@@ -153,6 +156,8 @@ foreach inst [dict values $partitions] {
 lappend channels "row gap" [expr {$port_bottom - $sram_top}]
 lappend channels "north band" [expr {$die_height - $port_top}]
 lappend channels "south band" [expr {$sram_bottom}]
+lappend channels "SRAM row west end" [lindex [box_um [dict get $srams 0 a]] 0]
+lappend channels "SRAM row east end" [expr {$die_width - [lindex [box_um [dict get $srams 7 b]] 2]}]
 
 set row_west [lindex [box_um [dict get $srams 0 a]] 0]
 set row_east [lindex [box_um [dict get $srams 7 b]] 2]
