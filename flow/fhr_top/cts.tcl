@@ -89,35 +89,28 @@ foreach inst [$block getInsts] {
 set columns [lsort -integer [dict keys $sram_pins]]
 puts "cts: [expr {2 * [llength $columns]}] SRAM clock pins taken off the root"
 
-# Give the partitions' scan pins a net of their own
+# Take the partitions' scan pins off scan_clk
 # In shift the partitions' chains must switch with the top's registers, which
 # take scan_clk through the test mux and the whole core trunk. Their scan pins
-# leave the scan_clk net here and are delayed to match once the trunk stands.
-# Fed from the core feed they switched with the top, but then differed from
-# the RTL, where they take scan_clk, and the partition's bench refuses a
-# scan pin that runs at the core clock's period (run 20).
+# get a trunk of their own below, built like the core trunk. Fed from the core
+# feed they switched with the top, but then differed from the RTL, where they
+# take scan_clk (run 20). Left to the tree builder, the port net and the scan
+# pins took two trees of six and seven levels, and the pins came in 115 to
+# 130 ps after their core pins in shift, which no delay can undo (run 22).
 set scan_net [$block findNet scan_clk]
 set scan_port_pins {}
+set scan_top_pins {}
 foreach iterm [$scan_net getITerms] {
   if {[regexp {^u_port\d+$} [[$iterm getInst] getName]]} {
     lappend scan_port_pins $iterm
+  } elseif {![$iterm isOutputSignal]} {
+    lappend scan_top_pins $iterm
   }
 }
-foreach iterm $scan_port_pins {
+foreach iterm [concat $scan_port_pins $scan_top_pins] {
   $iterm disconnect
 }
-set scan_port_net [odb::dbNet_create $block scan_clk_ports]
-$scan_port_net setSigType CLOCK
-set scan_port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] scan_clk_ports_root]
-set scan_pin_box [[$block findBTerm scan_clk] getBBox]
-$scan_port_buffer setLocation [expr {[$scan_pin_box xMax] + 2000}] [$scan_pin_box yMin]
-$scan_port_buffer setPlacementStatus PLACED
-[$scan_port_buffer findITerm A] connect $scan_net
-[$scan_port_buffer findITerm Y] connect $scan_port_net
-foreach iterm $scan_port_pins {
-  $iterm connect $scan_port_net
-}
-puts "cts: [llength $scan_port_pins] partition scan pins on their own net"
+puts "cts: [llength $scan_port_pins] partition scan pins and [llength $scan_top_pins] other pins taken off scan_clk"
 
 # Find the column centres
 set column_x [dict create]
@@ -150,12 +143,15 @@ proc place_clock_buffer {name master x y input} {
   [$inst findITerm Y] connect $output
   return $output
 }
-proc trunk_arm {name x0 x1 segments input} {
+proc trunk_arm {name x0 x1 segments input {y ""}} {
   global trunk_buffer trunk_y
+  if {$y eq ""} {
+    set y $trunk_y
+  }
   set net $input
   for {set segment 1} {$segment <= $segments} {incr segment} {
     set x [expr {$x0 + ($x1 - $x0) * $segment / double($segments)}]
-    set net [place_clock_buffer ${name}_$segment $trunk_buffer $x $trunk_y $net]
+    set net [place_clock_buffer ${name}_$segment $trunk_buffer $x $y $net]
   }
   return $net
 }
@@ -203,6 +199,53 @@ foreach column $columns {
   set pin_net [place_clock_buffer core_port${column}_feed1 BUFx12f_ASAP7_75t_SL $pin_x $row_gap_y $channel_net]
   dict set port_feeds $column $pin_net
 }
+
+# Carry scan_clk from its west pin to the trunk's centre
+# Repeaters down the west bay and along the south band, under 100 um apart,
+# bring it to the core test mux, the time test mux and the scan trunk.
+set scan_pin_box [[$block findBTerm scan_clk] getBBox]
+set scan_trunk_y [expr {round(8.64 * $dbu)}]
+set scan_west_x [expr {[$scan_pin_box xMax] + 2000}]
+set scan_feed [place_clock_buffer scan_feed0 $trunk_buffer $scan_west_x [$scan_pin_box yMin] $scan_net]
+set scan_feed [place_clock_buffer scan_feed1 $trunk_buffer $scan_west_x $scan_trunk_y $scan_feed]
+set scan_feed [trunk_arm scan_feed2 $scan_west_x $trunk_x \
+  [expr {int(ceil(($trunk_x - $scan_west_x) / (95.0 * $dbu)))}] $scan_feed $scan_trunk_y]
+foreach iterm $scan_top_pins {
+  $iterm connect $scan_feed
+}
+
+# Build the scan trunk beside the core trunk
+# The same taps, stage count and drive as the core trunk give each scan pin
+# the core pin's path less the test mux, so that delay alone can set it.
+set scan_trunk0 [place_clock_buffer scan_trunk0 $trunk_buffer $trunk_x $scan_trunk_y $scan_feed]
+set scan_trunk1 {}
+foreach side {0 1} {
+  lappend scan_trunk1 [trunk_arm scan_trunk1_$side $trunk_x [expr {$trunk_x + (4 * $side - 2) * $pitch}] 2 $scan_trunk0 $scan_trunk_y]
+}
+set scan_trunk2 {}
+foreach arm {0 1 2 3} {
+  set x0 [expr {$trunk_x + (4 * ($arm / 2) - 2) * $pitch}]
+  lappend scan_trunk2 [trunk_arm scan_trunk2_$arm $x0 [expr {$trunk_x + (2 * $arm - 3) * $pitch}] 1 \
+    [lindex $scan_trunk1 [expr {$arm / 2}]] $scan_trunk_y]
+}
+set scan_feeds [dict create]
+foreach column $columns {
+  set x0 [expr {$trunk_x + (2 * ($column / 2) - 3) * $pitch}]
+  set tap [trunk_arm scan_tap$column $x0 [dict get $column_x $column] 1 [lindex $scan_trunk2 [expr {$column / 2}]] $scan_trunk_y]
+  set pin [[$block findInst u_port$column] findITerm scan_clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set channel_net [place_clock_buffer scan_port${column}_feed0 $trunk_buffer \
+    [expr {[dict get $column_x $column] + round(2.0 * $dbu)}] $channel_y $tap]
+  set pin_net [place_clock_buffer scan_port${column}_feed1 BUFx12f_ASAP7_75t_SL [expr {$pin_x + round(2.0 * $dbu)}] $row_gap_y $channel_net]
+  $pin connect $pin_net
+}
+set scan_trunk_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^scan_(feed|trunk|tap|port)} [$net getName]]} {
+    lappend scan_trunk_nets $net
+  }
+}
+puts "cts: scan trunk of [llength $scan_trunk_nets] nets from the scan_clk pin to [llength $scan_port_pins] partition scan pins"
 
 # Give each column's registers a root of their own behind its tap
 set register_roots [dict create]
@@ -255,10 +298,18 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
 set tree_nets [lmap column $loaded_columns {[dict get $register_roots $column] getName}]
-lappend tree_nets [[[[$block findInst u_time_clock_mux.u_cell] findITerm Y] getNet] getName] scan_clk scan_clk_ports
+lappend tree_nets [[[[$block findInst u_time_clock_mux.u_cell] findITerm Y] getNet] getName]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+# Give the scan trunk the core trunk's wide rule
+set trunk_rule [[$block findNet core_trunk0_clock] getNonDefaultRule]
+if {$trunk_rule ne "NULL"} {
+  foreach net $scan_trunk_nets {
+    $net setNonDefaultRule $trunk_rule
+  }
+}
 estimate_parasitics -placement
 
 # Measure without derates until the constraints are read again
@@ -291,11 +342,11 @@ proc location {pin} {
 # switches its registers a view's latency after its pin. Every column root
 # and every partition feed is delayed to the latest of them, so that the
 # registers of all columns and all partitions switch together.
-proc view_latency {lib} {
+proc view_latency {lib {pin core_clk}} {
   set channel [open $lib]
   set text [read $channel]
   close $channel
-  set start [string first {pin("core_clk")} $text]
+  set start [string first "pin(\"$pin\")" $text]
   set values {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
     set at [string first "timing_type : $kind" $text $start]
@@ -364,17 +415,34 @@ puts [format "cts: partition latency %.1f ps from its view" $port_latency]
 set mux_scan [get_property [get_pins u_core_clock_mux.u_cell/B1] arrival_max_rise]
 set mux_core [get_property [get_pins u_core_clock_mux.u_cell/A1] arrival_max_rise]
 
-# Delay each partition's scan pin to its core pin's arrival in shift
-# In shift scan_clk enters the trunk at the test mux, so a partition's core
-# pin then sees the mux's scan input plus the trunk from the mux to that pin.
+# Delay each partition's scan pin to its target in shift
+# In shift scan_clk enters the core trunk at the test mux, so a partition's
+# core pin then sees the mux's scan input plus the trunk from the mux to that
+# pin. Every register of a partition runs on its scan pin in shift, so the
+# pin's target is that arrival plus the view's core pin latency less the
+# mean of its registers' latency from the scan pin in shift, which puts the
+# partition's registers' mean on the top's.
+set latency_file [open $port_views/fhr_port_shift_slow.latency]
+set latency_line [gets $latency_file]
+close $latency_file
+if {![regexp {min ([0-9.]+) max ([0-9.]+) mean ([0-9.]+)} $latency_line -> scan_least scan_most port_scan_latency]} {
+  error "cts: no scan pin latency in $port_views/fhr_port_shift_slow.latency"
+}
+
+# Aim each scan pin early, and let the routed layout add the rest
+# The routed scan path came out 11 to 38 ps slower than this estimate (run
+# 23), and delay can only be added, so the ECO step adds the last buffers on
+# the extracted wires.
+set scan_early 20.0
 foreach column $columns {
   set core_pin [get_property [get_pins u_port$column/core_clk] arrival_max_rise]
   set scan_pin [get_property [get_pins u_port$column/scan_clk] arrival_max_rise]
-  set shift_target [expr {$mux_scan + $core_pin - $mux_core}]
+  set shift_target [expr {$mux_scan + $core_pin - $mux_core + $port_latency - $port_scan_latency - $scan_early}]
   set scan_buffers [delay_pin u_port$column/scan_clk [expr {$shift_target - $scan_pin}] scan_delay$column]
-  puts [format "cts: partition %d scan pin %.1f ps, its core pin in shift %.1f ps: %d delay buffers" \
-    $column $scan_pin $shift_target $scan_buffers]
+  puts [format "cts: partition %d scan pin %.1f ps, target %.1f ps in shift: %d delay buffers, now %.1f ps" \
+    $column $scan_pin $shift_target $scan_buffers [get_property [get_pins u_port$column/scan_clk] arrival_max_rise]]
 }
+puts [format "cts: partition registers %.1f to %.1f ps after the scan pin in shift" $scan_least $scan_most]
 
 # Delay the time tree's scan input to the core registers' arrival in shift
 # In shift both trees carry scan_clk, so the time unit's crossings into its
@@ -411,11 +479,15 @@ while {[llength $front]} {
 puts "cts: [llength $open_nets] nets of the core tree above the gates"
 
 # Hang each SRAM pair on the register tree
-# The pair must switch 25 to 35 ps before its write and arbiter registers,
-# whose hold at the SRAM inputs would otherwise fail at the fast corner. Of
-# the nets near the pair, the one whose driver switches early by that lead and
-# the delay of a buffer of the pair's own is taken.
-set sram_lead 30.0
+# Every write and arbiter register must lead its pair by 32 ps at the fast
+# corner, or hold at the SRAM inputs needs buffers there. With the registers
+# spread over up to 40 ps, and the routed layout's trim settling near 90 ps
+# at the slow corner (runs 24 to 27), the pair's mean lead is aimed at 85 ps
+# here, so that the repair after the tree puts no hold buffer on the SRAM
+# inputs that the trim would make needless. Of the nets near the pair, the one
+# whose driver switches early by that lead and the delay of a buffer of the
+# pair's own is taken.
+set sram_lead 85.0
 set sram_buffer BUFx8_ASAP7_75t_SL
 proc nearest_net {target x y} {
   global open_nets
@@ -484,6 +556,57 @@ $ingest_clock connect $ingest_net
 estimate_parasitics -placement
 puts [format "cts: ingest input registers %.1f ps before, %.1f ps now on %s, core registers %.1f ps" \
   $ingest_before [mean_arrival $ingest_registers] [$ingest_net getName] $balance_target]
+
+# Clock the registers that take resp_tready ahead of the mean as well
+# The response ready may change at the mean clock arrival too, and the two
+# plain registers that it feeds sat on a late leaf, 60 ps after the mean at
+# the fast corner. Hold repair then padded the port's net ahead of its fork
+# to the response gate, whose enable lost the same delay from its setup
+# (run 24, 30 ps short). Each such register is moved to a net of the tree
+# that switches it ahead of the mean by the ingest lead.
+set response_registers {}
+set seen_cells {}
+set front [list [[$block findBTerm resp_tready] getNet]]
+for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen_cells $name]} continue
+      dict set seen_cells $name 1
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend response_registers $name
+      } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set front $next
+}
+set response_moved 0
+foreach name $response_registers {
+  set cell [get_cells $name]
+  set clock_pin [get_pins [get_full_name $cell]/CLK]
+  set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
+  set before_move [arrival $clock_pin]
+  lassign [location $clock_pin] x y
+  set net [$block findNet [nearest_net [expr {$balance_target - $ingest_lead}] $x $y]]
+  set iterm [$block findITerm [get_full_name $clock_pin]]
+  $iterm disconnect
+  $iterm connect $net
+  estimate_parasitics -placement
+  puts [format "cts: response register %s %.1f ps on %s, now %.1f ps on %s" [get_full_name $cell] \
+    $before_move $clock_net [arrival $clock_pin] [$net getName]]
+  incr response_moved
+}
+puts "cts: $response_moved response registers clocked ahead of the mean"
 
 # Give each pair a buffer of its own, first on a net that switches the lead early
 foreach column $columns {

@@ -32,14 +32,47 @@ puts "port views: $corner view from $layout"
 read_sdc constraints/fhr_top/port_view.sdc
 source $platform/setRC.tcl
 
+# Hold both test controls high for the shift view
+# The top's tree reads the scan pin's latency in shift from it, where every
+# register of the partition runs on scan_clk.
+set view_mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set view_name fhr_port
+if {$view_mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  set view_name fhr_port_shift
+}
+
 # Read the partition's own wires and tree
 read_spef $::env(PORT_VIEW_SPEF)
 set_propagated_clock [all_clocks]
 
 file mkdir $views
-write_timing_model -library_name fhr_port_$corner -cell_name fhr_port $views/fhr_port_$corner.lib
-puts "port views: wrote $views/fhr_port_$corner.lib"
-if {$corner eq "slow"} {
+# Note the registers' clock latency from the scan pin in shift
+# The view's clock tree paths end at the egress clock outputs as well, so its
+# widest latency is no register's. The top's tree aims the scan pin by these.
+if {$view_mode eq "shift"} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && $value < 1e6} {
+      lappend latencies $value
+    }
+  }
+  if {![llength $latencies]} {
+    error "port views: no register clock pin is reached from scan_clk in shift"
+  }
+  set latencies [lsort -real $latencies]
+  set latency_file [open $views/fhr_port_shift_$corner.latency w]
+  puts $latency_file [format "scan_clk registers %d min %.1f max %.1f mean %.1f" [llength $latencies] \
+    [lindex $latencies 0] [lindex $latencies end] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+  close $latency_file
+  puts "port views: register latency in shift written to $views/fhr_port_shift_$corner.latency"
+}
+
+write_timing_model -library_name ${view_name}_$corner -cell_name fhr_port $views/${view_name}_$corner.lib
+puts "port views: wrote $views/${view_name}_$corner.lib"
+if {$corner eq "slow" && $view_mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/fhr_port.lef
   puts "port views: wrote $views/fhr_port.lef"
 }
