@@ -616,16 +616,63 @@ from that mean.
    * - port clock insertion through the rate and test muxes
      - 420 ps
    * - SRAM pair clock against its write and arbiter registers
-     - 25 to 35 ps early
+     - 32 to 150 ps early (fast corner), 0 to 150 ps early (slow corner)
 
-The SRAM inputs need 50 ps of hold, 55 ps with the 10% derate on the
-typical-only macro model, and 8 ps of uncertainty comes on top. At the fast
-corner a write register's clock-to-output with its wire gives about 45 ps, so
-hold fails by about 18 ps at zero skew. Clocking each pair 25 to 35 ps early
-turns this into 7 to 17 ps of slack without hold buffers on the 266 data and
-control inputs of each macro (4,256 in all). The write side has about 1 ns of
-setup to spare, and the read path from the SRAM gains the 25 to 35 ps. These
-hold figures are estimates because they rest on the typical-only SRAM model.
+The lead is a difference of two clock paths, so it changes from corner to
+corner, while the macro's 50 ps hold, from its typical-only model, does not.
+Every write and arbiter register must therefore lead its pair by bounds that
+are derived for each corner. The leads are read as the clock check reads them,
+on the late arrivals with the 5% OCV derates in, from the latest SRAM of the
+pair to the earliest register (lower bound) and from the earliest SRAM to the
+latest register (upper bound).
+
+The lower bound comes from hold at the SRAM inputs with no hold buffer. Every
+input sits behind a scan flop (SDFHx1, which has only QN) and an inverter, so
+the shortest data path is their clock-to-output with the early derate. The
+early derate also takes 10% of the register's clock branch below the point
+that it shares with the pair (about 105 ps at the fast corner and 170 ps at
+the slow one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Fast corner
+     - Slow corner
+   * - macro hold
+     - 50 ps
+     - 50 ps
+   * - hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - register branch, 10% of it
+     - 10.5 ps
+     - 17 ps
+   * - SDFHx1 clock to QN and INVx1, times 0.95
+     - -36.6 ps
+     - -76.7 ps
+   * - lower bound
+     - 32 ps
+     - 0 ps (-1.7 ps)
+
+The upper bound comes from the read path. A pair that switches earlier gives
+its read data more setup time (439 ps of setup slack at the slow corner in run
+22, so setup gives no bound above), but less hold at the partitions' read
+pins, where the macro's 218 ps clock-to-output is all the delay there is. Run
+22 had 182 ps of read hold slack at the fast corner and 219 ps at the slow one
+over mean leads of about 44 ps, which puts the limit near 225 ps. The bound is
+set at 150 ps at both corners, which leaves room for the spread of a pair's
+registers (up to 45 ps) and for shift, where the partitions' read registers
+run on their scan pins. The write and address paths lose setup as the lead
+grows, and had 595 ps to spare at the slow corner in run 22.
+
+The tree step aims each pair's mean lead at 85 ps on estimated wires. The
+routed layout then moves each pair's buffer to the net and size that bring the
+earliest register 20 ps over the lower bound at both corners, and once the
+wires are extracted a last trim swaps only the buffer's threshold flavour,
+which keeps every wire, so that the figures that the check reads are those
+that the trim chose. Hold buffers on the SRAM inputs are counted by the clock
+check, and the aim is none.
 
 The port clocks enter on the north edge beside their egress pins and travel a
 few micrometres into their partition. ``time_clk`` reaches only the timing unit
@@ -677,14 +724,38 @@ moved to an earlier net of the tree. The ingest input registers are moved to
 a net that clocks them ahead of the mean: their inputs may change at the
 mean clock arrival itself, and a register clocked after it would need hold
 padding on all its inputs, which grows to half the 530 ps setup budget at
-the slow corner.
+the slow corner. The two registers that take ``resp_tready`` are moved the
+same way. On a late leaf they drew hold padding onto the port's net ahead of
+its fork to the response gate, whose enable then missed setup (run 24).
 
 In shift both the core tree and the time tree carry scan_clk. The time tree
 is a few buffers deep, so its scan input at the test mux is delayed to the
 core registers' shift-mode arrival (17 buffers in run 21), and the time
 unit's crossings into its core copies then need only ordinary hold repair.
-Each partition's scan pin lies beside its core pin on the core side and takes
-scan_clk on a net of its own, delayed to its core pin's arrival in shift.
+Each partition's scan pin lies beside its core pin on the core side and
+takes scan_clk from a trunk of its own, built like the core trunk: a line of
+BUFx16f repeaters from the scan_clk pin on the west edge to the centre of the
+ingest band, where it also feeds the two test muxes, then the same binary
+trunk with one tap under each column, a repeater in the ring channel and one
+in the row gap under the pin, 8.64 um above the core trunk. The scan path
+then equals the core pin's path less the test mux, so delay buffers at the
+pin alone set it. Every register of a partition runs on its scan pin in shift
+(the partition has a test mux on its core root as well as on its port root),
+so the pin's target is its core pin's shift arrival plus the core pin's
+latency from the timing view (222 ps at the slow corner) less the mean of the
+registers' latency from the scan pin in shift (247 ps, within 213 to 255 ps),
+which the shift view of the partition gives. The partition's registers then
+share the top's mean arrival, so the flat mean arrival over every register,
+from which the tester's zero minimum delays count, equals the top's own. The
+tree step aims each pin 20 ps early, since the routed scan path came out 11 to
+38 ps slower than the placement estimate, and the ECO step adds delay buffers
+at the pin on the extracted wires, with the 5% late derate applied to the
+view's latency. The partitions' registers still come in about 20 ps after the
+top's own at the fast corner, where the two paths scale differently, so the
+ECO step's hold repair holds the outputs to the flat mean arrival that it
+estimates from the scan pins and the shift views of both corners. Left to the tree builder (run 22), the
+port net and the scan pins took trees of six and seven levels, the scan pins
+came in 115 to 130 ps after their core pins, and no delay could undo that.
 Fed from the core feed instead, the scan pins switched with the top's
 registers (run 20), but the layout then differed from the RTL, and the RTL
 cannot make that connection because the partition's scan pin would run at
@@ -692,10 +763,11 @@ the core clock's period in the functional modes. The top's chains are
 stitched again by clock leaf after the tree.
 
 Each SRAM pair is hung on the register tree by a buffer of its own, on the
-net whose arrival gives the 30 ps lead in the placement estimate. The ECO
-step measures the lead again on the extracted wires at both corners and
-moves the buffer to another net of the tree within 60 um, or resizes it,
-where that brings the lead nearer the window.
+net whose arrival gives the 85 ps mean lead in the placement estimate. The
+ECO step measures the leads again on the extracted wires at both corners and
+moves the buffer to another net of the tree within 60 um, or resizes it, and
+trims its threshold flavour once the wires are extracted again, as described
+above.
 
 Power grid
 ----------

@@ -45,7 +45,7 @@ puts "clocks: $level, $mode at the $corner corner"
 set skew_limit 80.0
 set across_limit 100.0
 set insertion_limits {core_clk 595.0 port_clk_* 420.0}
-set lead_window {25.0 35.0}
+set lead_bounds {slow {0.0 150.0} fast {32.0 150.0}}
 set failed 0
 
 # Count the failed checks
@@ -394,11 +394,12 @@ foreach {name port} $forwarded {
 
 # Lead of each SRAM pair over its write and arbiter registers
 # The registers are those that drive the pair's inputs, found back through
-# any buffers. The pair's mean clock arrival must lie within the window
-# ahead of their mean arrival. The span from the latest SRAM to the earliest
-# register and from the earliest SRAM to the latest register is printed
-# beside it, since hold at each input is the timing sign-off's to judge.
+# any buffers. Every one of them must lead the pair by the corner's bounds,
+# from the latest SRAM to the earliest register and from the earliest SRAM
+# to the latest register. The hold buffers met on the way back are counted,
+# since a lead within the bounds needs none.
 proc driving_registers {pins} {
+  global hold_buffers
   set registers {}
   set others {}
   set seen {}
@@ -417,6 +418,9 @@ proc driving_registers {pins} {
         continue
       }
       dict set seen $cell_name 1
+      if {[string match hold* [get_name $cell]]} {
+        incr hold_buffers
+      }
       set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
       set inputs [get_pins -of_objects $cell -filter "direction == input"]
       if {[llength $clock_pins]} {
@@ -439,7 +443,8 @@ if {$level eq "top"} {
   if {![dict size $pairs]} {
     puts [format "clocks: %s %-6s %-4s no fakeram7_256x256 found" [verdict 0] $mode $corner]
   }
-  lassign $lead_window lead_low lead_high
+  lassign [dict get $lead_bounds $corner] lead_low lead_high
+  set hold_buffers 0
   dict for {pair cells} $pairs {
     set sram_times {}
     set inputs {}
@@ -469,10 +474,11 @@ if {$level eq "top"} {
     set high [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$sram_times]}]
     set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] \
       - [tcl::mathop::+ {*}$sram_times] / [llength $sram_times]}]
-    puts [format "clocks: %s %-6s %-4s SRAM pair %-18s %4d registers  lead %6.1f to %6.1f ps, of the means %6.1f ps (window %.0f to %.0f)" \
-      [verdict [expr {$mean >= $lead_low && $mean <= $lead_high}]] $mode $corner $pair [llength $register_times] \
+    puts [format "clocks: %s %-6s %-4s SRAM pair %-18s %4d registers  lead %6.1f to %6.1f ps, of the means %6.1f ps (bounds %.0f to %.0f)" \
+      [verdict [expr {$low >= $lead_low && $high <= $lead_high}]] $mode $corner $pair [llength $register_times] \
       $low $high $mean $lead_low $lead_high]
   }
+  puts [format "clocks: note %-6s %-4s %d hold buffers on the SRAM inputs" $mode $corner $hold_buffers]
 }
 
 # Slew on every pin of each tree
