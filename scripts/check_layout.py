@@ -526,13 +526,21 @@ def check_channels(checks, layout, partition_master, sram_master, limit):
     channels.append(("north band", "partitions to the north edge", die[3] - max(box[3] for box in partitions.values())))
     channels.append(("south band", "south edge to the SRAMs", min(box[1] for box in sram_boxes) - die[1]))
 
-    for kind in ("between partitions", "ring channels", "between pairs", "row gap", "north band", "south band"):
+    # Bays at the ends of both rows
+    for row, boxes in (("SRAM row", sram_boxes), ("partition row", list(partitions.values()))):
+        channels.append(("end bays", f"west end of the {row}", min(box[0] for box in boxes) - die[0]))
+        channels.append(("end bays", f"east end of the {row}", die[2] - max(box[2] for box in boxes)))
+    progress("end bays: " + ", ".join(f"{label} {width:.3f} um" for group, label, width in channels
+                                      if group == "end bays"))
+
+    for kind in ("between partitions", "ring channels", "between pairs", "row gap", "north band", "south band",
+                 "end bays"):
         found = sorted((width, label) for group, label, width in channels if group == kind)
         widest, label = found[-1]
         overlap = found[0][0] < 0
         checks.report(f"channels {kind}", not overlap and widest <= limit + 1e-6,
                       f"{len(found)} of {found[0][0]:.3f} to {widest:.3f} um, widest {label}, limit {limit:.0f} um"
-                      + (", macros overlap" if overlap else ""))
+                      + (", macros overlap or stand outside the die" if overlap else ""))
 
 
 def main():
