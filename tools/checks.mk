@@ -40,6 +40,7 @@ CHECK_PORT_CLOCK_ENV = THREADS=$(CHECKS_THREADS) PORT_DEF=$(CHECK_PORT_DEF) PORT
 
 CHECK_BAD := $(CHECKS_BUILD)/bad
 CHECK_SCALE_NET := python3 tests/cases/scale_spef_net.py
+CHECK_WIDEN_DIE := python3 tests/cases/widen_def_die.py
 
 .PHONY: check-layout-port check-layout-top clocks-port clocks-top flat-top
 .PHONY: check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad
@@ -138,8 +139,14 @@ check-layout-port-bad:
 	done; \
 	echo "check-layout-port-bad: the bad case failed as planted"
 
-check-layout-top-bad:
-	@mkdir -p $(CHECKS_LOGS)
+# After the top's bad layout, a copy of its final layout with the die made
+# wider to the east must fail the end bays and no other channel group. The
+# good layout's own end bays may be just over the limit, so the planted bay is
+# told from them by its width.
+CHECK_WIDE_BAY := 40
+
+check-layout-top-bad: $(CHECK_TOP_DEF) $(CHECK_TOP_PORT_LEF)
+	@mkdir -p $(CHECK_BAD) $(CHECKS_LOGS)
 	@log=$(CHECKS_LOGS)/check_layout_top_bad.log; \
 	if $(CHECK_TOP_LAYOUT) tests/cases/fhr_top_bad_port_view.lef --def tests/cases/fhr_top_bad_layout.def > $$log; then \
 	  cat $$log; echo "check-layout-top-bad: the bad case passed"; exit 1; \
@@ -149,6 +156,19 @@ check-layout-top-bad:
 	  grep -q "FAIL $$check:" $$log || { echo "check-layout-top-bad: '$$check' did not fail"; exit 1; }; \
 	done; \
 	echo "check-layout-top-bad: the bad case failed as planted"
+	@$(CHECK_WIDEN_DIE) --def $(CHECK_TOP_DEF) --out $(CHECK_BAD)/fhr_top_wide_bay.def --east $(CHECK_WIDE_BAY)
+	@log=$(CHECKS_LOGS)/check_layout_top_bay_bad.log; \
+	echo "check-layout-top-bad: the top with an end bay $(CHECK_WIDE_BAY) um wider, expected to fail"; \
+	if $(CHECK_TOP_LAYOUT) $(CHECK_TOP_PORT_LEF) --def $(CHECK_BAD)/fhr_top_wide_bay.def > $$log; then \
+	  cat $$log; echo "check-layout-top-bad: the wide bay passed"; exit 1; \
+	fi; \
+	grep -e "end bays" -e FAIL $$log; \
+	widest=$$(sed -n 's/.*FAIL channels end bays: .* to \([0-9.]*\) um, widest east end of the SRAM row,.*/\1/p' $$log); \
+	awk -v widest="$$widest" 'BEGIN { exit !(widest != "" && widest + 0 >= $(CHECK_WIDE_BAY)) }' \
+	  || { echo "check-layout-top-bad: the east end of the SRAM row did not fail at $(CHECK_WIDE_BAY) um or more"; exit 1; }; \
+	[ $$(grep -c "FAIL channels" $$log) -eq 1 ] \
+	  || { echo "check-layout-top-bad: channels other than the end bays failed on the wide bay"; exit 1; }; \
+	echo "check-layout-top-bad: the wide bay failed as planted"
 
 # The leaf clock net of port_active is drawn twenty times as long, which must
 # break the partition's core_clk skew and the slew on that net, and the rate
