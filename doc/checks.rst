@@ -110,8 +110,9 @@ macro LEF files.
    * - channels
      - from the macro placements and LEF sizes: the seven gaps between
        partitions, the eight ring channels, the seven gaps between SRAM
-       pairs, the gap between the SRAM row and the partition row, and the
-       north and south bands
+       pairs, the gap between the SRAM row and the partition row, the north
+       and south bands, and the end bays between the die's west and east
+       edges and the ends of the SRAM row and of the partition row
      - at most 12 um each
      - design plan, Floorplan
    * - signal and clock layers
@@ -326,8 +327,11 @@ the check fails for the planted reason.
    * - ``make check-layout-top-bad``
      - ``tests/cases/fhr_top_bad_layout.def`` with its own partition view: a
        24 um gap between partitions, a 20 um ring channel, a signal wire and
-       a strap on M8, half its cells SLVT
-     - SLVT share, both channels, signal layers, supply straps
+       a strap on M8, half its cells SLVT. Then a copy of the top's final
+       DEF with the die 40 um wider to the east
+     - SLVT share, both channels, signal layers, supply straps. Then the
+       end bays, with the east end of the SRAM row widest at 40 um or more,
+       while every other channel group passes
    * - ``make clocks-port-bad``
      - in a copy of the partition's SPEF file, the leaf clock net of
        ``port_active`` drawn twenty times as long and the rate mux's output
@@ -360,3 +364,9 @@ the check fails for the planted reason.
 at the slow corner and its shift fault at the fast corner, where the layout
 of run 21 passes every item that the target expects to fail. The top's
 target runs two sessions and takes about three minutes.
+
+``tests/cases/widen_def_die.py`` writes the top's DEF with the wide bay into
+the same folder. The wide bay is told from the good layout's own bays by its
+width, because the final top of run 22 has end bays of 12.10 and 12.11 um at
+the SRAM row and fails the end bays too. ``make check-layout-top-bad`` takes
+about 20 s.
