@@ -18,6 +18,9 @@ module fhr_rate_switch_all_tb;
   localparam int FRAME_BEATS = (FRAME_BYTES + 7) / 8;
   localparam int SEQUENCE_BEAT = 3;
   localparam int AHEAD = 20000;
+  localparam realtime INGEST_LAUNCH = 0.265ns;
+  localparam realtime TIME_LAUNCH = 1.628ns;
+  localparam realtime READY_LAUNCH = 0.64ns;
   localparam int TO_SLOW = 0;
   localparam int TO_FAST = 1;
   localparam string DIRECTIONS [2] = '{"25to10", "10to25"};
@@ -39,6 +42,15 @@ module fhr_rate_switch_all_tb;
   logic [18:0]  ingest_tuser;
   logic         ingest_tlast;
   logic         ingest_tvalid;
+`ifdef TIMED_INTERFACES
+  logic [511:0] driver_tdata;
+  logic [63:0]  driver_tkeep;
+  logic [18:0]  driver_tuser;
+  logic         driver_tlast;
+  logic         driver_tvalid;
+  logic         core_reference = 1'b0;
+  int           core_arrival_ps;
+`endif
   logic         ingest_tready;
   logic [31:0]  resp_tdata;
   logic [3:0]   resp_tkeep;
@@ -59,6 +71,7 @@ module fhr_rate_switch_all_tb;
   int           seed;
   int           switches;
   logic         watching = 1'b0;
+  bit           limit_apart;
 
   // Switch state of each port
   logic         slow [PORTS];
@@ -105,6 +118,16 @@ module fhr_rate_switch_all_tb;
     if (!$value$plusargs("switches=%d", switches)) begin
       switches = 16;
     end
+`ifdef TIMED_INTERFACES
+    if (!$value$plusargs("core_arrival_ps=%d", core_arrival_ps)) begin
+      $fatal(1, "rate-switch: timed interfaces need +core_arrival_ps, the mean core_clk arrival");
+    end
+    limit_apart = 1'b1;
+    $display("rate-switch: ingest launched %0.3f ns and the time reference %0.3f ns after their clock arrivals",
+             INGEST_LAUNCH, TIME_LAUNCH);
+    $display("rate-switch: core_clk arrival %0d ps, egress ready launched %0.3f ns after egressN_clk",
+             core_arrival_ps, READY_LAUNCH);
+`endif
     void'($urandom(seed));
     fork
       begin
@@ -134,10 +157,39 @@ module fhr_rate_switch_all_tb;
   end
 
   // timing reference: the symbol is the tick count
+`ifdef TIMED_INTERFACES
+  always @(posedge time_clk) begin
+    ticks <= ticks + 1;
+    time_ref_symbol <= #(TIME_LAUNCH) ticks + 1;
+  end
+`else
   always @(posedge time_clk) begin
     ticks <= ticks + 1;
     time_ref_symbol <= ticks + 1;
   end
+`endif
+
+  // Ingest and response at the constraints' clock arrival
+  // The ingest budget counts from the mean core_clk arrival at the registers.
+  // The driver therefore runs on a copy of core_clk delayed by that arrival,
+  // so it samples ingest_tready and the response there, and every ingest
+  // input reaches the pins INGEST_LAUNCH after it, inside the 530 ps budget.
+`ifdef TIMED_INTERFACES
+  always @(core_clk) begin
+    core_reference <= #(core_arrival_ps * 1ps) core_clk;
+  end
+
+  always @(driver_tdata, driver_tkeep, driver_tuser, driver_tlast, driver_tvalid) begin
+    {ingest_tdata, ingest_tkeep, ingest_tuser, ingest_tlast, ingest_tvalid} <= #(INGEST_LAUNCH)
+      {driver_tdata, driver_tkeep, driver_tuser, driver_tlast, driver_tvalid};
+  end
+
+  `define FHR_DRIVER_CLOCK core_reference
+  `define FHR_DRIVER(NAME) driver_``NAME
+`else
+  `define FHR_DRIVER_CLOCK core_clk
+  `define FHR_DRIVER(NAME) ingest_``NAME
+`endif
 
   fhr_top dut (
     .core_clk(core_clk),
@@ -184,12 +236,12 @@ module fhr_rate_switch_all_tb;
   );
 
   fhr_sim_ingest u_ingest (
-    .core_clk(core_clk),
-    .ingest_tdata(ingest_tdata),
-    .ingest_tkeep(ingest_tkeep),
-    .ingest_tuser(ingest_tuser),
-    .ingest_tlast(ingest_tlast),
-    .ingest_tvalid(ingest_tvalid),
+    .core_clk(`FHR_DRIVER_CLOCK),
+    .ingest_tdata(`FHR_DRIVER(tdata)),
+    .ingest_tkeep(`FHR_DRIVER(tkeep)),
+    .ingest_tuser(`FHR_DRIVER(tuser)),
+    .ingest_tlast(`FHR_DRIVER(tlast)),
+    .ingest_tvalid(`FHR_DRIVER(tvalid)),
     .ingest_tready(ingest_tready),
     .resp_tdata(resp_tdata),
     .resp_tlast(resp_tlast),
@@ -319,7 +371,12 @@ module fhr_rate_switch_all_tb;
     realtime old_period;
 
     fhr_rate_clock_watch #(
-      .NAME(EGRESS_CLOCKS[p])
+      .NAME(EGRESS_CLOCKS[p]),
+`ifdef TIMED_INTERFACES
+      .LIMIT_APART(1'b1)
+`else
+      .LIMIT_APART(1'b0)
+`endif
     ) u_egress_watch (
       .clk(egress_clk[p]),
       .enable(watching),
@@ -373,6 +430,31 @@ module fhr_rate_switch_all_tb;
       last_rise[p] = $realtime;
     end
 
+    function automatic void take_beat();
+      if (!in_frame[p]) begin
+        frames_started[p]++;
+      end
+      in_frame[p] = 1'b1;
+      received[p].push_back({egress_tkeep[p], egress_tdata[p]});
+      if (egress_tlast[p] !== 1'b0) begin
+        in_frame[p] = 1'b0;
+        finish_frame(p, egress_tuser[p][0]);
+      end
+    endfunction
+
+`ifdef TIMED_INTERFACES
+    // The MAC samples the egress lines at the rising edge of egressN_clk,
+    // where the outputs' budget ends, and drives ready for the next edge
+    // READY_LAUNCH after it, inside the half period that its budget allows.
+    always @(posedge egress_clk[p]) begin
+      logic ready;
+      if (watching && egress_tvalid[p] === 1'b1 && egress_tready[p] === 1'b1) begin
+        take_beat();
+      end
+      ready = $urandom_range(7) != 0;
+      egress_tready[p] <= #(READY_LAUNCH) ready;
+    end
+`else
     // The egress lines are stable at the falling edge, even in a netlist
     // without delays, so each transfer of the next rising edge is taken here
     // together with the ready that the MAC drives for it.
@@ -380,18 +462,11 @@ module fhr_rate_switch_all_tb;
       logic ready;
       ready = $urandom_range(7) != 0;
       if (watching && egress_tvalid[p] === 1'b1 && ready) begin
-        if (!in_frame[p]) begin
-          frames_started[p]++;
-        end
-        in_frame[p] = 1'b1;
-        received[p].push_back({egress_tkeep[p], egress_tdata[p]});
-        if (egress_tlast[p] !== 1'b0) begin
-          in_frame[p] = 1'b0;
-          finish_frame(p, egress_tuser[p][0]);
-        end
+        take_beat();
       end
       egress_tready[p] <= ready;
     end
+`endif
   end
 
   // I/Q of every section of a port, drawn once
@@ -405,6 +480,9 @@ module fhr_rate_switch_all_tb;
   int          failures;
   realtime     deadline;
   realtime     port_shortest;
+  int          limit_misses [PORTS];
+  int          limit_total;
+  int          limit_clocks;
 
   function automatic bit drained();
     for (int p = 0; p < PORTS; p++) begin
@@ -429,6 +507,13 @@ module fhr_rate_switch_all_tb;
   task automatic run_traffic();
     int first;
     bit sent;
+
+    // The traffic starts on a time_clk edge, and the driver sends the first
+    // beat of a section at once. Start from the driver's clock, or that beat
+    // is launched at a random point of the core cycle.
+`ifdef TIMED_INTERFACES
+    @(posedge core_reference);
+`endif
     while (!stopping) begin
       sent = 1'b0;
       first = $urandom_range(PORTS - 1);
@@ -443,7 +528,7 @@ module fhr_rate_switch_all_tb;
         end
       end
       if (!sent) begin
-        @(posedge core_clk);
+        @(posedge `FHR_DRIVER_CLOCK);
       end
     end
     traffic_done = 1'b1;
@@ -530,7 +615,11 @@ module fhr_rate_switch_all_tb;
     port_rst_n = '1;
     $asserton(0, dut);
     repeat (20) @(posedge time_clk);
+`ifdef TIMED_INTERFACES
+    time_ref_valid <= #(TIME_LAUNCH) 1'b1;
+`else
     time_ref_valid <= 1'b1;
+`endif
     watching = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       steady[p] = 1'b1;
@@ -615,6 +704,18 @@ module fhr_rate_switch_all_tb;
                port_shortest > 1.0e8 ? "none" : $sformatf("%0.3f", port_shortest), beats[p], lost[p],
                repeated[p]);
       failures += watch_failures[p] + frame_errors[p] + settle_errors[p];
+      case (p)
+        0: limit_misses[p] = g_port[0].u_egress_watch.limit_misses();
+        1: limit_misses[p] = g_port[1].u_egress_watch.limit_misses();
+        2: limit_misses[p] = g_port[2].u_egress_watch.limit_misses();
+        3: limit_misses[p] = g_port[3].u_egress_watch.limit_misses();
+        4: limit_misses[p] = g_port[4].u_egress_watch.limit_misses();
+        5: limit_misses[p] = g_port[5].u_egress_watch.limit_misses();
+        6: limit_misses[p] = g_port[6].u_egress_watch.limit_misses();
+        7: limit_misses[p] = g_port[7].u_egress_watch.limit_misses();
+      endcase
+      limit_total += limit_misses[p];
+      limit_clocks += limit_misses[p] != 0;
       if (frames[p] != sections[p]) begin
         $error("rate-switch: port %0d: %0d frames for %0d sections", p, frames[p], sections[p]);
         failures++;
@@ -625,6 +726,12 @@ module fhr_rate_switch_all_tb;
           failures++;
         end
       end
+    end
+
+    // The pulse limit has its own verdict where the watches leave it out
+    if (limit_apart) begin
+      $display("PULSE LIMIT %s: %0d pulses shorter than 1.280 ns at %0d of %0d egress clocks",
+               limit_total == 0 ? "PASS" : "FAIL", limit_total, limit_clocks, PORTS);
     end
     if (failures != 0) begin
       $error("rate-switch: %0d failed checks", failures);
