@@ -33,7 +33,7 @@ SIMS_RATE_ALL_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_wa
 
 .PHONY: sims scan-flush-port scan-flush-top xprop-top rate-switch rate-switch-all rate-switch-final rate-switch-sdf
 .PHONY: sims-bad scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad rate-switch-all-bad
-.PHONY: rate-switch-sdf-bad
+.PHONY: rate-switch-sdf-fast rate-switch-sdf-bad
 
 sims: scan-flush-port scan-flush-top xprop-top rate-switch rate-switch-all rate-switch-final
 sims-bad: scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad rate-switch-all-bad
@@ -223,7 +223,8 @@ $(SIMS_POPPY) $(3) sim/fakeram7_256x256.sv $(SIMS_CELL_MODELS) $(SIMS_RATE_ALL_F
   --top fhr_rate_switch_all_tb +switches=$(SIMS_RATE_SWITCHES) $(1) > $(2) 2>&1
 endef
 
-# Every seed, then the table of all ($1 target, $2 folder, $3 seeds, $4 extra options, $5 design files)
+# Every seed, then the table of all ($1 target, $2 folder, $3 seeds, $4 extra options, $5 design files,
+# $6 table options)
 # Each seed runs to its end even where an earlier one failed, and the table
 # is written from whatever logs there are.
 define sims_rate_seeds
@@ -239,7 +240,7 @@ for seed in $(3); do \
   logs="$$logs $(2)/seed$$seed.log"; \
 done; \
 echo "$(1): table of seeds $(strip $(3)) in $(2)/table.rst"; \
-python3 tests/sims/rate_switch_table.py --out $(2)/table.rst $$logs > $(2)/table.log 2>&1 || failed=1; \
+python3 tests/sims/rate_switch_table.py --out $(2)/table.rst $(6) $$logs > $(2)/table.log 2>&1 || failed=1; \
 grep '^rate-table:' $(2)/table.log | head -40
 endef
 
@@ -270,43 +271,54 @@ rate-switch-all-bad:
 	if $(call sims_rate_all,-D RATE_MUX_WATCH --seed $(SIMS_SEED) +seed=$(SIMS_SEED),$$log,$(SIMS_UNSYNCHRONIZED_ALL_RTL)); then \
 	  echo "rate-switch-all-bad: the unsynchronized mux passed"; exit 1; fi; \
 	grep -q 'shorter than' $$log || { echo "rate-switch-all-bad: failed, but with no short pulse"; exit 1; }; \
+	grep -q 'in a switch, shorter than its steady phase' $$log || \
+	  { echo "rate-switch-all-bad: no switch pulse was found shorter than the clock's own phases"; exit 1; }; \
 	grep -e 'shorter than' -e '^ERROR' $$log | head -8; \
+	grep 'in a switch, shorter than its steady phase' $$log | head -4; \
 	if python3 tests/sims/rate_switch_table.py --out $$dir/table.rst $$log > $$dir/table.log 2>&1; then \
 	  echo "rate-switch-all-bad: the table passed the failed run"; exit 1; fi; \
 	grep -e 'failed$$' -e 'pulse of' $$dir/table.log | head -4; \
 	echo "rate-switch-all-bad: the unsynchronized mux failed, and so did its table"
 
-# Rate switching with the slow corner's delays
-SIMS_SDF_RATE_SEEDS ?= 1 2
+# Rate switching with the delays of one corner
+SIMS_SDF_RATE_SEEDS ?= 1 2 3 4 5 6 7 8
 SIMS_SDF_THREADS ?= 3
 SIMS_SDF_MIN_INSERTION ?= 0.1
-SIMS_SDF_BUILD = $(SIMS_BUILD)/rate_sdf
-SIMS_SDF = $(SIMS_SDF_BUILD)/fhr_top_slow.sdf
 SIMS_SDF_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PORT_SPEF)
 SIMS_SDF_SCOPE := fhr_rate_switch_all_tb.dut
+SIMS_SDF_CORNER = slow
+SIMS_SDF_BUILD = $(SIMS_BUILD)/rate_sdf
+SIMS_SDF = $(SIMS_SDF_BUILD)/fhr_top_$(SIMS_SDF_CORNER).sdf
+rate-switch-sdf-fast: SIMS_SDF_CORNER = fast
+rate-switch-sdf-fast: SIMS_SDF_BUILD = $(SIMS_BUILD)/rate_sdf_fast
 
 # The SDF names cells by flavour, and the simulator skips a cell whose
 # CELLTYPE differs from its model, so the copy read names the RVT twin.
 SIMS_SDF_FLAVOURS := sed -E 's/^(  \(CELLTYPE "[A-Za-z0-9_]+_ASAP7_75t_)(L|SL)"\)$$/\1R")/'
 
-# Both targets time the cells by their specify blocks and add the watch of
-# each egress clock's insertion.
-rate-switch-sdf rate-switch-sdf-bad: SIMS_THREADS = $(SIMS_SDF_THREADS)
-rate-switch-sdf rate-switch-sdf-bad: SIMS_POPPY = poppy sim --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS)
-rate-switch-sdf rate-switch-sdf-bad: SIMS_RATE_ALL_FILES += tests/sims/fhr_rate_insertion_watch.sv
+# Every delayed target times the cells by their specify blocks, the SRAM
+# model by its own (FHR_SRAM_TIMING) and the bench's ports by their budgets
+# (TIMED_INTERFACES), and adds the watch of each egress clock's insertion.
+# Poppy would otherwise time the SRAM model at its pins as a macro shell,
+# which leaves the model's own specify block unused.
+SIMS_SDF_TARGETS := rate-switch-sdf rate-switch-sdf-fast rate-switch-sdf-bad
+$(SIMS_SDF_TARGETS): SIMS_THREADS = $(SIMS_SDF_THREADS)
+$(SIMS_SDF_TARGETS): SIMS_POPPY = poppy sim --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS) -sdf_macro none
+$(SIMS_SDF_TARGETS): SIMS_RATE_ALL_FILES += tests/sims/fhr_rate_insertion_watch.sv
+SIMS_SDF_OPTIONS := -D TIMED_INTERFACES -D FHR_SRAM_TIMING --top fhr_rate_insertion_watch
 
 # SDF of the final netlists, written again whenever an input is newer
 define sims_sdf_write
 $(call sims_inputs,$(SIMS_SDF_INPUTS)); \
 if [ ! -s $(SIMS_SDF) ] || [ -n "$$(find $(SIMS_SDF_INPUTS) flow/handoff/sdf.tcl -newer $(SIMS_SDF))" ]; then \
   mkdir -p $(SIMS_SDF_BUILD); \
-  echo "rate-switch-sdf: writing $(SIMS_SDF), func25 slow, laypnr, $(SIMS_SDF_THREADS) threads"; \
-  MODE=func25 CORNER=slow THREADS=$(SIMS_SDF_THREADS) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  echo "$@: writing $(SIMS_SDF), func25 $(SIMS_SDF_CORNER), laypnr, $(SIMS_SDF_THREADS) threads"; \
+  MODE=func25 CORNER=$(SIMS_SDF_CORNER) THREADS=$(SIMS_SDF_THREADS) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
     PORT_NETLIST=$(CHECK_PORT_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) PORT_SPEF=$(CHECK_PORT_SPEF) SDF_FILE=$(SIMS_SDF) \
     laypnr -threads $(SIMS_SDF_THREADS) -exit flow/handoff/sdf.tcl > $(SIMS_SDF_BUILD)/sdf.log 2>&1 \
-    || { tail -20 $(SIMS_SDF_BUILD)/sdf.log; exit 1; }; \
-  grep -e '^flat:' -e '^sdf:' $(SIMS_SDF_BUILD)/sdf.log; \
-fi
+    || { rm -f $(SIMS_SDF); tail -20 $(SIMS_SDF_BUILD)/sdf.log; exit 1; }; \
+fi; \
+grep -e '^flat:' -e '^sdf:' $(SIMS_SDF_BUILD)/sdf.log
 endef
 
 # Both netlists with RVT names ($1 folder)
@@ -316,12 +328,13 @@ $(SIMS_FLAVOURS) $(CHECK_PORT_NETLIST) > $(1)/fhr_port.v
 endef
 
 # Annotation of every seed ($1 target, $2 logs)
-# A seed fails where a cell of the SDF is not in the design or its CELLTYPE
-# differs from the model.
+# A seed fails where a cell of the SDF is not in the design, its CELLTYPE
+# differs from the model, or a path or timing check of a cell stays without
+# its delay. The SRAM model is a cell of the SDF too.
 define sims_sdf_applied
 for log in $(2); do \
-  grep -q '^\[sdf\] .* cells [0-9]*/[0-9]* matched (0 not found, 0 CELLTYPE mismatch)' $$log || \
-    { echo "$(1): $$log: the SDF was not applied to every cell"; failed=1; }; \
+  grep -q '^\[sdf\] .* cells \([0-9]*\)/\1 matched (0 not found, 0 CELLTYPE mismatch); IOPATH \([0-9]*\) (\2 applied);.* TIMINGCHECK \([0-9]*\) (\3 applied)' $$log || \
+    { echo "$(1): $$log: the SDF was not applied to every cell, path and check"; failed=1; }; \
 done
 endef
 
@@ -338,29 +351,49 @@ for log in $(2); do \
 done
 endef
 
-# Every port of the final netlists with the slow corner's delays
-rate-switch-sdf:
-	@$(sims_sdf_write); \
-	dir=$(SIMS_SDF_BUILD); rm -f $$dir/seed*.log $$dir/tchk_seed*.txt $$dir/table.*; \
-	echo "rate-switch-sdf: $(CHECK_TOP_NETLIST) with $(CHECK_PORT_NETLIST)"; \
-	$(call sims_sdf_netlists,$$dir); \
-	echo "rate-switch-sdf: CELLTYPE of every LVT and SLVT cell renamed to RVT in $$dir/fhr_top_slow_rvt.sdf"; \
-	$(SIMS_SDF_FLAVOURS) $(SIMS_SDF) > $$dir/fhr_top_slow_rvt.sdf; \
-	$(call sims_rate_seeds,rate-switch-sdf,$$dir,$(SIMS_SDF_RATE_SEEDS),--top fhr_rate_insertion_watch \
-	  -sdf max:$(SIMS_SDF_SCOPE)=$$dir/fhr_top_slow_rvt.sdf -tchk_report $$dir/tchk_seed$$seed.txt,$$dir/fhr_top.v $$dir/fhr_port.v); \
-	grep -h -e '^\[sdf\]' -e '^\[tchk\]' -e '^rate-insertion:' $$logs | cut -c1-400; \
-	$(call sims_sdf_applied,rate-switch-sdf,$$logs); \
-	$(call sims_sdf_insertion,rate-switch-sdf,$$logs); \
-	[ $$failed -eq 0 ] && echo "rate-switch-sdf: PASS" || { echo "rate-switch-sdf: FAIL"; exit 1; }
+# Every port of the final netlists with the delays of SIMS_SDF_CORNER
+# The bench starts the ingest from the mean core_clk arrival that the router
+# reports beside the SDF. The pulse limit of 1.280 ns has a verdict of its
+# own, since every egress clock's low phase is shorter in steady state; the
+# target still fails on it, as the listed miss sims/rate-switch-sdf.
+define sims_sdf_run
+@$(sims_sdf_write); \
+dir=$(SIMS_SDF_BUILD); rm -f $$dir/seed*.log $$dir/tchk_seed*.txt $$dir/table.*; \
+arrival=$$(awk '/^sdf: core_clk mean arrival [0-9.]+ ps/ { printf "%.0f", $$5 }' $$dir/sdf.log); \
+[ -n "$$arrival" ] || { echo "$@: $$dir/sdf.log gives no core_clk arrival"; exit 1; }; \
+echo "$@: $(CHECK_TOP_NETLIST) with $(CHECK_PORT_NETLIST), $(SIMS_SDF_CORNER) corner, ingest from $$arrival ps"; \
+$(call sims_sdf_netlists,$$dir); \
+sdf=$$dir/fhr_top_$(SIMS_SDF_CORNER)_rvt.sdf; \
+echo "$@: CELLTYPE of every LVT and SLVT cell renamed to RVT in $$sdf"; \
+$(SIMS_SDF_FLAVOURS) $(SIMS_SDF) > $$sdf; \
+$(call sims_rate_seeds,$@,$$dir,$(SIMS_SDF_RATE_SEEDS),$(SIMS_SDF_OPTIONS) +core_arrival_ps=$$arrival \
+  -sdf max:$(SIMS_SDF_SCOPE)=$$sdf -tchk_report $$dir/tchk_seed$$seed.txt,$$dir/fhr_top.v $$dir/fhr_port.v,--pulse-limit-apart); \
+grep -h -e '^\[sdf\]' -e '^\[tchk\]' -e '^rate-insertion:' $$logs | cut -c1-400; \
+$(call sims_sdf_applied,$@,$$logs); \
+$(call sims_sdf_insertion,$@,$$logs); \
+limit=PASS; \
+for log in $$logs; do grep -q '^PULSE LIMIT PASS' $$log || limit=FAIL; done; \
+echo "$@: switching, beats and delays, seeds $(strip $(SIMS_SDF_RATE_SEEDS)): $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
+echo "$@: pulse limit of 1.280 ns: $$limit"; \
+[ $$failed -eq 0 ] && [ $$limit = PASS ] && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
+endef
 
-# The same bench with no SDF, where every cell delay is zero
+rate-switch-sdf:
+	$(sims_sdf_run)
+
+rate-switch-sdf-fast:
+	$(sims_sdf_run)
+
+# The same bench with no SDF and with the SRAM model untimed, where every
+# delay is zero
 rate-switch-sdf-bad:
 	@$(call sims_inputs,$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST)); \
 	dir=$(SIMS_SDF_BUILD)/bad; rm -rf $$dir; mkdir -p $$dir; \
 	echo "rate-switch-sdf-bad: specify blocks without an SDF, expected to fail"; \
 	$(call sims_sdf_netlists,$$dir); \
 	log=$$dir/seed$(SIMS_SEED).log; failed=0; \
-	$(call sims_rate_all,--top fhr_rate_insertion_watch --seed $(SIMS_SEED) +seed=$(SIMS_SEED),$$log,$$dir/fhr_top.v $$dir/fhr_port.v); \
+	$(call sims_rate_all,-D TIMED_INTERFACES --top fhr_rate_insertion_watch +core_arrival_ps=0 --seed $(SIMS_SEED) \
+	  +seed=$(SIMS_SEED),$$log,$$dir/fhr_top.v $$dir/fhr_port.v); \
 	grep -e '^rate-insertion:' -e '^RATE SWITCH' $$log; \
 	$(call sims_sdf_insertion,rate-switch-sdf-bad,$$log); \
 	[ $$failed -ne 0 ] || { echo "rate-switch-sdf-bad: the run without delays passed"; exit 1; }; \
