@@ -45,8 +45,11 @@ writes into ``build/sims/``.
      - 5 min
    * - ``make rate-switch-sdf``
      - the same with the slow corner's delays from an SDF of the final
-       layout, seeds 1 and 2, on three threads
-     - 1 min for the SDF, then 4 to 55 min a seed
+       layout, seeds 1 to 8, on three threads
+     - 1 min for the SDF, then 4 to 6 min a seed
+   * - ``make rate-switch-sdf-fast``
+     - the same with the fast corner's delays
+     - as above
    * - ``make sims``, ``make sims-bad``
      - all six, and all five planted faults
      - about 8 min together
@@ -82,7 +85,7 @@ at other builds.
      - 16, the switches of each port in a seed of ``rate-switch-all``,
        ``rate-switch-final`` and ``rate-switch-sdf``
    * - ``SIMS_SDF_RATE_SEEDS``, ``SIMS_SDF_THREADS``
-     - 1 2, and 3
+     - 1 to 8, and 3
    * - ``SIMS_SDF_MIN_INSERTION``
      - 0.1, the least delay in ns from port_clk_25_N to egressN_clk that
        ``rate-switch-sdf`` accepts
@@ -325,6 +328,9 @@ each.
    * - pulse width
      - no high or low pulse shorter than 1.280 ns at egressN_clk, and in the
        RTL at the mux output, and no unknown edge
+   * - switch pulses
+     - no pulse in a switch window shorter than the same clock's shortest
+       steady phase of the same level at 25G in the same run
    * - settling
      - every switch at its new rate within 300 ns of the write's response
    * - frequency
@@ -347,66 +353,206 @@ Each seed ends with three lines a port and a verdict, ``RATE SWITCH PASS`` or
 
 The shortest pulse of a direction is taken in the windows of its switches.
 Its beats, lost and repeated beats are those of the frames that one of its
-switches paused, and the ``all`` line counts every frame of the port.
+switches paused, and the ``all`` line counts every frame of the port. Each
+watched clock also reports its steady phases at each rate and its shortest
+pulses inside switch windows, for example::
+
+   rate-duty: egress0_clk 25G high 1.280 to 1.280 ns low 1.280 to 1.280 ns difference 0.000 ns over 1161 periods
 
 ``tests/sims/rate_switch_table.py`` sums these lines over the seeds and writes
 the table per port and direction to ``table.rst`` in the target's folder
 (``build/sims/rate_all/`` or ``build/sims/rate_final/``) and to the log. It
 exits with 1 on a missing log, a log with no verdict or with a line it cannot
 read, a missing port or direction, a failed seed, and a summed row with a
-short pulse or a lost or repeated beat. The table is written in every case.
+short pulse or a lost or repeated beat. The table is written in every case,
+followed by the steady phases of every egress clock over all seeds.
 
 Rate switching with cell delays
 -------------------------------
 
 ``make rate-switch-sdf`` runs the bench of every port on the final netlists
-again, this time with the delays of the slow corner, so that the egress
-clocks show the margin of their shortest pulse and any narrowing that the
-cells add. It reads the final netlists and SPEF files that ``make flat-top``
-reads (``CHECK_TOP_NETLIST``, ``CHECK_PORT_NETLIST``, ``CHECK_TOP_SPEF`` and
-``CHECK_PORT_SPEF``), runs the seeds in ``SIMS_SDF_RATE_SEEDS`` (1 and 2) on
-three threads, and writes the logs and the table to ``build/sims/rate_sdf/``.
+again with the delays of the slow corner, and ``make rate-switch-sdf-fast``
+with those of the fast corner. The egress clocks then show the narrowing that
+the cells add, and every interface runs against real clock arrivals. Both
+targets read the final netlists and SPEF files that ``make flat-top`` reads
+(``CHECK_TOP_NETLIST``, ``CHECK_PORT_NETLIST``, ``CHECK_TOP_SPEF`` and
+``CHECK_PORT_SPEF``), run the seeds in ``SIMS_SDF_RATE_SEEDS`` (1 to 8) on
+three threads, and write the logs and the table to ``build/sims/rate_sdf/``
+and ``build/sims/rate_sdf_fast/``. They are kept out of ``make sims`` for
+their run time.
 
-The router writes the SDF with ``flow/handoff/sdf.tcl``, which loads the top
-as the flat timing session does: the slow libraries, both netlists linked
-through the hierarchy, the SPEF of the top and of every partition copy, and
-the func25 constraints with the trees propagated. Every arc is written,
-including those that func25 disables, because the simulation runs each port
-at both rates. The file is written again whenever one of its inputs is newer.
+The router writes the SDF of the corner with ``flow/handoff/sdf.tcl``, which
+loads the top as the flat timing session does: the corner's libraries, both
+netlists linked through the hierarchy, the SPEF of the top and of every
+partition copy, and the func25 constraints with the trees propagated. Every
+arc is written, including those that func25 disables, because the simulation
+runs each port at both rates. The script then prints the mean core_clk
+arrival at the top's own registers, taken midway between early and late
+arrival as the SDF leaves out the OCV derates: 464.0 ps at the slow corner
+and 304.1 ps at the fast one. The file is written again whenever one of its
+inputs is newer.
 
-The simulator reads the late value of each delay triple and annotates every
-cell path, interconnect and timing check. Two further checks make sure that
-the delays are really there:
+Interfaces and SRAMs
+~~~~~~~~~~~~~~~~~~~~
 
-* the simulator's annotation summary must show every cell of the SDF matched,
-  none missing and no CELLTYPE mismatch
-* a second top, ``fhr_rate_insertion_watch``, times every rising edge of
+With delays the bench (define ``TIMED_INTERFACES``) drives and samples each
+interface where its constraints put the clock, and launches each input in
+the middle of its budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 24 24
+
+   * - Interface
+     - Timed from
+     - Inputs change
+     - Outputs sampled
+   * - ingest stream, response
+     - the mean core_clk arrival that the SDF step prints
+     - 265 ps after it
+     - at it
+   * - time reference
+     - time_clk at its pin
+     - 1,628 ps after it
+     - none
+   * - egress stream
+     - egressN_clk at its pin
+     - 640 ps after the rising edge
+     - at the rising edge
+
+The ingest driver runs on a copy of core_clk delayed by the mean arrival, and
+the traffic starts on that clock. Runs without delays keep the ideal edges
+and take the egress stream at the falling edge, as before.
+
+The ring SRAM model carries the timing of the macro's Liberty view when
+``FHR_SRAM_TIMING`` is defined: 218 ps from clk to rd_out, 50 ps setup and
+hold at every input, and a minimum period of 157 ps. The view gives the same
+clock-to-output delay for rise, fall, early and late, so the old word holds
+until the new one appears. The SDF annotates these paths and checks, and the
+simulator is told to do so instead of timing the model at its pins as a
+black box (see ``tools/README.rst``).
+
+Checks
+~~~~~~
+
+* The simulator's annotation summary must show every cell of the SDF
+  matched, the SRAMs included, none missing, no CELLTYPE mismatch, and every
+  path and timing check applied.
+* A second top, ``fhr_rate_insertion_watch``, times every rising edge of
   egressN_clk from the last rising edge of port_clk_25_N while the port runs
   steadily at 25G, and prints the range per port. Every port must follow its
-  clock by at least ``SIMS_SDF_MIN_INSERTION`` (0.1 ns) on at least one
-  edge. The slow corner puts the insertion of these clocks at about
-  0.26 ns, and a netlist without delays gives 0.
+  clock by at least ``SIMS_SDF_MIN_INSERTION`` (0.1 ns). A netlist without
+  delays gives 0.
+* The bench's checks are those of the table above. Their verdict is ``RATE
+  SWITCH PASS`` or ``RATE SWITCH FAIL``, and the table script leaves the
+  1.280 ns limit out of its exit status (``--pulse-limit-apart``).
+* The literal 1.280 ns limit is reported on its own line, ``PULSE LIMIT PASS``
+  or ``PULSE LIMIT FAIL``. Any difference between the rise and fall delays of
+  the clock path narrows one phase of every period, so this limit fails with
+  or without a switch. It stays listed as the miss
+  ``sims/rate-switch-sdf``, and the target fails while it does, after both
+  verdicts have been printed.
 
-Apart from these, the pass criteria are those of the bench in the table
-above, unchanged. Note that the pulse limit of 1.280 ns, with its 2 ps slack,
-is the ideal half period of port_clk_25. Any difference between the rise and
-fall delays of the clock path narrows one phase of every period, so it counts
-as a short pulse even where no switch is in progress.
+Each egress clock's steady phases at both rates, and the distortion between
+them, are printed per seed (``rate-duty:``) and summed over the seeds at the
+end of ``table.rst``.
 
-On the layout of run 22 the target fails, and it is kept out of ``make
-sims`` for its run time. Every egress clock's low phase is 1.262 ns in steady
-state, so the pulse check fails with or without a switch, and in each seed
-tried one port sent no frame (``runs/22_release.rst``).
+Results
+~~~~~~~
+
+On the final layout of run 22 both corners pass their switching, beat and
+delay checks on seeds 1 to 8, and both fail the literal pulse limit. The two
+runs took 39 and 37 minutes side by side, 4 to 6 minutes a seed.
+
+.. list-table:: Rate switching with cell delays, seeds 1 to 8
+   :header-rows: 1
+
+   * - Corner
+     - Ingest from
+     - Insertion
+     - Frames
+     - Beats, lost, repeated
+     - Shortest pulse in a switch
+     - Pulse limit
+   * - slow
+     - 464 ps
+     - 0.262 to 0.263 ns
+     - 1,370 of 1,370
+     - 121,930, 0, 0
+     - 1.262 ns
+     - fail
+   * - fast
+     - 304 ps
+     - 0.172 to 0.173 ns
+     - 1,362 of 1,362
+     - 121,218, 0, 0
+     - 1.271 ns
+     - fail
+
+Every port made 128 switches in each run, 1,007 and 1,008 of the 1,024
+inside a frame. No pulse in a switch was shorter than the clock's own steady
+phase, and after reset no timing check fired outside the synchronizer first
+stages, the SRAMs' included. The steady phases are the same on every port
+within 1 ps:
+
+.. list-table:: Steady phases of egressN_clk
+   :header-rows: 1
+
+   * - Corner
+     - Rate
+     - High
+     - Low
+     - Difference
+   * - slow
+     - 25G
+     - 1.297 to 1.298 ns
+     - 1.262 to 1.263 ns
+     - 34 to 36 ps
+   * - slow
+     - 10G
+     - 3.215 to 3.216 ns
+     - 3.184 to 3.185 ns
+     - 30 to 32 ps
+   * - fast
+     - 25G
+     - 1.288 to 1.289 ns
+     - 1.271 to 1.272 ns
+     - 16 to 18 ps
+   * - fast
+     - 10G
+     - 3.206 ns
+     - 3.194 ns
+     - 12 ps
+
+The clock path delays a falling edge more than a rising one in nearly every
+stage. At the slow corner the SDF puts 16.5 ps between them from
+port_clk_25_0 to egress0_clk: 4.4 ps in the rate mux's OR cell, 3.7 ps in
+the partition's leaf buffer ahead of the mux, 7.0 ps in the four buffers of
+the tree after it, 1.4 ps in the top's output buffer and 1.6 ps in the first
+buffer and the clock gate, of which the wires take back 1.7 ps. The test mux
+adds nothing in the functional state.
+
+Before these changes one port per seed sent no frame. The traffic started on
+a time_clk edge, and the ingest driver launched the first beat of the first
+section at once, off the core clock. With delays that beat reached the
+ingest registers about 20 ps before their clock edge (setup violations on
+257 input register bits in seed 1 at the slow corner), and the design took
+the first I/Q word as the section's header. Port 6 of seed 1 then held a
+section time of 837,630,500 ticks instead of 20,125. Without delays the
+inputs are taken an edge later, where the beat was stable. The SRAM outputs
+already changed 218 ps after their clock in that run, because the simulator
+timed the model at its pins from the SDF.
 
 ``make rate-switch-sdf-bad`` runs seed ``SIMS_SEED`` with the cell models'
-specify blocks but no SDF, so that every delay is zero. It passes only when
-the insertion check fails on it.
+specify blocks but no SDF and with the SRAM model untimed, so that every
+delay is zero. It passes only when the insertion check fails on it.
 
 Approximations
 ~~~~~~~~~~~~~~
 
-* Only the slow corner is simulated, with its late delays. Hold margins at the
-  fast corner, crosstalk and clock jitter are not covered.
+* Each corner is simulated with the late value of its delay triples. Clock
+  jitter and crosstalk are not covered, and the flat timing sessions remain
+  the check of setup and hold.
 * The kit models only the RVT flavour, and the simulator skips a cell whose
   CELLTYPE differs from the model it annotates. The target therefore
   annotates a copy of the SDF in which every LVT and SLVT CELLTYPE names its
@@ -414,21 +560,13 @@ Approximations
 * The cell models declare ``timescale 1ns/10ps``, but the simulator rounds
   each SDF value to the design's finest precision, which is the bench's 1 ps.
   Pulses and insertion are therefore measured to 1 ps.
-* The bench drives the ingest and response ports on the ideal edge of
-  core_clk, while the mode constraints count their input delays from the
-  mean clock arrival at the registers (about 0.5 ns at the slow corner).
-  With delays, the registers at those ports therefore take each input a
-  cycle earlier than the handshake intends, which can corrupt a section
-  header. A port whose first section carries a wrong time holds it and
-  sends no frame, and the seed then runs to the bench's time limits.
 * Timing checks are annotated with their limits and run in the simulator's
   report-only mode, in which a violation does not toggle the notifier of the
   flop. The synchronizer first stages see asynchronous data by design, so
   their violations are expected, and they are written to
   ``tchk_seedN.txt`` in the target's folder without failing the run. A
   flop whose data arrives too late or too early still takes a wrong value,
-  but never an unknown one, and the flat timing sessions remain the check of
-  setup and hold.
+  but never an unknown one.
 
 Workload activity and power
 ---------------------------
@@ -537,10 +675,12 @@ and passes only when the simulation fails on the planted fault itself.
      - the same copy of ``fhr_clock_mux_rate`` in every port, seed 1 of the
        bench of every port
      - 105 pulses shorter than 1.280 ns at the eight egress clocks, 9 to 17
-       a port, the shortest 0.004 ns, and the table script exits with 1
+       a port, the shortest 0.004 ns, pulses shorter than the steady phases
+       of the same clock at both levels of every egress clock, and the table
+       script exits with 1
    * - ``rate-switch-sdf-bad``
-     - the final netlists with their specify blocks but no SDF, seed 1 of
-       the bench of every port
+     - the final netlists with their specify blocks but no SDF and the SRAM
+       model untimed, seed 1 of the bench of every port
      - the bench passes, but every egress clock follows its port clock by
        0.000 ns, below the 0.1 ns that the insertion check asks for
    * - ``activity-bad``
