@@ -307,6 +307,70 @@ The mode constraints are written by ``flow/handoff/sdc.tcl``, which reads
 each mode's SDC on the final layout with its trees built, so that the port
 budgets that count from the mean clock arrival become plain numbers.
 
+Proof of the compressor's busy term
+-----------------------------------
+
+The port core takes a new Ethernet header (``eth_load``) only while the
+compressor's ``busy`` is low and the other terms of the load hold: a changed
+header, every read credit returned, the section reader and the packer idle
+and the header slot free. Sign-off's mutant check keeps one partition mutant
+that no bench run sees, a ``busy`` without the collect and emit stages
+(``collect_done``, ``collect_beats`` and ``emit_valid``). It differs from the
+design at the compressor's own output, so the compressor's miter cannot
+prove it. ``make formal-busy`` proves it equal to the design where ``busy``
+is read, in three tasks of ``formal/fhr_compressor_busy.sby``, each on abc
+pdr with RE_PER_CYCLE as the partition sets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 40 20
+
+   * - Task
+     - Units kept
+     - Proven
+     - Assumed
+   * - stream
+     - ``fhr_port_core`` with its scheduler, read buffer and section reader
+     - the head rules below, and the compressor's input rules: every beat
+       of a section carries its width, and a PRB's beats run from its first
+       to its last, at most as many as the collect stage holds
+     - nothing
+   * - empty
+     - ``fhr_port_core`` with its section reader, header builder,
+       compressor and packer
+     - ``collect_done``, ``collect_beats`` and ``emit_valid`` are 0 in every
+       cycle in which the other terms of the load hold
+     - the head rules
+   * - miter
+     - the compressor against a copy with the mutant's patch
+       (``formal/mutants/compressor_busy.patch``)
+     - ``busy`` equal wherever the load reads it, and the other outputs
+       equal as in the compressor's miter
+     - the input rules and the empty stages
+
+The head rules describe the entries that the read buffer offers the section
+reader:
+
+* a header entry is taken only between sections, and a word or an abort
+  token only inside a section
+* an abort token is the last entry of its section
+* an entry that is offered and not taken stays as it is
+
+Each of the two core tasks keeps the real ``fhr_port_core`` and cuts the
+units that it does not name. A cut unit's outputs take any value in every
+cycle, so a task covers every behaviour of the units that it cuts. Every
+assumption of one task is proven in another, and none rests on the bench.
+The clock gates are read as the enables that they make, as in the
+compressor proofs, and ``test_mode`` is held at 0. In the miter the other
+terms of the load are a free input. A task that ends with anything but
+PASS, an undecided proof included, fails the target. The prover writes no
+trace for a failed empty or miter task, so such a task ends as ERROR with
+the engine's FAIL in its log, which is what the bad target looks for.
+
+On the RTL of release 1.0 the three tasks pass in about 1, 1 and 4 minutes.
+``make formal`` runs them after the gate and compressor proofs, and then the
+planted faults of ``make formal-busy-bad``.
+
 Planted faults
 --------------
 
@@ -358,6 +422,14 @@ the check fails for the planted reason.
      - the top's Liberty and netlist pins against the LEF; the fast view's
        library name, voltage and equality with the slow one, and its
        difference from the view the top was built with
+   * - ``make formal-busy-bad``
+     - the scheduler's header grant without the section lock
+       (``tests/cases/planted_fhr_scheduler.patch``) in task stream, the
+       packer busy only while it sends a header
+       (``tests/cases/planted_fhr_packer.patch``) in task empty, and the
+       miter without the empty stages
+     - the head rules, the empty stages at the load, and ``busy`` where
+       the load reads it
 
 ``tests/cases/scale_spef_net.py`` writes the faulty SPEF files into
 ``build/checks/bad`` at run time. The top's functional faults are planted
