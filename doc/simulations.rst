@@ -50,6 +50,10 @@ writes into ``build/sims/``.
    * - ``make rate-switch-sdf-fast``
      - the same with the fast corner's delays
      - as above
+   * - ``make reset-rate``, ``make reset-rate-bad``
+     - a port at 10G through a core reset and a port reset, each alone,
+       seeds 1 and 2, and its planted fault, both outside ``make sims``
+     - 25 s and 75 s
    * - ``make sims``, ``make sims-bad``
      - all six, and all five planted faults
      - about 8 min together
@@ -86,6 +90,8 @@ at other builds.
        ``rate-switch-final`` and ``rate-switch-sdf``
    * - ``SIMS_SDF_RATE_SEEDS``, ``SIMS_SDF_THREADS``
      - 1 to 8, and 3
+   * - ``SIMS_RESET_RATE_SEEDS``
+     - 1 2
    * - ``SIMS_SDF_MIN_INSERTION``
      - 0.1, the least delay in ns from port_clk_25_N to egressN_clk that
        ``rate-switch-sdf`` accepts
@@ -568,6 +574,93 @@ Approximations
   flop whose data arrives too late or too early still takes a wrong value,
   but never an unknown one.
 
+Rate through a reset of one domain
+----------------------------------
+
+A port that runs at 10G keeps its window tables, eAxC enables and mantissa
+widths through a reset of one domain alone, so it must also keep its rate,
+or it sends its traffic on port_clk_25 with no configuration write and no
+response. The design review of the floorplan and clock revision after
+release 1.0 lists this as finding F5, and the review of the architecture
+(D5) asks the same of a core reset. ``make reset-rate`` runs the bench
+``fhr_reset_rate_tb`` on the top RTL with every clock at its frequency and
+a random phase.
+
+Port 3 carries one eAxC with ID 0x0451 and its window opened wide. Its
+sections are those of the rate-switching bench, frames of 708 bytes in 89
+beats, and its MAC is always ready. Each section carries its own tag in the
+high byte of ecpriPcid, and the first whole frame is the reference. The
+bench writes RATE_SELECT to 1 and keeps one section queued behind the frame
+on air. Then it asserts core_rst_n alone, and later port_rst_n_3 alone, each
+for its minimum of 50 ns while a frame is on air, at least 20 beats in.
+After a core reset the bench writes the window and the eAxC entry again,
+because that reset clears them, but never RATE_SELECT. Once 300 ns have
+passed and the egress has been idle for 200 ns, it checks each reset as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Pass criterion
+   * - RATE_SELECT
+     - reads 1
+   * - rate
+     - every period of egress3_clk over 2 µs equals 6.400 ns within 2 ps
+   * - traffic
+     - three sections written after the reset arrive whole, each equal to
+       the reference but for its tag and ecpriSeqid
+   * - pulse width
+     - no pulse of egress3_clk shorter than 1.280 ns, through both resets
+
+Each reset ends with ``RESET RATE NAME PASS`` or ``FAIL``, and the seed with
+``RESET RATE PASS`` or ``FAIL``. Sections that were in the rings when the
+reset came may be lost and are not judged.
+
+.. list-table:: Rate through a reset, on the RTL of release 1.0
+   :header-rows: 1
+
+   * - Seed
+     - Reset
+     - RATE_SELECT
+     - egress3_clk period
+     - Sections after the reset
+     - Result
+   * - 1, 2
+     - core_rst_n
+     - 1
+     - 6.400 ns
+     - 3 of 3 whole
+     - pass
+   * - 1, 2
+     - port_rst_n_3
+     - 0
+     - 2.560 ns
+     - 3 of 3 whole
+     - fail
+
+The port reset fails on every seed. RATE_SELECT is reset by port_rst_n, as
+the interface specification states under Port registers, so the port
+restarts at 25G and sends the new sections there. Seed 1 gave::
+
+   reset-rate: port_rst_n_3: RATE_SELECT reads 0, expected 1 (10G): FAIL
+   reset-rate: port_rst_n_3: egress3_clk period 2.560 to 2.560 ns over 781 periods, expected 6.400 ns (10G): FAIL
+   reset-rate: port_rst_n_3: 3 of 3 sections written after the reset arrived whole: PASS
+   RESET RATE port_rst_n_3 FAIL
+
+The fix keeps RATE_SELECT through either reset alone and returns it to 25G
+only when the port and core resets are asserted together, as at power-up.
+It is a functional change to the released design, so the RTL stays as it is
+until then, and the target stays out of ``make sims`` and ``make signoff``
+as a listed miss. The core reset passes the same checks.
+
+The port reset shows the RATE_SELECT and rate checks failing.
+``make reset-rate-bad`` runs seed ``SIMS_SEED`` with ``+no_reconfigure``,
+so that the eAxC stays disabled after the core reset and its sections are
+discarded at the ingest. It passes only when the traffic check of the core
+reset fails, with 0 of 3 sections.
+
 Workload activity and power
 ---------------------------
 
@@ -683,6 +776,9 @@ and passes only when the simulation fails on the planted fault itself.
        model untimed, seed 1 of the bench of every port
      - the bench passes, but every egress clock follows its port clock by
        0.000 ns, below the 0.1 ns that the insertion check asks for
+   * - ``reset-rate-bad``
+     - no window or eAxC entry written after the core reset
+     - 0 of 3 sections written after the core reset arrive
    * - ``activity-bad``
      - the scope of ``u_port3`` renamed in a copy of the workload SAIF
      - the power step stops on the share of annotated pins, under 95%

@@ -91,6 +91,41 @@ module fhr_sim_ingest (
     end
   endtask
 
+  // Read one register and return its data from the response
+  task automatic read_register(logic [31:0] address, output logic [31:0] data);
+    logic [511:0] beat = '0;
+    logic [31:0]  words [2];
+    bit           taken;
+    beat[7:0] = 8'h02;
+    beat[31:16] = address[15:0];
+    beat[63:32] = address;
+    data = 'x;
+    @(posedge core_clk);
+    send_beat(beat, 19'd1, 1'b1, taken);
+    if (!taken) begin
+      return;
+    end
+    for (int word = 0; word < 2; word++) begin
+      int cycles = 0;
+      do begin
+        @(posedge core_clk);
+        cycles++;
+      end while (resp_tvalid !== 1'b1 && cycles < WAIT_CYCLES);
+      if (resp_tvalid !== 1'b1) begin
+        errors++;
+        $error("ingest: no response to the read of %h", address);
+        return;
+      end
+      words[word] = resp_tdata;
+    end
+    if (words[0] !== {address[15:0], 8'h00, 8'h02}) begin
+      errors++;
+      $error("ingest: read of %h answered %h", address, words[0]);
+      return;
+    end
+    data = words[1];
+  endtask
+
   // Send one section in fragments of at most 16 beats
   task automatic send_section(logic [15:0] eaxc_id, logic [31:0] symbol_time, logic [31:0] headers [4],
                               logic [31:0] iq [], int prbs);
