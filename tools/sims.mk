@@ -398,3 +398,35 @@ rate-switch-sdf-bad:
 	$(call sims_sdf_insertion,rate-switch-sdf-bad,$$log); \
 	[ $$failed -ne 0 ] || { echo "rate-switch-sdf-bad: the run without delays passed"; exit 1; }; \
 	echo "rate-switch-sdf-bad: the run without delays failed"
+
+# Rate of a port at 10G through a core reset and a port reset, each alone
+# Kept out of sims and sims-bad: on the released RTL the port reset returns
+# the port to 25G, so the target fails there.
+SIMS_RESET_RATE_SEEDS ?= 1 2
+SIMS_RESET_RATE_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_reset_rate_tb.sv
+
+.PHONY: reset-rate reset-rate-bad
+
+reset-rate:
+	@dir=$(SIMS_BUILD)/reset_rate; rm -rf $$dir; mkdir -p $$dir; failed=0; \
+	for seed in $(SIMS_RESET_RATE_SEEDS); do \
+	  echo "reset-rate: seed $$seed, Poppy, $(SIMS_THREADS) threads"; \
+	  $(SIMS_POPPY) $(SIMS_RTL) sim/fakeram7_256x256.sv $(SIMS_CELL_MODELS) $(SIMS_RESET_RATE_FILES) \
+	    --top fhr_reset_rate_tb --seed $$seed +seed=$$seed > $$dir/seed$$seed.log 2>&1; status=$$?; \
+	  grep -e '^reset-rate: ' -e '^rate-switch: egress3_clk' -e '^RESET RATE' -e '^ERROR' $$dir/seed$$seed.log \
+	    | grep -v ' frame of section '; \
+	  if [ $$status -ne 0 ] || ! grep -q '^RESET RATE PASS' $$dir/seed$$seed.log; then failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "reset-rate: PASS" || { echo "reset-rate: FAIL"; exit 1; }
+
+# The core reset case without the configuration written again, whose sections
+# are then discarded at the ingest
+reset-rate-bad:
+	@dir=$(SIMS_BUILD)/reset_rate_bad; rm -rf $$dir; mkdir -p $$dir; log=$$dir/seed$(SIMS_SEED).log; \
+	echo "reset-rate-bad: no configuration after the core reset, expected to fail"; \
+	$(SIMS_POPPY) $(SIMS_RTL) sim/fakeram7_256x256.sv $(SIMS_CELL_MODELS) $(SIMS_RESET_RATE_FILES) \
+	  --top fhr_reset_rate_tb --seed $(SIMS_SEED) +seed=$(SIMS_SEED) +no_reconfigure > $$log 2>&1; \
+	grep -e '^reset-rate: core_rst_n: ' -e '^RESET RATE' $$log; \
+	grep -q '^reset-rate: core_rst_n: 0 of 3 sections .*: FAIL' $$log || \
+	  { echo "reset-rate-bad: the traffic check of the core reset did not fail"; exit 1; }; \
+	echo "reset-rate-bad: the core reset without configuration failed"
