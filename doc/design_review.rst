@@ -256,7 +256,81 @@ tests.
    * - C6
      - The outline is 3.1:1 against about 4.5:1.
      - minor
-     - A third floorplan was built (run 19). Within the die-area goal no
-       outline wider than about 3.8:1 is possible, and that one failed
-       detailed routing, so the miss stays listed.
+     - A third floorplan was built (run 19). The miss stays listed. Its
+       cause is the 12 um channels along the SRAM row, as finding F2 below
+       shows, and not the die-area goal that this row first gave.
      - run 19 record
+
+Review of release 1.0
+---------------------
+
+Release 1.0 and the plan's clock and floorplan sections were reviewed again
+after the release runs. The findings below changed the floorplan, the clock
+trees, the clock check and the delayed simulation, and one of them waits for
+an RTL change after release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The SRAM pair's 25 to 35 ps lead held at one corner only. The lead is
+       a difference of clock paths and scales with the corner while the
+       macro's 50 ps hold does not, and routing after each trim moved the
+       lead by up to 15 ps.
+     - critical
+     - Bounds for each corner in the specification: every register leads
+       its pair by 32 ps at the fast corner and 0 ps at the slow one, from
+       hold at the SRAM inputs, and by at most 150 ps, from the read path's
+       hold at the partitions' pins. The last trim on the extracted wires
+       swaps only the pair buffer's threshold, which keeps every wire.
+     - ``make clocks-top`` (every pair at both corners and the count of hold
+       buffers on the SRAM inputs)
+   * - F2
+     - At 4.5:1 the SRAM row leaves openings over 12 um at its ends or
+       between its pairs, and the floorplan check did not measure the end
+       bays. Release 1.0's end bays were 12.10 and 12.11 um.
+     - major
+     - The specification derives the outline's bound from the channels. The
+       side bands are 9.6 um, which gives end bays of 11.66 and 11.68 um.
+       The outline stays listed as a miss.
+     - ``make check-layout-top`` and its planted wide bay
+       (``check-layout-top-bad``)
+   * - F3
+     - Scan pins within 80 ps of their core pins still leave about 130 ps of
+       shift skew, since moving the partitions' registers earlier by d lowers
+       the skew by at most d.
+     - major
+     - A scan trunk built like the core trunk feeds the scan pins. Each pin
+       is aimed at its core pin's shift arrival plus the view's core latency
+       less the partition's mean register latency from the scan pin in
+       shift, and trimmed on the extracted wires.
+     - ``make clocks-top`` (scan_clk over every register in shift at both
+       corners) and ``make flat-top`` (shift hold)
+   * - F4
+     - Any rise and fall difference along a clock path makes one phase
+       shorter than 1280 ps in every cycle (1262 ps at the egress clocks at
+       the slow corner).
+     - major
+     - The pulse rule is judged on the final netlists without cell delays.
+       The delayed runs keep the literal check as a listed miss, check that
+       no pulse in a switch window is shorter than the clock's own steady
+       phase, and report each egress clock's distortion.
+     - ``make rate-switch-final``, ``make rate-switch-sdf`` and
+       ``make rate-switch-sdf-fast``
+   * - F5
+     - Port 3 runs at 10G and port_rst_n_3 pulses at its minimum length.
+       RATE_SELECT returns to 25G while the window tables, enables and
+       mantissa widths stay, so the port then sends on port_clk_25 with no
+       configuration write.
+     - major
+     - Open. RATE_SELECT must keep its value through either reset alone and
+       return to 25G only when both resets are asserted together. This is a
+       functional change of the released RTL and follows release 1.1.
+     - ``make reset-rate`` (fails on the port reset, passes on the core
+       reset)

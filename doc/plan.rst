@@ -706,7 +706,8 @@ the slow one):
 The upper bound comes from the read path. A pair that switches earlier gives
 its read data more setup time (439 ps of setup slack at the slow corner in run
 22, so setup gives no bound above), but less hold at the partitions' read
-pins, where the macro's 218 ps clock-to-output is all the delay there is. Run
+pins, where the macro's clock-to-output (218 ps, 196 ps with the 10% early
+derate that its typical-only model carries) is all the delay there is. Run
 22 had 182 ps of read hold slack at the fast corner and 219 ps at the slow one
 over mean leads of about 44 ps, which puts the limit near 225 ps. The bound is
 set at 150 ps at both corners, which leaves room for the spread of a pair's
