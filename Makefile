@@ -66,11 +66,14 @@ signoff-top: $(TOP_FINAL_GDS) signoff-port
 
 # Everything from the RTL to both sign-offs, then the own checks
 # The own checks run even where a sign-off fails, and make reports every miss.
+# The planted hand-off faults are copies of the written views, so they follow
+# once the views stand, also under -j.
 signoff:
 	-$(MAKE) signoff-top
 	$(MAKE) -k check-layout-port check-layout-top clocks-port clocks-top flat-top sims formal \
-	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff handoff-bad \
+	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff \
 	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(TOP_FINAL_DEF)
+	$(MAKE) handoff-bad
 
 # Files that a layout step writes beside its main output
 $(CHECK_PORT_SCAN_DEF): $(PORT_PLACED_DEF)
