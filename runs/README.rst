@@ -24,7 +24,12 @@ run 19 of commit 4ba0809 with a partition aspect of 1.11, run 20 of a clean
 checkout of commit 285be92 (``make signoff``), run 21 of the top of
 commit 06b666c on the partition of run 20, and run 22 of a clean checkout of
 commit 099f988 (``make signoff`` and ``signoff run --release``, release 1.0),
-whose layouts equal those of runs 20 and 21.
+whose layouts equal those of runs 20 and 21. Runs 23 to 28 are of the top on
+working versions of the scripts of commits b5b013b to 949bb9f, judged by the
+own checks alone: their slacks are the flat readings of ``make flat-top``
+(func25 setup at the slow corner, shift hold at the fast one). Run 29 is of a
+clean checkout of commit 028a15a (``make signoff`` and ``signoff run
+--release``, release 1.1), whose top equals that of run 28.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +269,78 @@ whose layouts equal those of runs 20 and 21.
      - 0 beyond a stock block's
      - 57,116 cells, 7,453 um2 of own cells, die 169,431 um2; PASS, release
        PASS
+   * - 23
+     - fhr_top
+     - routed, own checks
+     - +53.2 ps (flat)
+     - 0
+     - +8.6 ps (flat, shift, fast)
+     - 0
+     - 0 markers
+     - scan trunk; scan_clk skew 91.8 ps, SRAM pairs outside the new bounds
+   * - 24
+     - fhr_top
+     - routed, own checks
+     - -29.7 ps (flat)
+     - -48.8 ps
+     - -9.0 ps (flat, shift, fast)
+     - 0
+     - 0 markers
+     - end bays 11.66 and 11.68 um, die 169,230 um2; SRAM pairs within bounds
+   * - 25
+     - fhr_top
+     - routed again in full, own checks
+     - +62.8 ps (flat)
+     - 0
+     - -6.3 ps (flat, shift, fast)
+     - 0
+     - 0 markers
+     - scan pins trimmed; skew 84.8 ps
+   * - 26
+     - fhr_top
+     - routed, own checks
+     - +123.7 ps (flat)
+     - 0
+     - -13.3 ps (flat, shift, fast)
+     - 0
+     - 0 markers
+     - response registers ahead of the mean; skew 80.7 ps
+   * - 27
+     - fhr_top
+     - routed, own checks
+     - +124.1 ps (flat)
+     - 0
+     - -4.1 ps (flat, shift, fast)
+     - 0
+     - 0 markers
+     - skew 69.9 ps (slow), 55.9 ps (fast)
+   * - 28
+     - fhr_top
+     - routed, own checks
+     - +31.6 ps (flat)
+     - 0
+     - +8.6 ps (flat, fast)
+     - 0
+     - 0 markers
+     - every clock check and flat path group passes; 4 hold buffers on SRAM inputs
+   * - 29
+     - fhr_port
+     - whole sign-off and release bars from a clean checkout
+     - +124.2 ps
+     - 0
+     - +7.4 ps (shift, fast)
+     - 0 after the extra passes
+     - 0
+     - 36,171 cells, 6,314 um2, 65.9%, die 10,088 um2; PASS; release FAIL on the rtl item in the first run, PASS in the second
+   * - 29
+     - fhr_top
+     - whole sign-off and release bars from a clean checkout
+     - +38.3 ps
+     - 0
+     - +15.7 ps (fast, every mode)
+     - 0 after the extra passes
+     - 0 beyond a stock block's
+     - 51,166 cells, 7,052 um2 of own cells, die 169,230 um2; PASS, release PASS
 
 Areas for the die goal
 ----------------------
