@@ -203,9 +203,11 @@ counts with the clock whose name it extends, such as ``port_clk_25_mux`` with
      - 80 ps
      - design plan, Clock tree
    * - SRAM lead
-     - the mean clock arrival of the registers that drive an SRAM pair's
-       inputs less the pair's own mean arrival
-     - 25 to 35 ps
+     - the clock arrival of the earliest register that drives an SRAM pair's
+       inputs less the pair's latest arrival, and of the latest register less
+       the pair's earliest; the hold buffers met on the way back from the
+       SRAM inputs are counted and printed
+     - 32 to 150 ps at the fast corner, 0 to 150 ps at the slow one
      - design plan, Clock tree
    * - slew
      - every pin of each clock tree: buffers, gates, muxes and clock pins
@@ -439,6 +441,6 @@ target runs two sessions and takes about three minutes.
 
 ``tests/cases/widen_def_die.py`` writes the top's DEF with the wide bay into
 the same folder. The wide bay is told from the good layout's own bays by its
-width, because the final top of run 22 has end bays of 12.10 and 12.11 um at
-the SRAM row and fails the end bays too. ``make check-layout-top-bad`` takes
+width, because the final top of run 22 had end bays of 12.10 and 12.11 um at
+the SRAM row and failed the end bays too (run 29: 11.66 and 11.68 um). ``make check-layout-top-bad`` takes
 about 20 s.

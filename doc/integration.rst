@@ -3,7 +3,7 @@ Lucerne-FHR integration notes
 
 Lucerne-FHR is delivered as one hard block, ``fhr_top``, which contains eight
 hardened ``fhr_port`` partitions and sixteen ``fakeram7_256x256`` SRAMs. Its
-outline is 731.376 x 231.660 um in ASAP7, with the long axis east to west.
+outline is 730.512 x 231.660 um in ASAP7, with the long axis east to west.
 You place it between the SerDes and MAC ring to the north and the DDR
 subsystem to the south. The ports and their behaviour are given in the
 Lucerne-FHR interface specification. These notes give what you need to place,
@@ -29,30 +29,30 @@ and east edges. No pin is on the corners' first micron but ``scan_in[0]`` and
        egressN_tvalid, egressN_tready, egressN_clk
      - north
      - M5
-     - above partition N, 39 to 681, ports in MAC order from west (0) to
+     - above partition N, 38.7 to 680.1, ports in MAC order from west (0) to
        east (7)
    * - port_clk_25_N, port_clk_10_N, port_rst_n_N
      - north
      - M5
-     - beside the egress group of port N, 63 to 692
+     - beside the egress group of port N, 62.4 to 691.6
    * - ingest_tdata, ingest_tkeep, ingest_tuser, ingest_tlast,
        ingest_tvalid, ingest_tready
      - south
      - M5
-     - 317 to 415
+     - 316.8 to 413.7
    * - resp_tdata, resp_tkeep, resp_tlast, resp_tvalid, resp_tready
      - south
      - M5
-     - 374 to 412
+     - 374.5 to 411.5
    * - core_clk, core_rst_n, time_clk, time_rst_n, time_ref_valid,
        time_ref_symbol
      - south
      - M5
-     - 377 to 400
+     - 378.1 to 400.3
    * - scan_clk, scan_en, test_mode, scan_in, scan_out
      - west and east
      - M4
-     - 0.8 to 136
+     - 0.8 to 135.8
 
 Each port's clocks and reset sit beside its egress pins, so the MAC of port N
 connects to one group of pins about 95 um wide. Chain ``c`` enters at
@@ -66,7 +66,7 @@ The clocks are asynchronous to each other, and you must not constrain paths
 between them at chip level. The block contains its own synchronizers. The
 insertion delays below are measured from the block's pin to the register clock
 pins at the slow corner with 5% OCV, on the latest register (make
-``clocks-top``, run 22).
+``clocks-top``, run 29).
 
 .. list-table::
    :header-rows: 1
@@ -78,32 +78,31 @@ pins at the slow corner with 5% OCV, on the latest register (make
      - Source in the chip
    * - core_clk
      - 850 MHz
-     - 533.3 ps to the top's registers, 508.4 to 523.1 ps to the
+     - 548.7 ps to the top's registers, 529.8 to 544.9 ps to the
        partitions' registers
-     - 66.3 ps in the top, 19.8 ps in each partition, 14.6 ps across
+     - 60.1 ps in the top, 19.8 ps in each partition, 15.0 ps across
        partitions
      - chip PLL
    * - port_clk_25_N
      - 390.625 MHz
-     - 253.0 ps through the rate and test muxes
+     - 253.3 ps through the rate and test muxes
      - 4.2 ps
      - MAC of port N
    * - port_clk_10_N
      - 156.25 MHz
-     - 262.8 ps through the rate and test muxes
+     - 262.6 ps through the rate and test muxes
      - 4.2 ps
      - MAC of port N, running while the port may use 10G
    * - time_clk
      - 122.88 MHz
-     - 163.4 ps
-     - 2.6 ps
+     - 133.4 ps
+     - 2.1 ps
      - timing reference, sent with its data
    * - scan_clk
      - 100 MHz
-     - 788.9 ps to the top's registers and 902.8 ps to the partitions'
-       registers, in shift
-     - 66.3 ps in the top, 14.5 ps across partitions, 180.1 ps over all
-       registers
+     - 742.5 ps to every register, in shift
+     - 62.3 ps over all registers (50.5 ps at the fast corner), the
+       partitions' means within 2.2 ps of each other
      - tester, in shift only
 
 The planned core_clk insertion delay is 595 ps, and the block's tree stays
@@ -111,13 +110,50 @@ under it at every register.
 
 The MAC of port N must sample and drive the egress stream on ``egressN_clk``.
 This output is the port clock after the block's glitch-free rate mux, and it
-leaves the block 277.6 ps after the port_clk_25_N edge at 25G and 287.3 ps
-after the port_clk_10_N edge at 10G (slow corner, run 22). Never
-use ``port_clk_25_N`` or ``port_clk_10_N`` for the egress stream, because only
-``egressN_clk`` shows the edge at which the rate changes. During a rate switch
-the clock pauses, and the switch adds no pulse shorter than the clock's own
-phases: 1280 ps without cell delays, and a low phase of 1262 ps at the slow
-corner (see Known misses).
+leaves the block 277.3 to 278.1 ps after the port_clk_25_N edge at 25G and
+287.1 to 287.4 ps after the port_clk_10_N edge at 10G (slow corner, run 29).
+Never use ``port_clk_25_N`` or ``port_clk_10_N`` for the egress stream,
+because only ``egressN_clk`` shows the edge at which the rate changes. During
+a rate switch the clock pauses, and the switch adds no pulse shorter than the
+clock's own phases.
+
+Every buffer and the rate mux's OR cell along the port clock path fall
+slower than they rise, so ``egressN_clk`` is high longer than it is low in
+every cycle. The phases below come from simulations of the final netlists
+with the SDF of each corner, over seeds 1 to 8 (``make rate-switch-sdf`` and
+``make rate-switch-sdf-fast``, run 29), and are the same at every port within
+2 ps. Without cell delays each phase is 1280 ps at 25G. The low phase at 25G
+is under the 1.280 ns that the interface specification gives for the
+shortest pulse (see Known misses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Rate
+     - High phase
+     - Low phase
+     - Duty-cycle distortion
+   * - slow
+     - 25G
+     - 1.297 to 1.298 ns
+     - 1.262 to 1.263 ns
+     - 34 to 36 ps
+   * - slow
+     - 10G
+     - 3.215 to 3.216 ns
+     - 3.184 to 3.185 ns
+     - 30 to 32 ps
+   * - fast
+     - 25G
+     - 1.288 to 1.289 ns
+     - 1.271 to 1.272 ns
+     - 16 to 18 ps
+   * - fast
+     - 10G
+     - 3.206 to 3.207 ns
+     - 3.193 to 3.194 ns
+     - 12 to 14 ps
 
 Port timing
 -----------
@@ -251,21 +287,22 @@ on top.
      - Static IR drop
      - Share of the limit
    * - fhr_top, with partitions and SRAMs
-     - 158.2 mW
-     - 0.43%
+     - 157.6 mW
+     - 0.38%
      - 2%
    * - fhr_port, each
      - 5.83 mW
      - 0.23%
      - 1%
 
-Both figures come from the sign-off runs of run 22, with the SRAMs counted
+Both figures come from the sign-off runs of run 29, with the SRAMs counted
 at 3.5 mW each. For your own power analysis, ``make activity`` writes the
 workload's activity on the final netlists of both levels as a SAIF
 (``build/activity/fhr_top_workload.saif``, scope ``fhr_tb/dut``). Read with
 the typical libraries, the SRAMs' own Liberty model and the extracted wires,
-it gives 105.5 mW for the top: 16.4 mW in the top's own cells, 39.6 mW in the
-SRAMs and 5.8 to 6.4 mW in each partition (run 22).
+it gave 105.5 mW for the top of release 1.0: 16.4 mW in the top's own cells,
+39.6 mW in the SRAMs and 5.8 to 6.4 mW in each partition (run 22). It was not
+run again on the layout of release 1.1.
 
 Using the partition abstract
 ----------------------------
@@ -282,8 +319,8 @@ level never needs the partition's files.
 
 A view leaves out the paths inside the partition. For timing across the
 hierarchy, read the partition netlist once and its SPEF once for every copy
-(``read_spef -path u_portN``). In run 22 the flat functional slacks were
-+112.4 ps setup (slow) and +8.6 ps hold (fast) against +123.1 ps and +15.1 ps
+(``read_spef -path u_portN``). In run 29 the flat functional slacks were
++31.6 ps setup (slow) and +8.6 ps hold (fast) against +38.3 ps and +15.7 ps
 through the views.
 
 Known misses
@@ -295,35 +332,30 @@ Known misses
 
    * - Item
      - Figure
-   * - SRAM pair clock lead
-     - columns 0, 1, 2 and 7 miss the 25 to 35 ps window at one corner or
-       both, 5.3 to 45.1 ps slow and 6.1 to 44.1 ps fast (run 22). Hold at
-       every SRAM input passes sign-off.
-   * - scan_clk skew in shift
-     - 180.1 ps over all registers at the slow corner against 80 ps (run 22).
-       The top's registers spread over 66.3 ps and the partitions over 14.5
-       ps between them.
-   * - flat hold in shift
-     - -44.2 ps on 17 endpoints (slow) and -64.8 ps on 35 (fast) in flat timing
-       (run 22), response outputs and the partitions' write-pointer
-       synchronizer stages among them. Shift timing through the views passes.
    * - egressN_clk duty cycle
-     - with the slow corner's delays the low phase is 1.262 ns and the high
-       phase 1.297 ns at 25G (run 22), under the 1.280 ns that the interface
-       specification gives for the shortest pulse. The simulation with these
-       delays also stalled one port in each seed, which is not explained.
+     - with cell delays the low phase of every egress clock is shorter than
+       the 1.280 ns that the interface specification gives for the shortest
+       pulse, in every cycle and not only at a switch, because the buffers
+       and the rate mux's OR cell along the port clock path fall slower than
+       they rise. See the duty-cycle table under Clocks. A rate switch adds
+       no pulse shorter than the clock's own steady phases.
+   * - rate after a port reset
+     - a reset of one port alone returns its RATE_SELECT to 25G while its
+       window tables, eAxC enables and mantissa widths stay, so a port that
+       ran at 10G then sends on port_clk_25 (``make reset-rate``). Write
+       RATE_SELECT again after every port reset until this is changed. A
+       core reset alone keeps the rate.
    * - outline
-     - 3.16:1 against about 4.5:1. 4.5:1 needs 189,300 um2, above the
-       die-area goal of 176,000 um2.
-   * - surviving mutant
-     - the compressor's busy term in the partition is caught by no check
-       and has no proof.
+     - 3.15:1 against about 4.5:1. Eight SRAM pairs with every gap and end
+       bay at most 12 um make a row of at most 736 um, which caps the
+       outline near 3.2:1 at any die area.
 
 The following figures rest on models that are not final, and you should treat
 them as estimates:
 
-* The SRAM timing (218 ps clock to output) and the hold offsets of the SRAM
-  clocks, from the typical-only SRAM model with a 10% derate.
+* The SRAM timing (218 ps clock to output, 50 ps setup and hold) and the
+  leads of the SRAM clocks that rest on it, from the typical-only SRAM model
+  with a 10% derate on its delay.
 * The SRAM power of 3.5 mW each and the IR drop that depends on it.
 
 Hand-off views
@@ -351,7 +383,7 @@ checks them with ``scripts/check_handoff.py``. None of them is committed.
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - as the LEF, one corner a session
      - the top's sign-off timing on the partition views against flat timing
-       (``make flat-top``, run 22: setup +123.1 against +112.4 ps, hold +15.1
+       (``make flat-top``, run 29: setup +38.3 against +31.6 ps, hold +15.7
        against +8.6 ps); the hand-off check: pins equal to the LEF's, the
        corner's voltage, timing arcs, no two corners equal
    * - ``LEVEL.v``

@@ -492,12 +492,13 @@ was 108.5 um wide, the partition row 918 um long against an SRAM row of
 global route overflowed (run 08). The core is therefore drawn at 1.5 height to
 width, which fits the pair pitch of 89.86 um (run 11). At ``RE_PER_CYCLE = 2``
 the partition synthesizes to 28,382 cells, and its core is 80.14 x 120.42 um,
-a die of 82.30 x 122.58 um. The outline is 731.38 x 231.66 um (3.16:1), with
+a die of 82.30 x 122.58 um. The outline is 730.51 x 231.66 um (3.15:1), with
 every pair centred under its partition and every channel between macros at
-11.68 um or less (run 20). The bays at the ends of the SRAM row are 12.10 um
-at the west and 12.11 um at the east, 0.11 um over the channel limit. The
-floorplan keeps 10 um side bands beside the partition row and centres the
-SRAM row under it, and the SRAM row is 4.1 um shorter than the partition row.
+11.68 um or less (run 29). The SRAM row is 4.1 um shorter than the partition
+row and centred under it, so its end bays are the side band and 2.05 um. With
+the 10 um side bands of runs 20 to 22 they came to 12.10 and 12.11 um, 0.11 um
+over the channel limit, and the side bands are 9.6 um since run 24, which
+gives 11.66 and 11.68 um.
 
 This misses the requirements' outline of about 4.5:1. The bound is set by
 the 12 um channels along the SRAM row and not by the die area, as the
@@ -543,7 +544,7 @@ The 4.5:1 outline and the 12 um channels therefore conflict at any die area.
 The 913 x 203 um outline would also be 5.3% over the die-area goal of
 176,000 um2, but a larger goal would not remove the conflict. The floorplan
 keeps the channel limit and the die-area goal, and the outline is listed as
-a miss. The released 3.16:1 lies close to the 3.19:1 that the built channels
+a miss. The released 3.15:1 lies close to the 3.19:1 that the built channels
 allow. Note that the first estimate above reached 4.5:1 only because its
 760 um outline left bays of 24 um at the ends of its 712 um SRAM row.
 

@@ -466,9 +466,11 @@ end of ``table.rst``.
 Results
 ~~~~~~~
 
-On the final layout of run 22 both corners pass their switching, beat and
-delay checks on seeds 1 to 8, and both fail the literal pulse limit. The two
-runs took 39 and 37 minutes side by side, 4 to 6 minutes a seed.
+On the final layout of run 29 (release 1.1) both corners pass their
+switching, beat and delay checks on seeds 1 to 8, and both fail the literal
+pulse limit. The two runs took 48 and 47 minutes side by side, beside the
+release runs of the sign-off, 5 to 7 minutes a seed. The run of release 1.0's
+layout (run 22) gave the same phases and 1,370 and 1,362 frames.
 
 .. list-table:: Rate switching with cell delays, seeds 1 to 8
    :header-rows: 1
@@ -481,21 +483,21 @@ runs took 39 and 37 minutes side by side, 4 to 6 minutes a seed.
      - Shortest pulse in a switch
      - Pulse limit
    * - slow
-     - 464 ps
+     - 487 ps
      - 0.262 to 0.263 ns
-     - 1,370 of 1,370
-     - 121,930, 0, 0
+     - 1,372 of 1,372
+     - 122,108, 0, 0
      - 1.262 ns
      - fail
    * - fast
-     - 304 ps
+     - 312 ps
      - 0.172 to 0.173 ns
-     - 1,362 of 1,362
-     - 121,218, 0, 0
+     - 1,367 of 1,367
+     - 121,663, 0, 0
      - 1.271 ns
      - fail
 
-Every port made 128 switches in each run, 1,007 and 1,008 of the 1,024
+Every port made 128 switches in each run, 1,003 and 1,010 of the 1,024
 inside a frame. No pulse in a switch was shorter than the clock's own steady
 phase, and after reset no timing check fired outside the synchronizer first
 stages, the SRAMs' included. The steady phases are the same on every port
