@@ -7,12 +7,14 @@ CHECKS_MODES := func25 func10 shift
 CHECKS_CORNERS := slow fast
 
 # Final layouts of both levels
-CHECK_PORT_DEF ?= $(PORT_BUILD)/6_final.def
+# Release 1.2 is the partition of the RATE_SELECT ECO under the top of
+# release 1.1. The ECO keeps the scan chains of release 1.1.
+CHECK_PORT_DEF ?= $(ECO_PORT_DEF)
 CHECK_PORT_SCAN_DEF ?= $(PORT_BUILD)/3_1_scan.def
-CHECK_PORT_SPEF ?= $(PORT_BUILD)/5_3_fill.spef
+CHECK_PORT_SPEF ?= $(ECO_PORT_SPEF)
 CHECK_TOP_DEF ?= $(TOP_BUILD)/6_final.def
 CHECK_TOP_SPEF ?= $(TOP_BUILD)/5_4_eco.spef
-CHECK_TOP_PORT_LEF ?= $(TOP_BUILD)/views/fhr_port.lef
+CHECK_TOP_PORT_LEF ?= $(ECO_VIEWS)/fhr_port.lef
 CHECK_PORT_NETLIST ?= $(CHECKS_BUILD)/fhr_port_final.v
 CHECK_TOP_NETLIST ?= $(CHECKS_BUILD)/fhr_top_final.v
 

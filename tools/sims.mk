@@ -13,7 +13,7 @@ SIMS_POPPY = poppy sim -nospecify --threads $(SIMS_THREADS) --build-threads $(SI
 # Inputs: the placed partition netlist and the top's placed layout
 SIMS_PORT_NETLIST ?= $(BUILD)/fhr_port/3_3_placed.v
 SIMS_TOP_DEF ?= $(BUILD)/fhr_top/3_3_place.def
-SIMS_TOP_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(BUILD)/fhr_top/views/fhr_port.lef
+SIMS_TOP_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(ECO_VIEWS)/fhr_port.lef
 SIMS_TOP_NETLIST ?=
 SIMS_TOP_USED = $(or $(SIMS_TOP_NETLIST),$(SIMS_BUILD)/top/fhr_top_placed.v)
 
@@ -21,7 +21,8 @@ SIMS_TOP_USED = $(or $(SIMS_TOP_NETLIST),$(SIMS_BUILD)/top/fhr_top_placed.v)
 SIMS_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIMS_CELL_MODELS := $(sort $(wildcard $(SIMS_CELLS)/asap7sc7p5t_*.v)) $(SIMS_CELLS)/empty.v
 SIMS_MODELS := $(SIMS_CELL_MODELS) sim/fakeram7_256x256.sv
-SIMS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhr_top.json"))["files"]))')
+# The RTL of release 1.2, with the files that the ECO's patch changes taken from its copy
+SIMS_RTL = $(call eco_files,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhr_top.json"))["files"]))'))
 
 # The kit models only the R flavour, and every flavour shares its function
 SIMS_FLAVOURS := sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /'
@@ -37,6 +38,10 @@ SIMS_RATE_ALL_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_wa
 
 sims: scan-flush-port scan-flush-top xprop-top rate-switch rate-switch-all rate-switch-final
 sims-bad: scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad rate-switch-all-bad
+
+# Runs of the RTL read the patched copy
+xprop-top xprop-top-bad rate-switch rate-switch-bad rate-switch-all rate-switch-all-bad reset-rate reset-rate-bad \
+  reset-rate-netlist reset-rate-release: $(ECO_STAMP)
 
 # Inputs are taken as they stand, and never built from here, because the
 # layout targets would rebuild a whole level.
@@ -399,25 +404,71 @@ rate-switch-sdf-bad:
 	[ $$failed -ne 0 ] || { echo "rate-switch-sdf-bad: the run without delays passed"; exit 1; }; \
 	echo "rate-switch-sdf-bad: the run without delays failed"
 
-# Rate of a port at 10G through a core reset and a port reset, each alone
-# Kept out of sims and sims-bad: on the released RTL the port reset returns
-# the port to 25G, so the target fails there.
+# RATE_SELECT and the rate of every port through the core and port resets,
+# alone, together, staggered and overlapping
+# The bench is release 1.2's, from the ECO's patched copy. The random seeds
+# start every partition from a random state instead of unknowns.
 SIMS_RESET_RATE_SEEDS ?= 1 2
-SIMS_RESET_RATE_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_reset_rate_tb.sv
+SIMS_RESET_RATE_RANDOM_SEEDS ?= 3
+SIMS_RESET_RATE_NETLIST_SEEDS ?= 1
+SIMS_RESET_RATE_ARGS ?=
+SIMS_RESET_RATE_FILES := $(call eco_files,tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv \
+  tests/sims/fhr_reset_rate_tb.sv)
+SIMS_RELEASE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhr_top.json"))["files"]))')
 
-.PHONY: reset-rate reset-rate-bad
+.PHONY: reset-rate reset-rate-bad reset-rate-netlist reset-rate-release
+
+# One seed ($1 label, $2 log, $3 design files, $4 options)
+# Every case line is in the log. Only failing lines and the verdict of each
+# seed are printed.
+define sims_reset_rate
+start=$$(date +%s); \
+$(SIMS_POPPY) $(3) sim/fakeram7_256x256.sv $(SIMS_CELL_MODELS) $(SIMS_RESET_RATE_FILES) \
+  --top fhr_reset_rate_tb $(4) $(SIMS_RESET_RATE_ARGS) > $(2) 2>&1; status=$$?; \
+grep -e '^reset-rate: [0-9.]* ns rule cases' -e 'FAIL$$' -e 'expected' -e 'never arrived' -e 'not the expected' \
+  -e 'arrived again' -e 'shorter than' -e 'is unknown' -e 'no frame on air' -e '^ERROR' $(2) | grep -v 'PASS$$' | head -40; \
+grep -e '^reset-rate: [0-9]* rule cases' -e '^RESET RATE [A-Z]*$$' $(2); \
+echo "$(1): $$(grep -c '^RESET RATE .* PASS$$' $(2)) cases passed, $$(grep -c '^RESET RATE .* FAIL$$' $(2)) failed, $$(( $$(date +%s) - start )) s"; \
+if [ $$status -ne 0 ] || ! grep -q '^RESET RATE PASS' $(2); then failed=1; fi
+endef
 
 reset-rate:
 	@dir=$(SIMS_BUILD)/reset_rate; rm -rf $$dir; mkdir -p $$dir; failed=0; \
 	for seed in $(SIMS_RESET_RATE_SEEDS); do \
-	  echo "reset-rate: seed $$seed, Poppy, $(SIMS_THREADS) threads"; \
-	  $(SIMS_POPPY) $(SIMS_RTL) sim/fakeram7_256x256.sv $(SIMS_CELL_MODELS) $(SIMS_RESET_RATE_FILES) \
-	    --top fhr_reset_rate_tb --seed $$seed +seed=$$seed > $$dir/seed$$seed.log 2>&1; status=$$?; \
-	  grep -e '^reset-rate: ' -e '^rate-switch: egress3_clk' -e '^RESET RATE' -e '^ERROR' $$dir/seed$$seed.log \
-	    | grep -v ' frame of section '; \
-	  if [ $$status -ne 0 ] || ! grep -q '^RESET RATE PASS' $$dir/seed$$seed.log; then failed=1; fi; \
+	  echo "reset-rate: seed $$seed, four states, Poppy, $(SIMS_THREADS) threads"; \
+	  $(call sims_reset_rate,reset-rate: seed $$seed,$$dir/seed$$seed.log,$(SIMS_RTL),--seed $$seed +seed=$$seed); \
+	done; \
+	for seed in $(SIMS_RESET_RATE_RANDOM_SEEDS); do \
+	  echo "reset-rate: seed $$seed, every partition from a random state, Poppy, $(SIMS_THREADS) threads"; \
+	  $(call sims_reset_rate,reset-rate: seed $$seed from a random state,$$dir/random$$seed.log,$(SIMS_RTL),\
+	    --seed $$seed +seed=$$seed --two-state=random:$$seed --two-state-module fhr_port); \
 	done; \
 	[ $$failed -eq 0 ] && echo "reset-rate: PASS" || { echo "reset-rate: FAIL"; exit 1; }
+
+# The same bench on the final netlists, taken as rate-switch-final takes them
+reset-rate-netlist:
+	@$(sims_top_netlist); \
+	dir=$(SIMS_BUILD)/reset_rate_netlist; rm -rf $$dir; mkdir -p $$dir; failed=0; \
+	echo "reset-rate-netlist: $(SIMS_TOP_USED) with $(SIMS_PORT_NETLIST)"; \
+	$(SIMS_FLAVOURS) $(SIMS_TOP_USED) > $$dir/fhr_top.v; \
+	$(SIMS_FLAVOURS) $(SIMS_PORT_NETLIST) > $$dir/fhr_port.v; \
+	for seed in $(SIMS_RESET_RATE_NETLIST_SEEDS); do \
+	  echo "reset-rate-netlist: seed $$seed, four states, Poppy, $(SIMS_THREADS) threads"; \
+	  $(call sims_reset_rate,reset-rate-netlist: seed $$seed,$$dir/seed$$seed.log,$$dir/fhr_top.v $$dir/fhr_port.v,\
+	    --seed $$seed +seed=$$seed); \
+	done; \
+	[ $$failed -eq 0 ] && echo "reset-rate-netlist: PASS" || { echo "reset-rate-netlist: FAIL"; exit 1; }
+
+# The bench on the RTL of release 1.1, whose port reset returns RATE_SELECT to
+# 25G, expected to fail there
+reset-rate-release:
+	@dir=$(SIMS_BUILD)/reset_rate_release; rm -rf $$dir; mkdir -p $$dir; failed=0; log=$$dir/seed$(SIMS_SEED).log; \
+	echo "reset-rate-release: the RTL of release 1.1, seed $(SIMS_SEED), expected to fail"; \
+	$(call sims_reset_rate,reset-rate-release: seed $(SIMS_SEED),$$log,$(SIMS_RELEASE_RTL),--seed $(SIMS_SEED) +seed=$(SIMS_SEED)); \
+	[ $$failed -ne 0 ] || { echo "reset-rate-release: the RTL of release 1.1 passed"; exit 1; }; \
+	grep -q '^reset-rate: port resets alone, round 1: port 3 RATE_SELECT reads 0, expected 1' $$log || \
+	  { echo "reset-rate-release: failed, but not on the port reset of port 3"; exit 1; }; \
+	echo "reset-rate-release: the RTL of release 1.1 failed on the port reset"
 
 # The core reset case without the configuration written again, whose sections
 # are then discarded at the ingest
@@ -426,7 +477,7 @@ reset-rate-bad:
 	echo "reset-rate-bad: no configuration after the core reset, expected to fail"; \
 	$(SIMS_POPPY) $(SIMS_RTL) sim/fakeram7_256x256.sv $(SIMS_CELL_MODELS) $(SIMS_RESET_RATE_FILES) \
 	  --top fhr_reset_rate_tb --seed $(SIMS_SEED) +seed=$(SIMS_SEED) +no_reconfigure > $$log 2>&1; \
-	grep -e '^reset-rate: core_rst_n: ' -e '^RESET RATE' $$log; \
+	grep -e '^reset-rate: core_rst_n: ' -e '^RESET RATE core_rst_n' -e '^RESET RATE [A-Z]*$$' $$log; \
 	grep -q '^reset-rate: core_rst_n: 0 of 3 sections .*: FAIL' $$log || \
 	  { echo "reset-rate-bad: the traffic check of the core reset did not fail"; exit 1; }; \
 	echo "reset-rate-bad: the core reset without configuration failed"
