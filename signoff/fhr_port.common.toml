@@ -1,0 +1,91 @@
+# fhr_port modes, crossings and port budgets, shared by every configuration of the partition
+
+include = "signoff/fhr_port.limits.toml"
+
+# Every port at 25G
+[[mode]]
+name = "func25"
+sdc = ["constraints/fhr_port/func25.sdc"]
+
+# Every port at 10G
+[[mode]]
+name = "func10"
+sdc = ["constraints/fhr_port/func10.sdc"]
+
+# Scan shift on scan_clk
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhr_port/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# The register check pairs credits[0] of the scheduler with nothing, and finds
+# the fan-out of that bit in the scheduler and the section tracker changed.
+# The project's equivalence proof (synthesis against the RTL, then the placed
+# netlist against synthesis) shows both modules equal, register by register.
+[[retimed]]
+registers = ["u_core.u_scheduler.*", "u_core.u_tracker.*"]
+reason = "the register check leaves u_core.u_scheduler.credits[0] unmatched and lists its fan-out as changed; the two-step equivalence proof shows the netlist equal to the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n"]
+reason = "both resets are asserted asynchronously and released by a reset synchronizer, or seen through a bit synchronizer, in each clock that they reach"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray-coded pointers of the egress FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_sync.core_gray", "u_time_sync.core_valid"]
+reason = "core time as a Gray code that steps by at most one, with its valid bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_late_count_sync.request", "u_late_count_sync.acknowledge"]
+reason = "request and acknowledge of the LATE_COUNT handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.rate_select", "u_rate_mux.grant_slow", "u_rate_mux.slow_acknowledge"]
+reason = "rate select into the fast half of the glitch-free mux, its grant into the slow half, and the slow half's acknowledge back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_row*"]
+reason = "FIFO rows are read only after the write pointer has crossed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_late_count_sync.hold"]
+reason = "the LATE_COUNT sample holds still from request to acknowledge, and the core copy loads only in between"
+
+# Core side of the boundary and the scan chains: the far side takes 60% of the period
+[[timing.port]]
+name = ["ring_*", "cfg_*", "core_time*", "port_active", "scan_in*", "scan_out*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+# Egress stream against the forwarded egress_clk
+[[timing.port]]
+name = ["egress_t*"]
+input_pct = [0, 50]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+against = "pin"
+
+# Clocks, resets and test controls
+[[timing.port]]
+name = ["core_clk", "port_clk_25", "port_clk_10", "scan_clk", "core_rst_n", "port_rst_n", "test_mode", "scan_en", "egress_clk"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
