@@ -15,6 +15,20 @@ include tools/top.mk
 include tools/top_route.mk
 include tools/units.mk
 include flow/fhr_top/final.mk
+
+# Release 1.2 is release 1.1 with the RATE_SELECT change of eco/rate_keep.patch
+# applied as an ECO. The patch changes a copy of the sources under the build,
+# and rtl/ stays release 1.1's.
+ECO_PATCH := eco/rate_keep.patch
+ECO_BUILD := $(BUILD)/rate_keep
+ECO_SRC := $(ECO_BUILD)/src
+ECO_STAMP := $(ECO_SRC)/patched.txt
+ECO_FILES := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH))
+ECO_PORT_DESIGN := $(ECO_SRC)/designs/fhr_port.json
+ECO_TOP_DESIGN := $(ECO_SRC)/designs/fhr_top.json
+eco_files = $(foreach file,$(1),$(if $(filter $(file),$(ECO_FILES)),$(ECO_SRC)/$(file),$(file)))
+include tools/rate_keep.mk
+
 include tools/checks.mk
 include tools/handoff.mk
 include tools/sims.mk
@@ -31,7 +45,8 @@ help:
 	@echo "make place-top   the top through detailed placement"
 	@echo "make final-port  the routed partition as DEF and GDS"
 	@echo "make final-top   the routed top as DEF and GDS"
-	@echo "make signoff     both levels to GDS, sign-off of each, the own checks and simulations"
+	@echo "make signoff     both levels of release 1.1 to GDS, the release 1.2 ECO, sign-off of each"
+	@echo "                 level of the ECO, the own checks and simulations"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make activity    the workload's SAIF on the final netlists and its power"
 
@@ -40,8 +55,8 @@ lock:
 	signoff lock
 
 # Check the reference model against its own cases
-reference-model:
-	python3 model/fhr_ref.py --self-test
+reference-model: $(ECO_STAMP)
+	python3 $(call eco_files,model/fhr_ref.py) --self-test
 
 # Run the design, bench and mutant checks of the top
 function-top:
@@ -52,9 +67,47 @@ function-port:
 	signoff run signoff/fhr_port.toml --only lock,design,bench --out $(BUILD)/signoff_function_port -j $(CHECK_THREADS)
 
 # Line and branch coverage of both levels
-coverage:
-	signoff run signoff/fhr_port.toml --only coverage --out $(BUILD)/signoff_coverage_port -j $(CHECK_THREADS)
-	signoff run signoff/fhr_top.toml --only coverage --out $(BUILD)/signoff_coverage_top -j $(CHECK_THREADS)
+coverage: $(ECO_STAMP)
+	signoff run signoff/fhr_port_rate_keep.toml --only coverage --out $(BUILD)/signoff_coverage_port -j $(CHECK_THREADS)
+	signoff run signoff/fhr_top_rate_keep.toml --only coverage --out $(BUILD)/signoff_coverage_top -j $(CHECK_THREADS)
+
+# Patched copy of the sources that the ECO changes
+# patch fails, and so does the target, when the patch does not apply.
+$(ECO_STAMP): $(ECO_PATCH) $(wildcard $(ECO_FILES)) designs/fhr_port.json designs/fhr_top.json scripts/patched_design.py
+	@rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC)/designs
+	@echo "rate-keep: $(ECO_PATCH) on a copy of $(ECO_FILES)"
+	$(if $(wildcard $(ECO_FILES)),cp --parents $(wildcard $(ECO_FILES)) $(ECO_SRC)/)
+	patch -p1 --batch --forward -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 scripts/patched_design.py --design designs/fhr_port.json --copy $(ECO_SRC) --patched $(ECO_FILES) \
+	  --out $(ECO_PORT_DESIGN)
+	python3 scripts/patched_design.py --design designs/fhr_top.json --copy $(ECO_SRC) --patched $(ECO_FILES) \
+	  --out $(ECO_TOP_DESIGN)
+	@echo "$(ECO_PATCH) applied to $(ECO_FILES)" > $@
+
+.PHONY: rate-keep-source function-rate-keep-top function-rate-keep-port signoff-rate-keep-port signoff-rate-keep-top \
+  signoff-rate-keep-top-run
+
+rate-keep-source: $(ECO_STAMP)
+
+# Design, bench and mutant checks of the patched design
+function-rate-keep-top: $(ECO_STAMP)
+	signoff run signoff/fhr_top_rate_keep.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_function_rate_keep_top \
+	  -j $(CHECK_THREADS)
+
+function-rate-keep-port: $(ECO_STAMP)
+	signoff run signoff/fhr_port_rate_keep.toml --only lock,design,bench --out $(BUILD)/signoff_function_rate_keep_port \
+	  -j $(CHECK_THREADS)
+
+# Whole sign-off of each level of the ECO, the partition first
+signoff-rate-keep-port: $(ECO_PORT_GDS) $(ECO_PORT_SYNTH) $(ECO_STAMP)
+	signoff run signoff/fhr_port_rate_keep.toml --out $(BUILD)/signoff/fhr_port_rate_keep -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
+
+signoff-rate-keep-top: signoff-rate-keep-port
+	$(MAKE) signoff-rate-keep-top-run
+
+# The top alone, once the partition's run stands
+signoff-rate-keep-top-run: $(ECO_TOP_GDS) $(ECO_TOP_SYNTH) $(ECO_PORT_LIB)
+	signoff run signoff/fhr_top_rate_keep.toml --out $(BUILD)/signoff/fhr_top_rate_keep -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
 
 # Whole sign-off of each level, the partition first
 # Give SIGNOFF_ARGS=--record after a change that moves the recorded figures.
@@ -64,16 +117,24 @@ signoff-port: $(PORT_FINAL_GDS)
 signoff-top: $(TOP_FINAL_GDS) signoff-port
 	signoff run signoff/fhr_top.toml --out $(BUILD)/signoff/fhr_top -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
 
-# Everything from the RTL to both sign-offs, then the own checks
-# The own checks run even where a sign-off fails, and make reports every miss.
-# The planted hand-off faults are copies of the written views, so they follow
-# once the views stand, also under -j.
+# Everything from the RTL to both layouts of release 1.1, the ECO and its
+# sign-off at both levels, and the own checks on the ECO's layouts
+# The partition's sign-off runs with nothing else beside it, since its rtl
+# check gave a different result on a loaded machine (run 29). The top's
+# sign-off and the own checks then run side by side under -j. Every own
+# check runs even where a sign-off fails, and make reports every miss. The
+# planted hand-off faults are copies of the written views, so they follow
+# once the views stand.
 signoff:
-	-$(MAKE) signoff-top
-	$(MAKE) -k check-layout-port check-layout-top clocks-port clocks-top flat-top sims formal \
+	$(MAKE) final-top
+	-$(MAKE) signoff-rate-keep-port
+	@failed=0; \
+	$(MAKE) -k signoff-rate-keep-top-run check-layout-port check-layout-top clocks-port clocks-top flat-top sims formal \
 	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff \
-	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(TOP_FINAL_DEF)
-	$(MAKE) handoff-bad
+	  reset-rate reset-rate-netlist reset-rate-release eqcheck-rate-keep \
+	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(TOP_FINAL_DEF) || failed=1; \
+	$(MAKE) handoff-bad || failed=1; \
+	[ $$failed -eq 0 ] || { echo "signoff: a sign-off or an own check failed, see above"; exit 1; }
 
 # Files that a layout step writes beside its main output
 $(CHECK_PORT_SCAN_DEF): $(PORT_PLACED_DEF)
@@ -94,24 +155,26 @@ scan-flush-top scan-flush-top-bad xprop-top: $(TOP_PLACED_DEF) $(PORT_PLACED_DEF
 # is the same extraction under the corner's name.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_INPUTS := $(PORT_FINAL_GDS) $(TOP_FINAL_GDS) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PORT_SPEF) \
-  $(CHECK_TOP_SPEF) $(TOP_HANDOFF_LIB) $(HANDOFF_SDCS)
+HANDOFF_INPUTS := $(HANDOFF_PORT_GDS) $(HANDOFF_TOP_GDS) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PORT_SPEF) \
+  $(CHECK_TOP_SPEF) $(HANDOFF_TOP_VIEWS)/fhr_top_slow.lib $(HANDOFF_SDCS)
 
 handoff: $(HANDOFF_INPUTS)
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/fhr_port $(HANDOFF)/fhr_top
-	cp $(PORT_FINAL_GDS) $(HANDOFF)/fhr_port/fhr_port.gds
-	cp $(PORT_FINAL_DEF) $(HANDOFF)/fhr_port/fhr_port.def
+	cp $(HANDOFF_PORT_GDS) $(HANDOFF)/fhr_port/fhr_port.gds
+	cp $(HANDOFF_PORT_DEF) $(HANDOFF)/fhr_port/fhr_port.def
 	cp $(CHECK_PORT_NETLIST) $(HANDOFF)/fhr_port/fhr_port.v
-	cp $(TOP_VIEWS)/fhr_port.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/fhr_port_$(corner).lib) $(HANDOFF)/fhr_port/
+	cp $(HANDOFF_PORT_VIEWS)/fhr_port.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT_VIEWS)/fhr_port_$(corner).lib) \
+	  $(HANDOFF)/fhr_port/
 	for corner in $(HANDOFF_CORNERS); do cp $(CHECK_PORT_SPEF) $(HANDOFF)/fhr_port/fhr_port_$$corner.spef; done
 	cp $(HANDOFF_PORT_SDCS) $(HANDOFF)/fhr_port/
-	cp $(TOP_FINAL_GDS) $(HANDOFF)/fhr_top/fhr_top.gds
-	cp $(TOP_FINAL_DEF) $(HANDOFF)/fhr_top/fhr_top.def
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF)/fhr_top/fhr_top.gds
+	cp $(HANDOFF_TOP_DEF) $(HANDOFF)/fhr_top/fhr_top.def
 	cp $(CHECK_TOP_NETLIST) $(HANDOFF)/fhr_top/fhr_top.v
-	cp $(TOP_HANDOFF)/fhr_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_HANDOFF)/fhr_top_$(corner).lib) $(HANDOFF)/fhr_top/
+	cp $(HANDOFF_TOP_VIEWS)/fhr_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/fhr_top_$(corner).lib) \
+	  $(HANDOFF)/fhr_top/
 	for corner in $(HANDOFF_CORNERS); do cp $(CHECK_TOP_SPEF) $(HANDOFF)/fhr_top/fhr_top_$$corner.spef; done
 	cp $(HANDOFF_TOP_SDCS) $(HANDOFF)/fhr_top/
-	$(HANDOFF_CHECK) --folder $(HANDOFF)/fhr_port --level fhr_port --closed-with $(TOP_VIEWS) | tee $(HANDOFF)/check_port.log
+	$(HANDOFF_CHECK) --folder $(HANDOFF)/fhr_port --level fhr_port --closed-with $(HANDOFF_PORT_VIEWS) | tee $(HANDOFF)/check_port.log
 	$(HANDOFF_CHECK) --folder $(HANDOFF)/fhr_top --level fhr_top | tee $(HANDOFF)/check_top.log
 	@ls -l $(HANDOFF)/fhr_port $(HANDOFF)/fhr_top
 
@@ -131,13 +194,13 @@ handoff-bad:
 	@grep "FAIL.*egress3_tvalid" $(HANDOFF_BAD)/top.log || { echo "handoff-bad: failed, but not on the pin"; exit 1; }
 	@echo "handoff-bad: slow view as the fast one, expected to fail"
 	cp $(HANDOFF)/fhr_port/fhr_port_slow.lib $(HANDOFF_BAD)/fhr_port/fhr_port_fast.lib
-	@if $(HANDOFF_CHECK) --folder $(HANDOFF_BAD)/fhr_port --level fhr_port --closed-with $(TOP_VIEWS) \
+	@if $(HANDOFF_CHECK) --folder $(HANDOFF_BAD)/fhr_port --level fhr_port --closed-with $(HANDOFF_PORT_VIEWS) \
 	  > $(HANDOFF_BAD)/port.log; then echo "handoff-bad: the slow view passed as the fast one"; exit 1; fi
 	@grep "FAIL.*fhr_port_fast.lib" $(HANDOFF_BAD)/port.log || { echo "handoff-bad: failed, but not on the view"; exit 1; }
 	@echo "handoff-bad: both planted faults failed"
 
 # The landing checks, three at a time
-CI_CHECKS := function-top function-port coverage gate-port gate-port-bad check-floorplan check-floorplan-bad \
+CI_CHECKS := function-rate-keep-top function-rate-keep-port coverage gate-port gate-port-bad check-floorplan check-floorplan-bad \
   equivalence-port early-port early-top-synth
 
 ci:
