@@ -17,11 +17,23 @@ except = ["_46010_", "_46009_", "_46008_", "rebuffer1502"]
 reason = "_46010_, _46009_, _46008_ and rebuffer1502 formed the old clear and load logic of RATE_SELECT and drive nothing once the register takes the new cone"
 
 # Planned size of the change
-# The new cone has 35 cells; the old cone loses the 4 cells that fed only
-# RATE_SELECT. Refill and removed fill stay under 500 each, within 5 um.
+# The patched netlist's cone of RATE_SELECT has 35 cells, and 4 cells of the
+# release fed only the old one. No start cell is resized or moved. 49 nets
+# gain or lose a pin: the 35 cone outputs and the 14 register outputs that
+# the cone reads. The router may rework a few neighbours of the new cells
+# (15 in the first trial), so the bound on rerouted nets is 70.
+[[goal]]
+figure = "cells_added"
+max = 35
+[[goal]]
+figure = "cells_removed"
+max = 4
 [[goal]]
 figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+[[goal]]
+figure = "nets_rerouted"
+max = 70
