@@ -218,14 +218,22 @@ synchronizer in every domain that they reach.
      - core logic, rings and configuration
    * - port_rst_n_N
      - 50 ns
-     - port N's egress, gate and RATE_SELECT, which returns to 25G. Both
-       clocks of port N must run while the reset is released.
+     - port N's egress and gate. Both clocks of port N must run while the
+       reset is released.
+   * - core_rst_n and port_rst_n_N together
+     - 50 ns of overlap
+     - RATE_SELECT of port N, which returns to 25G
    * - time_rst_n
      - 30 ns
      - timing unit
 
-What each reset clears, and what the ports do while one domain alone is in
-reset, is given in the interface specification.
+From release 1.2, RATE_SELECT keeps its value through a reset of either
+domain alone, so a port that ran at 10G sends at 10G again after its own reset
+or a core reset, and you need not write RATE_SELECT again. It returns to 25G
+only when core_rst_n and the port's reset are low together, as at power-up.
+What each reset clears, what the ports do while one domain alone is in reset,
+and the outcome of an overlap shorter than 50 ns are given in the interface
+specification.
 
 Time reference
 --------------
@@ -339,12 +347,6 @@ Known misses
        and the rate mux's OR cell along the port clock path fall slower than
        they rise. See the duty-cycle table under Clocks. A rate switch adds
        no pulse shorter than the clock's own steady phases.
-   * - rate after a port reset
-     - a reset of one port alone returns its RATE_SELECT to 25G while its
-       window tables, eAxC enables and mantissa widths stay, so a port that
-       ran at 10G then sends on port_clk_25 (``make reset-rate``). Write
-       RATE_SELECT again after every port reset until this is changed. A
-       core reset alone keeps the rate.
    * - outline
      - 3.15:1 against about 4.5:1. Eight SRAM pairs with every gap and end
        bay at most 12 um make a row of at most 736 um, which caps the

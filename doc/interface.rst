@@ -400,7 +400,7 @@ Offsets from 0x1000 + 0x100 * p.
    * - 0x00
      - RATE_SELECT
      - RW
-     - 0 by port_rst_n
+     - 0 by core_rst_n and port_rst_n together
      - [0] 0 for 25G on port_clk_25, 1 for 10G on port_clk_10
    * - 0x01
      - ETH_DST_HI
@@ -477,7 +477,9 @@ waits for the port, even when the port is in reset.
 A write to RATE_SELECT switches the port's clock under traffic. The egress
 domain sees only a pause in its clock: no beat is lost or repeated, and no
 pulse on ``egressN_clk`` is shorter than half a port_clk_25 period (1280 ps).
-RATE_SELECT is reset by port_rst_n only.
+RATE_SELECT keeps its value through a reset of one domain alone and returns
+to 0 (25G) only when port_rst_n_N and core_rst_n are asserted together
+(Resets, below).
 
 Window tables, the Ethernet header and the mantissa width reach the partition
 in stream order with the ring notices, so each section takes the values in
@@ -631,14 +633,15 @@ have seen it.
      - 50 ns
      - the top's core logic, the rings' pointers, all registers but RATE_SELECT
        and LATE_COUNT, each partition's core side and the core half of every
-       crossing, with the port half of the egress FIFO and late-count crossings
+       crossing, with the port half of the egress FIFO and late-count crossings;
+       with port_rst_n_N together, RATE_SELECT of port N
    * - time_rst_n
      - 30 ns
      - the tick count and offset handshake; core_time becomes invalid
    * - port_rst_n_N
      - 50 ns
-     - port N's egress, gate, RATE_SELECT, LATE_COUNT and the port half of its
-       crossings, with their core halves
+     - port N's egress, gate, LATE_COUNT and the port half of its crossings,
+       with their core halves; with core_rst_n together, RATE_SELECT
 
 A reset reaches the far side of each crossing through a plain two-stage
 synchronizer, so it must stay low for three edges of the slowest clock on that
@@ -656,10 +659,13 @@ During a reset of one domain alone:
   until new sections arrive. The port clocks keep their rates.
 * time_rst_n: core_time is invalid, so no section is released or counted late.
   Traffic otherwise continues, and sections wait in the rings and the FIFOs.
-* port_rst_n_N: ``egressN_tvalid`` is low and RATE_SELECT returns to 25G. A
+* port_rst_n_N: ``egressN_tvalid`` is low and RATE_SELECT keeps its value. A
   port at 25G keeps its clock through the reset. A port at 10G gets two or
   three slow edges in reset, then its clock stops until the reset ends and
-  restarts at 25G. Both port clocks must run when the reset is released. A
+  restarts at 10G through the handshake of the glitch-free mux, with no
+  configuration write. Through the stop and the restart no pulse on
+  ``egressN_clk`` is shorter than half a port_clk_25 period (1280 ps). Both
+  port clocks must run when the reset is released. A
   frame cut by the port reset gets no abort beat, because the MAC that drives
   the reset discards it. Fragments for port N are discarded at the ingest and sections that its
   scheduler reads are dropped at the egress FIFO's write side. After the reset
@@ -668,6 +674,50 @@ During a reset of one domain alone:
 
 No port accepts a transfer while the logic behind it is in reset. A transfer in
 the first cycle after a reset ends is accepted normally.
+
+RATE_SELECT and the two resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RATE_SELECT of port N returns to 0 (25G) only when core_rst_n and
+port_rst_n_N are asserted together, as at power-up. A reset of either domain
+alone leaves it as it was, so a port that was at 10G sends at 10G again after
+the reset with no configuration write.
+
+* Together: each reset is low for at least its minimum low time (50 ns) and
+  the two low times overlap by at least 50 ns. RATE_SELECT is then 0 when
+  both are released, and the port restarts at 25G.
+* The partition sees core_rst_n through its reset synchronizer, which asserts
+  at once, and port_rst_n_N through a two-stage synchronizer in core_clk, and
+  clears RATE_SELECT in any core_clk cycle in which it sees both. An overlap of
+  at least three core_clk periods (3.53 ns) always clears it.
+* A shorter overlap, under 3.53 ns, may or may not clear it. RATE_SELECT then
+  holds either its old value or 0, and the port's clock follows the value held
+  through the handshake of the glitch-free mux, with no pulse shorter than
+  half a port_clk_25 period.
+* Staggered resets, with the second asserted at least three core_clk periods
+  (3.53 ns) after the first is released, are two resets of one domain alone:
+  RATE_SELECT keeps its value. A shorter gap counts as a short overlap, since
+  the partition sees the port reset two to three core_clk cycles after the
+  pin.
+
+Where a request meets a reset:
+
+* A RATE_SELECT write during a port reset alone is accepted, since the core
+  side is out of reset, and answered as usual. The value written is kept and
+  the port leaves the reset at the rate written. A port at 25G written to
+  10G stops its clock once the write reaches the rate mux, as a port at 10G
+  does in reset, and restarts at 10G when the reset ends. A port at 10G
+  written to 25G may restart on port_clk_25 before its reset ends. A write in
+  the same core_clk cycle as the port reset is first seen is kept as well.
+* A write during a core reset is not accepted: ``ingest_tready`` is low and
+  the partition's configuration interface is in reset.
+* A RATE_SELECT write in the first cycle after both resets are released is
+  accepted and kept, whichever release the partition sees first, because the
+  clear needs the core reset to be seen in the same cycle.
+* A RATE_SELECT read in the first cycle after a reset of one domain alone
+  returns the kept value. A fragment for port N is still discarded at the
+  ingest until the core domain sees port_rst_n_N released, two to three
+  core_clk cycles after the pin rises (Lookup and discard).
 
 Test
 ----

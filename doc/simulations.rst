@@ -51,9 +51,17 @@ writes into ``build/sims/``.
      - the same with the fast corner's delays
      - as above
    * - ``make reset-rate``, ``make reset-rate-bad``
-     - a port at 10G through a core reset and a port reset, each alone,
-       seeds 1 and 2, and its planted fault, both outside ``make sims``
-     - 25 s and 75 s
+     - RATE_SELECT and the rate of every port through the core and port
+       resets, seeds 1 and 2 and seed 3 from a random state, and its planted
+       fault, both outside ``make sims``
+     - 5 to 7 min, and 100 s
+   * - ``make reset-rate-netlist``
+     - the same bench on the netlists of both levels, seed 1
+     - 75 s
+   * - ``make reset-rate-release``
+     - the same bench on the RTL of release 1.1, seed 1, expected to fail on
+       the port reset of port 3
+     - 2 min
    * - ``make sims``, ``make sims-bad``
      - all six, and all five planted faults
      - about 8 min together
@@ -90,8 +98,10 @@ at other builds.
        ``rate-switch-final`` and ``rate-switch-sdf``
    * - ``SIMS_SDF_RATE_SEEDS``, ``SIMS_SDF_THREADS``
      - 1 to 8, and 3
-   * - ``SIMS_RESET_RATE_SEEDS``
-     - 1 2
+   * - ``SIMS_RESET_RATE_SEEDS``, ``SIMS_RESET_RATE_RANDOM_SEEDS``
+     - 1 2, and 3
+   * - ``SIMS_RESET_RATE_NETLIST_SEEDS``, ``SIMS_RESET_RATE_ARGS``
+     - 1, and empty (more plusargs for the reset-rate bench)
    * - ``SIMS_SDF_MIN_INSERTION``
      - 0.1, the least delay in ns from port_clk_25_N to egressN_clk that
        ``rate-switch-sdf`` accepts
@@ -576,29 +586,66 @@ Approximations
   flop whose data arrives too late or too early still takes a wrong value,
   but never an unknown one.
 
-Rate through a reset of one domain
-----------------------------------
+Rate through the resets
+-----------------------
 
-A port that runs at 10G keeps its window tables, eAxC enables and mantissa
-widths through a reset of one domain alone, so it must also keep its rate,
-or it sends its traffic on port_clk_25 with no configuration write and no
-response. The design review of the floorplan and clock revision after
-release 1.0 lists this as finding F5, and the review of the architecture
-(D5) asks the same of a core reset. ``make reset-rate`` runs the bench
-``fhr_reset_rate_tb`` on the top RTL with every clock at its frequency and
-a random phase.
+RATE_SELECT keeps its value through a reset of one domain alone and returns
+to 25G only when core_rst_n and port_rst_n_N are low together. A port that
+ran at 10G must therefore send at 10G again after either reset alone, with
+no configuration write. ``make reset-rate`` runs the bench
+``fhr_reset_rate_tb`` on the top RTL of release 1.2, with the patched files
+from the ECO's copy, with every clock at its frequency and a random phase. Seeds 1 and 2 start in four states, and seed 3 starts every
+partition from random register values, so the first reset, both domains
+together for 50 ns, must clear RATE_SELECT. ``make reset-rate-netlist`` runs
+the same bench on the netlists that ``rate-switch-final`` takes.
 
-Port 3 carries one eAxC with ID 0x0451 and its window opened wide. Its
-sections are those of the rate-switching bench, frames of 708 bytes in 89
-beats, and its MAC is always ready. Each section carries its own tag in the
-high byte of ecpriPcid, and the first whole frame is the reference. The
-bench writes RATE_SELECT to 1 and keeps one section queued behind the frame
-on air. Then it asserts core_rst_n alone, and later port_rst_n_3 alone, each
-for its minimum of 50 ns while a frame is on air, at least 20 beats in.
-After a core reset the bench writes the window and the eAxC entry again,
-because that reset clears them, but never RATE_SELECT. Once 300 ns have
-passed and the egress has been idle for 200 ns, it checks each reset as
-follows.
+The bench first runs the two cases of port 3 that it had before: a core
+reset alone and a port reset alone at 10G, each for 50 ns while a frame of
+708 bytes is on air. It then opens the window of one eAxC on every port
+(ID 0x0451 + p - 3) and keeps one section of four PRBs, a frame of 148
+bytes, queued behind the frame on air of each port. Each case below waits
+until port 3 is in mid-frame, stops the ingest, drives the resets, offers
+its access in the first cycle after they end and lets the traffic go on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Resets and access
+   * - power-up
+     - every RATE_SELECT reads 0 and every egress clock runs at 25G
+   * - port resets alone, two rounds
+     - each port_rst_n_N for 50 ns, released 200 ns apart, half the ports
+       at 10G and then the other half. After each release a RATE_SELECT read
+       of that port, then a section for it.
+   * - core reset alone, two rounds
+     - core_rst_n for 50 ns with the same rates, a RATE_SELECT read of port
+       3 as soon as the ingest takes it, then the window and eAxC entries
+       written again
+   * - together
+     - core_rst_n and every port_rst_n_N overlapping by 50 ns, every port at
+       10G, then the core reset with ports 3 and one other at random
+   * - staggered
+     - ports 3 and the other port released 4 ns and 25 ns before the core
+       reset, and the core reset released 0.6 ns before the port resets
+   * - short overlap
+     - 0.3, 0.8 and 3.4 ns with the core reset first and 2.5 ns with the
+       port resets first, either value allowed
+   * - write during a port reset
+     - RATE_SELECT written from 25G to 10G and back while the two ports are
+       held in reset for 600 ns, then read back in the reset
+   * - write after both resets
+     - core and port 3 reset together, released in either order 3 ns apart
+       or at once, and RATE_SELECT written to 1 in the first cycle after
+   * - port resets across a period
+     - every port reset at eight steps across a core_clk period, then at
+       eight steps across the period of its own egress clock
+   * - core reset across a period
+     - four steps across a core_clk period and four across the egress
+       period of port 3
+
+After the resets of each case the bench waits 250 ns and checks every port.
 
 .. list-table::
    :header-rows: 1
@@ -607,61 +654,75 @@ follows.
    * - Check
      - Pass criterion
    * - RATE_SELECT
-     - reads 1
+     - reads the value kept, 0 where both resets met, or either where the
+       overlap was short
    * - rate
-     - every period of egress3_clk over 2 µs equals 6.400 ns within 2 ps
+     - every period of egressN_clk over 200 ns equals 6.400 ns or 2.560 ns,
+       as RATE_SELECT reads, within 2 ps
    * - traffic
-     - three sections written after the reset arrive whole, each equal to
-       the reference but for its tag and ecpriSeqid
+     - the section offered after the reset and two more arrive whole, equal
+       to the port's first frame but for tag and ecpriSeqid, and no section
+       arrives twice. A frame without tlast and abort is bad in any case.
+       Frames of sections that were queued at the reset may be lost or end
+       with an abort beat.
    * - pulse width
-     - no pulse of egress3_clk shorter than 1.280 ns, through both resets
+     - no pulse of any egressN_clk shorter than 1.280 ns and no unknown edge,
+       through the whole run
 
-Each reset ends with ``RESET RATE NAME PASS`` or ``FAIL``, and the seed with
-``RESET RATE PASS`` or ``FAIL``. Sections that were in the rings when the
-reset came may be lost and are not judged.
+Each case ends with ``RESET RATE NAME PASS`` or ``FAIL`` and the seed with
+``RESET RATE PASS`` or ``FAIL``. The target prints only the failing lines,
+and every case line stays in ``build/sims/reset_rate/``.
 
-.. list-table:: Rate through a reset, on the RTL of release 1.0
+.. list-table:: Results
    :header-rows: 1
 
-   * - Seed
-     - Reset
-     - RATE_SELECT
-     - egress3_clk period
-     - Sections after the reset
+   * - Design
+     - Seeds
+     - Cases
      - Result
-   * - 1, 2
-     - core_rst_n
+   * - RTL with the fix
+     - 1, 2 and 3 from a random state
+     - 45 of 45 each
+     - pass, 129, 119 and 178 s
+   * - RTL of release 1.1
+     - 1, 2 and 3 from a random state
+     - 38 of 45 each
+     - fail, 113, 124 and 168 s
+   * - netlists of release 1.1
      - 1
-     - 6.400 ns
-     - 3 of 3 whole
-     - pass
-   * - 1, 2
-     - port_rst_n_3
-     - 0
-     - 2.560 ns
-     - 3 of 3 whole
-     - fail
+     - 38 of 45
+     - fail, 75 s
 
-The port reset fails on every seed. RATE_SELECT is reset by port_rst_n, as
-the interface specification states under Port registers, so the port
-restarts at 25G and sends the new sections there. Seed 1 gave::
+On release 1.1 the port reset returns RATE_SELECT to 0 and the port restarts
+at 25G. Every case that starts with a port reset alone at 10G fails, and
+the cases that follow pass because the bench then takes the value read.
+Seed 1 gave::
 
-   reset-rate: port_rst_n_3: RATE_SELECT reads 0, expected 1 (10G): FAIL
-   reset-rate: port_rst_n_3: egress3_clk period 2.560 to 2.560 ns over 781 periods, expected 6.400 ns (10G): FAIL
-   reset-rate: port_rst_n_3: 3 of 3 sections written after the reset arrived whole: PASS
-   RESET RATE port_rst_n_3 FAIL
+   reset-rate: port resets alone, round 1: port 3 RATE_SELECT reads 0, expected 1
+   reset-rate: port resets alone, round 1: port 3 RATE_SELECT 0, period 2.560 to 2.560 ns over 78 (25G), 3 of 3 sections whole, 0 bad, 0 repeated, 0 aborted: FAIL
+   reset-rate: write of 1 during a port reset alone: port 3 RATE_SELECT reads 0 in the reset, expected 1: FAIL
 
-The fix keeps RATE_SELECT through either reset alone and returns it to 25G
-only when the port and core resets are asserted together, as at power-up.
-It is a functional change to the released design, so the RTL stays as it is
-until then, and the target stays out of ``make sims`` and ``make signoff``
-as a listed miss. The core reset passes the same checks.
+The first runs of this bench found three places where the first text of the
+new reset rules in the interface specification differed from the design, and
+the specification now gives the design's behaviour in each:
 
-The port reset shows the RATE_SELECT and rate checks failing.
+* A fragment for a port is discarded at the ingest until the core domain sees
+  the port reset released, two to three core_clk cycles after the pin, as the
+  lookup rules already said. The bench reads RATE_SELECT first and then
+  offers the section.
+* Staggered resets keep RATE_SELECT only with a gap of at least three
+  core_clk periods (3.53 ns); a shorter gap counts as a short overlap. Ports
+  released less than one core_clk period before the core reset had RATE_SELECT
+  cleared at every phase. The bench uses gaps of 4 ns and more.
+* A port at 25G written to 10G during a port reset stops its clock once the
+  write reaches the rate mux and restarts at 10G when the reset ends. The
+  bench checks the value in the reset and the rate after it; whether the
+  clock stops inside the reset is not checked.
+
 ``make reset-rate-bad`` runs seed ``SIMS_SEED`` with ``+no_reconfigure``,
-so that the eAxC stays disabled after the core reset and its sections are
-discarded at the ingest. It passes only when the traffic check of the core
-reset fails, with 0 of 3 sections.
+so that the eAxC of port 3 stays disabled after the first core reset and its
+sections are discarded at the ingest. It passes only when the traffic check
+of that reset fails, with 0 of 3 sections.
 
 Workload activity and power
 ---------------------------
@@ -781,6 +842,9 @@ and passes only when the simulation fails on the planted fault itself.
    * - ``reset-rate-bad``
      - no window or eAxC entry written after the core reset
      - 0 of 3 sections written after the core reset arrive
+   * - ``reset-rate-release``
+     - the RTL of release 1.1, whose port reset returns RATE_SELECT to 25G
+     - port 3 reads RATE_SELECT 0 after its port reset at 10G
    * - ``activity-bad``
      - the scope of ``u_port3`` renamed in a copy of the workload SAIF
      - the power step stops on the share of annotated pins, under 95%
