@@ -24,7 +24,7 @@ views-rate-keep: $(ECO_PORT_LIB) $(ECO_TOP_LIB)
 gds-rate-keep: $(ECO_PORT_GDS) $(ECO_TOP_GDS)
 
 # Patched RTL through the release's synthesis script
-$(ECO_PORT_SYNTH): $(ECO_STAMP) $(PORT_SDC) tools/synth.tcl
+$(ECO_PORT_SYNTH): $(ECO_RTL_SUM) $(PORT_SDC) tools/synth.tcl
 	@mkdir -p $(ECO_PORT)/synth $(ECO_LOGS)
 	@echo "synth-rate-keep: gatesyn, $(ECO_THREADS) threads"
 	set -o pipefail; gatesyn tools/synth.tcl -design $(ECO_PORT_DESIGN) -sdc $(PORT_SDC_DIR)/func25.sdc \
@@ -124,7 +124,7 @@ eqcheck-rate-keep: $(ECO_PORT_DEF) $(ECO_PORT_SYNTH)
 # black box, so its netlist is expected to equal the release's
 ECO_TOP_SYNTH := $(ECO_TOP)/synth/synth.v
 
-$(ECO_TOP_SYNTH): $(ECO_STAMP) $(TOP_SDC) tools/synth.tcl
+$(ECO_TOP_SYNTH): $(ECO_RTL_SUM) $(TOP_SDC) tools/synth.tcl
 	@mkdir -p $(ECO_TOP)/synth $(ECO_LOGS)
 	@echo "synth-rate-keep: top, gatesyn, $(ECO_THREADS) threads"
 	set -o pipefail; gatesyn tools/synth.tcl -design $(ECO_TOP_DESIGN) -sdc $(TOP_SDC_DIR)/func25.sdc \

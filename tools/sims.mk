@@ -27,10 +27,14 @@ SIMS_RTL = $(call eco_files,$(shell python3 -c 'import json; print(" ".join(json
 # The kit models only the R flavour, and every flavour shares its function
 SIMS_FLAVOURS := sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /'
 
-SIMS_SCAN_FILES := tests/sims/fhr_scan_flush.sv
-SIMS_XPROP_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_xprop_port_watch.sv tests/sims/fhr_xprop_top_tb.sv
-SIMS_RATE_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_rate_switch_tb.sv
-SIMS_RATE_ALL_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_rate_switch_all_tb.sv
+# Benches of release 1.2, with the files that the ECO's patch changes taken from its copy
+SIMS_SCAN_FILES := $(call eco_files,tests/sims/fhr_scan_flush.sv)
+SIMS_XPROP_FILES := $(call eco_files,tests/sims/fhr_sim_ingest.sv tests/sims/fhr_xprop_port_watch.sv \
+  tests/sims/fhr_xprop_top_tb.sv)
+SIMS_RATE_FILES := $(call eco_files,tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv \
+  tests/sims/fhr_rate_switch_tb.sv)
+SIMS_RATE_ALL_FILES := $(call eco_files,tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv \
+  tests/sims/fhr_rate_switch_all_tb.sv)
 
 .PHONY: sims scan-flush-port scan-flush-top xprop-top rate-switch rate-switch-all rate-switch-final rate-switch-sdf
 .PHONY: sims-bad scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad rate-switch-all-bad
@@ -41,7 +45,9 @@ sims-bad: scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad r
 
 # Runs of the RTL read the patched copy
 xprop-top xprop-top-bad rate-switch rate-switch-bad rate-switch-all rate-switch-all-bad reset-rate reset-rate-bad \
-  reset-rate-netlist reset-rate-release: $(ECO_STAMP)
+  reset-rate-netlist reset-rate-release rate-switch-final rate-switch-sdf rate-switch-sdf-fast rate-switch-sdf-bad \
+  scan-flush-port scan-flush-top \
+  scan-flush-port-bad scan-flush-top-bad: $(ECO_STAMP)
 
 # Inputs are taken as they stand, and never built from here, because the
 # layout targets would rebuild a whole level.
@@ -309,7 +315,7 @@ SIMS_SDF_FLAVOURS := sed -E 's/^(  \(CELLTYPE "[A-Za-z0-9_]+_ASAP7_75t_)(L|SL)"\
 SIMS_SDF_TARGETS := rate-switch-sdf rate-switch-sdf-fast rate-switch-sdf-bad
 $(SIMS_SDF_TARGETS): SIMS_THREADS = $(SIMS_SDF_THREADS)
 $(SIMS_SDF_TARGETS): SIMS_POPPY = poppy sim --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS) -sdf_macro none
-$(SIMS_SDF_TARGETS): SIMS_RATE_ALL_FILES += tests/sims/fhr_rate_insertion_watch.sv
+$(SIMS_SDF_TARGETS): SIMS_RATE_ALL_FILES += $(call eco_files,tests/sims/fhr_rate_insertion_watch.sv)
 SIMS_SDF_OPTIONS := -D TIMED_INTERFACES -D FHR_SRAM_TIMING --top fhr_rate_insertion_watch
 
 # SDF of the final netlists, written again whenever an input is newer
