@@ -23,6 +23,7 @@ ECO_PATCH := eco/rate_keep.patch
 ECO_BUILD := $(BUILD)/rate_keep
 ECO_SRC := $(ECO_BUILD)/src
 ECO_STAMP := $(ECO_SRC)/patched.txt
+ECO_RTL_SUM := $(ECO_SRC)/rtl.sha256
 ECO_FILES := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH))
 ECO_PORT_DESIGN := $(ECO_SRC)/designs/fhr_port.json
 ECO_TOP_DESIGN := $(ECO_SRC)/designs/fhr_top.json
@@ -72,17 +73,15 @@ coverage: $(ECO_STAMP)
 	signoff run signoff/fhr_top_rate_keep.toml --only coverage --out $(BUILD)/signoff_coverage_top -j $(CHECK_THREADS)
 
 # Patched copy of the sources that the ECO changes
-# patch fails, and so does the target, when the patch does not apply.
-$(ECO_STAMP): $(ECO_PATCH) $(wildcard $(ECO_FILES)) designs/fhr_port.json designs/fhr_top.json scripts/patched_design.py
-	@rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC)/designs
-	@echo "rate-keep: $(ECO_PATCH) on a copy of $(ECO_FILES)"
-	$(if $(wildcard $(ECO_FILES)),cp --parents $(wildcard $(ECO_FILES)) $(ECO_SRC)/)
-	patch -p1 --batch --forward -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 scripts/patched_design.py --design designs/fhr_port.json --copy $(ECO_SRC) --patched $(ECO_FILES) \
-	  --out $(ECO_PORT_DESIGN)
-	python3 scripts/patched_design.py --design designs/fhr_top.json --copy $(ECO_SRC) --patched $(ECO_FILES) \
-	  --out $(ECO_TOP_DESIGN)
+# A file of the copy is written only when its content changes, and the
+# patched RTL has a sum of its own, so that a change of the bench alone
+# leaves the ECO's layout as it is.
+$(ECO_STAMP): $(ECO_PATCH) $(wildcard $(ECO_FILES)) designs/fhr_port.json designs/fhr_top.json scripts/patched_copy.py
+	python3 scripts/patched_copy.py --patch $(ECO_PATCH) --copy $(ECO_SRC) --designs designs/fhr_port.json designs/fhr_top.json
 	@echo "$(ECO_PATCH) applied to $(ECO_FILES)" > $@
+
+$(ECO_RTL_SUM): $(ECO_STAMP)
+	@test -s $@
 
 .PHONY: rate-keep-source function-rate-keep-top function-rate-keep-port signoff-rate-keep-port signoff-rate-keep-top \
   signoff-rate-keep-top-run

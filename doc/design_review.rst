@@ -329,8 +329,13 @@ an RTL change after release 1.1.
        mantissa widths stay, so the port then sends on port_clk_25 with no
        configuration write.
      - major
-     - Open. RATE_SELECT must keep its value through either reset alone and
-       return to 25G only when both resets are asserted together. This is a
-       functional change of the released RTL and follows release 1.1.
-     - ``make reset-rate`` (fails on the port reset, passes on the core
-       reset)
+     - Closed in release 1.2 (run 30). RATE_SELECT keeps its value through
+       either reset alone and returns to 25G only in a core_clk cycle in
+       which the partition sees both resets, as the interface specification
+       now defines. The change is an ECO on the routed partition of release
+       1.1: the new fan-in cone of the register, 35 cells from the patched
+       netlist, in place of 4 cells that fed only the old one.
+     - ``make reset-rate`` (45 cases on every port, on the patched RTL),
+       ``make reset-rate-netlist`` (the ECO's netlists) and
+       ``make reset-rate-release`` (fails on release 1.1's RTL), with the
+       bench's ``+test=rate``

@@ -198,7 +198,8 @@ and of each egress clock, through the following sequence.
        port_clk_10 (1920 ns) with every port still at 10G
    * - port reset at 10G
      - port_rst_n_N at 50 ns, then 300 cycles of port_clk_10, after which every
-       port must be back at 25G
+       port must still run at 10G (release 1.2; on release 1.1's bench, back
+       at 25G)
 
 The design's own assertions are held off until the first resets have been
 released, because they fire on the unknown resets before them.

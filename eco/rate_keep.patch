@@ -1091,3 +1091,16 @@ index 955a45c..b974055 100644
      if (failures != 0) begin
        $display("RESET RATE FAIL");
      end else begin
+diff --git a/tests/sims/fhr_xprop_top_tb.sv b/tests/sims/fhr_xprop_top_tb.sv
+index 943f822..5d54943 100644
+--- a/tests/sims/fhr_xprop_top_tb.sv
++++ b/tests/sims/fhr_xprop_top_tb.sv
+@@ -313,7 +313,7 @@ module fhr_xprop_top_tb;
+     pulse_resets(0, 0, 1);
+     $display("xprop: %0.3f ns port resets released at 10G", $realtime);
+     hold_check("after port reset from 10G", PORT_10_PERIOD);
+-    expect_rates(PORT_25_PERIOD);
++    expect_rates(PORT_10_PERIOD);
+ 
+     // Report
+     checking = 1'b0;
