@@ -11,6 +11,7 @@ ECO_PORT_SPEF := $(ECO_PORT)/5_3_fill.spef
 ECO_PORT_GDS := $(ECO_PORT)/6_final.gds
 ECO_VIEWS := $(ECO_TOP)/views
 ECO_PORT_LIB := $(ECO_VIEWS)/fhr_port_slow.lib
+ECO_TOP_DEF := $(ECO_TOP)/6_final.def
 ECO_TOP_GDS := $(ECO_TOP)/6_final.gds
 ECO_TOP_HANDOFF := $(ECO_TOP)/handoff
 ECO_TOP_LIB := $(ECO_TOP_HANDOFF)/fhr_top_slow.lib
@@ -21,7 +22,7 @@ ECO_THREADS ?= 8
 synth-rate-keep: $(ECO_PORT_SYNTH)
 eco-rate-keep: $(ECO_PORT_DEF)
 views-rate-keep: $(ECO_PORT_LIB) $(ECO_TOP_LIB)
-gds-rate-keep: $(ECO_PORT_GDS) $(ECO_TOP_GDS)
+gds-rate-keep: $(ECO_PORT_GDS) $(ECO_TOP_GDS) $(ECO_TOP_START)
 
 # Patched RTL through the release's synthesis script
 $(ECO_PORT_SYNTH): $(ECO_RTL_SUM) $(PORT_SDC) tools/synth.tcl
@@ -78,12 +79,29 @@ $(ECO_VIEWS)/fhr_port.lef: $(ECO_PORT_LIB)
 	@test -s $@
 
 # The top of release 1.1 with the new partition
-$(ECO_TOP_GDS): $(TOP_FINAL_DEF) $(ECO_PORT_GDS) $(ECO_VIEWS)/fhr_port.lef $(PORT_FLOW)/gds.py
+$(ECO_TOP_DEF): $(TOP_FINAL_DEF)
 	@mkdir -p $(ECO_TOP)
+	@echo "gds-rate-keep: the top's layout of release 1.1 as the ECO's"
+	cp $< $@
+
+$(ECO_TOP_GDS): $(ECO_TOP_DEF) $(ECO_PORT_GDS) $(ECO_VIEWS)/fhr_port.lef $(PORT_FLOW)/gds.py
 	@rm -f $@
-	set -o pipefail; RESULTS_DIR=$(ECO_TOP) GDS_DEF=$(TOP_FINAL_DEF) GDS_DESIGN=fhr_top \
+	set -o pipefail; RESULTS_DIR=$(ECO_TOP) GDS_DESIGN=fhr_top \
 	  GDS_LEFS="$(TOP_SRAM_LEF) $(ECO_VIEWS)/fhr_port.lef" GDS_MACROS=$(ECO_PORT_GDS) \
 	  GDS_ALLOW_EMPTY='fakeram7_256x256' $(PORT_GDS_PYTHON) $(PORT_FLOW)/gds.py 2>&1 | tee $(ECO_LOGS)/gds_top.log
+	@test -s $@
+
+# The top's release layout as a database, the start of its [frozen] table
+# The sign-off command's OpenROAD reads an older database schema than
+# laypnr writes, so this step runs in openroad.
+ECO_TOP_START := $(ECO_TOP)/release.odb
+
+$(ECO_TOP_START): $(TOP_FINAL_DEF) $(TOP_VIEWS)/fhr_port.lef $(TOP_FLOW)/release_db.tcl
+	@mkdir -p $(ECO_TOP) $(ECO_LOGS)
+	@echo "gds-rate-keep: the top's release layout as a database, openroad"
+	PORT_LEF=$(TOP_VIEWS)/fhr_port.lef LAYOUT_DEF=$(TOP_FINAL_DEF) LAYOUT_ODB=$@ \
+	  openroad -no_init -threads 4 -exit $(TOP_FLOW)/release_db.tcl > $(ECO_LOGS)/release_db.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/release_db.log; exit 1; }
 	@test -s $@
 
 # Timing views and abstract of the top, one corner a session
