@@ -105,7 +105,7 @@ signoff-rate-keep-top: signoff-rate-keep-port
 	$(MAKE) signoff-rate-keep-top-run
 
 # The top alone, once the partition's run stands
-signoff-rate-keep-top-run: $(ECO_TOP_GDS) $(ECO_TOP_SYNTH) $(ECO_PORT_LIB)
+signoff-rate-keep-top-run: $(ECO_TOP_GDS) $(ECO_TOP_START) $(ECO_TOP_SYNTH) $(ECO_PORT_LIB)
 	signoff run signoff/fhr_top_rate_keep.toml --out $(BUILD)/signoff/fhr_top_rate_keep -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
 
 # Whole sign-off of each level, the partition first
@@ -131,7 +131,7 @@ signoff:
 	$(MAKE) -k signoff-rate-keep-top-run check-layout-port check-layout-top clocks-port clocks-top flat-top sims formal \
 	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff \
 	  reset-rate reset-rate-netlist reset-rate-release eqcheck-rate-keep \
-	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(TOP_FINAL_DEF) || failed=1; \
+	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(ECO_TOP_DEF) || failed=1; \
 	$(MAKE) handoff-bad || failed=1; \
 	[ $$failed -eq 0 ] || { echo "signoff: a sign-off or an own check failed, see above"; exit 1; }
 

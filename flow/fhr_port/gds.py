@@ -9,7 +9,7 @@ import klayout.db as db
 design = os.environ.get("GDS_DESIGN", "fhr_port")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 results = os.environ["RESULTS_DIR"]
-def_file = os.environ.get("GDS_DEF", os.path.join(results, "6_final.def"))
+def_file = os.path.join(results, "6_final.def")
 gds_file = os.path.join(results, "6_final.gds")
 extra_lefs = os.environ.get("GDS_LEFS", "").split()
 extra_gds = os.environ.get("GDS_MACROS", "").split()
