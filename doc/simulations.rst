@@ -477,11 +477,12 @@ end of ``table.rst``.
 Results
 ~~~~~~~
 
-On the final layout of run 29 (release 1.1) both corners pass their
-switching, beat and delay checks on seeds 1 to 8, and both fail the literal
-pulse limit. The two runs took 48 and 47 minutes side by side, beside the
-release runs of the sign-off, 5 to 7 minutes a seed. The run of release 1.0's
-layout (run 22) gave the same phases and 1,370 and 1,362 frames.
+On the final netlists of release 1.2 (run 30, which equal run 32's) both
+corners pass their switching, beat and delay checks on seeds 1 to 8, and both
+fail the literal pulse limit. The two runs took 49 minutes side by side,
+beside the activity run and a sign-off, 4 to 8 minutes a seed. The runs of
+release 1.1's layout (run 29) and release 1.0's (run 22) gave the same phases
+and 1,372 and 1,367, and 1,370 and 1,362 frames.
 
 .. list-table:: Rate switching with cell delays, seeds 1 to 8
    :header-rows: 1
@@ -496,19 +497,19 @@ layout (run 22) gave the same phases and 1,370 and 1,362 frames.
    * - slow
      - 487 ps
      - 0.262 to 0.263 ns
-     - 1,372 of 1,372
-     - 122,108, 0, 0
+     - 1,373 of 1,373
+     - 122,197, 0, 0
      - 1.262 ns
      - fail
    * - fast
      - 312 ps
      - 0.172 to 0.173 ns
-     - 1,367 of 1,367
-     - 121,663, 0, 0
+     - 1,366 of 1,366
+     - 121,574, 0, 0
      - 1.271 ns
      - fail
 
-Every port made 128 switches in each run, 1,003 and 1,010 of the 1,024
+Every port made 128 switches in each run, 998 and 1,010 of the 1,024
 inside a frame. No pulse in a switch was shorter than the clock's own steady
 phase, and after reset no timing check fired outside the synchronizer first
 stages, the SRAMs' included. The steady phases are the same on every port

@@ -18,10 +18,11 @@ reason = "_46010_, _46009_, _46008_ and rebuffer1502 formed the old clear and lo
 
 # Planned size of the change
 # The patched netlist's cone of RATE_SELECT has 35 cells, and 4 cells of the
-# release fed only the old one. No start cell is resized or moved. 49 nets
-# gain or lose a pin: the 35 cone outputs and the 14 register outputs that
-# the cone reads. The router may rework a few neighbours of the new cells
-# (15 in the first trial), so the bound on rerouted nets is 70.
+# release fed only the old one. No start cell is resized or moved. 58 nets
+# are new, removed or change their pins: 35 cone outputs, the 4 nets of the
+# removed cells, the 14 register outputs that the cone reads and 5 inputs of
+# the removed cells. The router may rework a few neighbours of the new cells
+# (6 in run 30), so the bound on rerouted nets is 70.
 [[goal]]
 figure = "cells_added"
 max = 35
