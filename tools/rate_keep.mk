@@ -149,3 +149,13 @@ $(ECO_TOP_SYNTH): $(ECO_RTL_SUM) $(TOP_SDC) tools/synth.tcl
 	  -out $(ECO_TOP)/synth -threads $(ECO_THREADS) -blackbox fhr_port -macro_lib $(TOP_SRAM_LIB) \
 	  2>&1 | tee $(ECO_LOGS)/synth_top.log
 	@grep -h "FLOW-040" $(ECO_LOGS)/synth_top.log
+
+# Picture of the new cells in the routed partition
+ECO_PICTURE := $(ECO_PORT)/6_final_eco.png
+
+.PHONY: picture-rate-keep
+picture-rate-keep: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_PORT_DEF) $(PORT_FLOW)/eco_picture.py
+	$(PORT_GDS_PYTHON) $(PORT_FLOW)/eco_picture.py $(ECO_PORT_DEF) $@ 2>&1 | grep "^eco picture"
+	@test -s $@
