@@ -329,7 +329,7 @@ an RTL change after release 1.1.
        mantissa widths stay, so the port then sends on port_clk_25 with no
        configuration write.
      - major
-     - Closed in release 1.2 (run 32). RATE_SELECT keeps its value through
+     - Closed in release 1.2 (run 33). RATE_SELECT keeps its value through
        either reset alone and returns to 25G only in a core_clk cycle in
        which the partition sees both resets, as the interface specification
        now defines. The change is an ECO on the routed partition of release

@@ -303,14 +303,14 @@ on top.
      - 0.23%
      - 1%
 
-Both figures come from the sign-off runs of run 32, with the SRAMs counted
+Both figures come from the sign-off runs of run 33, with the SRAMs counted
 at 3.5 mW each. For your own power analysis, ``make activity`` writes the
 workload's activity on the final netlists of both levels as a SAIF
 (``build/activity/fhr_top_workload.saif``, scope ``fhr_tb/dut``). Read with
 the typical libraries, the SRAMs' own Liberty model and the extracted wires,
 it gives 102.9 mW for the top of release 1.2: 15.0 mW in the top's own cells,
 39.5 mW in the SRAMs and 5.8 to 6.4 mW in each partition (run 30, whose
-netlists equal those of run 32). Release 1.0 gave 105.5 mW (run 22).
+netlists equal those of run 33). Release 1.0 gave 105.5 mW (run 22).
 
 Using the partition abstract
 ----------------------------

@@ -477,7 +477,7 @@ end of ``table.rst``.
 Results
 ~~~~~~~
 
-On the final netlists of release 1.2 (run 30, which equal run 32's) both
+On the final netlists of release 1.2 (run 30, which equal run 33's) both
 corners pass their switching, beat and delay checks on seeds 1 to 8, and both
 fail the literal pulse limit. The two runs took 49 minutes side by side,
 beside the activity run and a sign-off, 4 to 8 minutes a seed. The runs of
