@@ -119,14 +119,17 @@ signoff-top: $(TOP_FINAL_GDS) signoff-port
 # Everything from the RTL to both layouts of release 1.1, the ECO and its
 # sign-off at both levels, and the own checks on the ECO's layouts
 # The partition's sign-off runs with nothing else beside it, since its rtl
-# check gave a different result on a loaded machine (run 29). The top's
-# sign-off and the own checks then run side by side under -j. Every own
-# check runs even where a sign-off fails, and make reports every miss. The
-# planted hand-off faults are copies of the written views, so they follow
-# once the views stand.
+# check gave a different result on a loaded machine (run 29). The final
+# netlists follow, because the simulations take their inputs as they stand
+# (run 33 started six of them before the partition's netlist was written).
+# The top's sign-off and the own checks then run side by side under -j.
+# Every own check runs even where a sign-off fails, and make reports every
+# miss. The planted hand-off faults are copies of the written views, so they
+# follow once the views stand.
 signoff:
 	$(MAKE) final-top
 	-$(MAKE) signoff-rate-keep-port
+	$(MAKE) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(ECO_TOP_DEF)
 	@failed=0; \
 	$(MAKE) -k signoff-rate-keep-top-run check-layout-port check-layout-top clocks-port clocks-top flat-top sims formal \
 	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff \
