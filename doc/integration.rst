@@ -327,8 +327,8 @@ level never needs the partition's files.
 
 A view leaves out the paths inside the partition. For timing across the
 hierarchy, read the partition netlist once and its SPEF once for every copy
-(``read_spef -path u_portN``). In run 29 the flat functional slacks were
-+31.6 ps setup (slow) and +8.6 ps hold (fast) against +38.3 ps and +15.7 ps
+(``read_spef -path u_portN``). In run 33 the flat functional slacks were
++31.7 ps setup (slow) and +8.6 ps hold (fast) against +38.3 ps and +15.7 ps
 through the views.
 
 Known misses
@@ -385,7 +385,7 @@ checks them with ``scripts/check_handoff.py``. None of them is committed.
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - as the LEF, one corner a session
      - the top's sign-off timing on the partition views against flat timing
-       (``make flat-top``, run 29: setup +38.3 against +31.6 ps, hold +15.7
+       (``make flat-top``, run 33: setup +38.3 against +31.7 ps, hold +15.7
        against +8.6 ps); the hand-off check: pins equal to the LEF's, the
        corner's voltage, timing arcs, no two corners equal
    * - ``LEVEL.v``

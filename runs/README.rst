@@ -29,7 +29,12 @@ working versions of the scripts of commits b5b013b to 949bb9f, judged by the
 own checks alone: their slacks are the flat readings of ``make flat-top``
 (func25 setup at the slow corner, shift hold at the fast one). Run 29 is of a
 clean checkout of commit 028a15a (``make signoff`` and ``signoff run
---release``, release 1.1), whose top equals that of run 28.
+--release``, release 1.1), whose top equals that of run 28. Runs 30 to 33 are
+of clean checkouts of commits 23c657d, c98ccfb, 7ca4365 and 8fcceb2 (``make
+signoff``, which builds release 1.1's layouts and the ECO of release 1.2);
+runs 31 and 32 were stopped by hand, and run 33, whose sign-off runs are
+``signoff run --release``, is release 1.2. Their layouts are release 1.1's
+with the partition's ECO.
 
 .. list-table::
    :header-rows: 1
@@ -341,6 +346,42 @@ clean checkout of commit 028a15a (``make signoff`` and ``signoff run
      - 0 after the extra passes
      - 0 beyond a stock block's
      - 51,166 cells, 7,052 um2 of own cells, die 169,230 um2; PASS, release PASS
+   * - 30
+     - fhr_port
+     - release 1.1 rebuilt, ECO, whole sign-off from a clean checkout
+     - +123.9 ps
+     - 0
+     - +6.8 ps (shift, fast)
+     - not reported by the incremental route
+     - 0
+     - 36,202 cells (35 added, 4 removed), 6,316 um2; PASS
+   * - 30
+     - fhr_top
+     - release 1.1's layout with the ECO's partition, whole sign-off
+     - +38.3 ps
+     - 0
+     - +15.7 ps (fast, every mode)
+     - 0 after the extra passes
+     - 0 beyond a stock block's
+     - FAIL on its frozen start only; four-state bench on the old rule
+   * - 33
+     - fhr_port
+     - release bars of the ECO from a clean checkout
+     - +123.9 ps
+     - 0
+     - +6.8 ps (shift, fast)
+     - not reported by the incremental route
+     - 0
+     - 36,202 cells, 6,316 um2, die 10,088 um2; frozen and goals met; release PASS
+   * - 33
+     - fhr_top
+     - release bars with the ECO's partition from a clean checkout
+     - +38.3 ps
+     - 0
+     - +15.7 ps (fast, every mode)
+     - 0 after the extra passes
+     - 0 beyond a stock block's
+     - 51,166 cells, die 169,230 um2; frozen and goals met; release PASS
 
 Areas for the die goal
 ----------------------
@@ -391,3 +432,11 @@ Records
    20_clean_signoff
    21_top_signoff
    22_release
+   23_scan_trunk
+   24_lead_bounds
+   25_scan_trim
+   26_response_registers
+   27_flat_mean
+   28_output_margin
+   29_release_1_1
+   30_release_1_2
