@@ -42,8 +42,10 @@ the figures with the rows that run 30 wrote to ``runs/signoff.csv``.
 
 The layouts of release 1.1 that the runs rebuilt equal those of run 29
 byte for byte (``6_final.def`` of the partition and ``5_3_fill.def`` of the
-top were compared), and the ECO's layouts and final netlists of runs 30 and 33 equal each other
-(``6_final.def``, ``5_3_fill.spef`` and ``6_final.v`` of the partition byte for byte, its GDS in every byte but the 228 date records of its library and cells).
+top were compared), and the ECO's layouts and final netlists of runs 30 and 33
+equal each other (``6_final.def``, ``5_3_fill.spef`` and ``6_final.v`` of the
+partition byte for byte, its GDS in every byte but the 228 date records of its
+library and cells).
 
 The change
 ----------
