@@ -159,3 +159,7 @@ picture-rate-keep: $(ECO_PICTURE)
 $(ECO_PICTURE): $(ECO_PORT_DEF) $(PORT_FLOW)/eco_picture.py
 	$(PORT_GDS_PYTHON) $(PORT_FLOW)/eco_picture.py $(ECO_PORT_DEF) $@ 2>&1 | grep "^eco picture"
 	@test -s $@
+
+# Tool-neutral name of the ECO's equivalence proof
+.PHONY: equivalence-rate-keep
+equivalence-rate-keep: eqcheck-rate-keep
