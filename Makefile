@@ -133,7 +133,7 @@ signoff:
 	@failed=0; \
 	$(MAKE) -k signoff-rate-keep-top-run check-layout-port check-layout-top clocks-port clocks-top flat-top sims formal \
 	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff \
-	  reset-rate reset-rate-netlist reset-rate-release eqcheck-rate-keep \
+	  reset-rate reset-rate-netlist reset-rate-release equivalence-rate-keep \
 	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(ECO_TOP_DEF) || failed=1; \
 	$(MAKE) handoff-bad || failed=1; \
 	[ $$failed -eq 0 ] || { echo "signoff: a sign-off or an own check failed, see above"; exit 1; }

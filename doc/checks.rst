@@ -44,7 +44,7 @@ and shift) at the slow and fast corners.
    * - ``make handoff``
      - the hand-off views of both levels against each other
      - 30 s after the views are written
-   * - ``make eqcheck-rate-keep``
+   * - ``make equivalence-rate-keep``
      - the ECO's partition netlist equal to the patched synthesis, and that
        to the patched RTL
      - 2 min

@@ -136,7 +136,7 @@ them as the 35 new nets, the 4 nets of the removed cells, the 14 leaf nets,
 5 nets that lost a pin to a removed cell, and 6 neighbours whose wires the
 detailed router changed while it made room for the new ones. The top's table keeps its ports, netlist, clock tree, placement,
 pins, pin order and outline against release 1.1's layout, with every goal at
-0. The equivalence proof of ``make eqcheck-rate-keep`` found the ECO's
+0. The equivalence proof of ``make equivalence-rate-keep`` found the ECO's
 netlist equal to the patched synthesis register by register, and the patched
 synthesis equal to the patched RTL from both resets; the sign-off's equiv
 and rtl checks compare against the patched netlist and RTL as well.
@@ -429,7 +429,7 @@ writes the netlists before the own checks in ``make signoff``.
      - every target passes; the scan chains of both levels flush
    * - ``make formal``
      - every mutant proof passes, and every planted task fails
-   * - ``make eqcheck-rate-keep``
+   * - ``make equivalence-rate-keep``
      - equivalent in both steps (exit 0)
    * - ``make handoff``, ``handoff-bad``
      - both levels PASS; both planted faults fail
