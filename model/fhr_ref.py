@@ -269,6 +269,87 @@ def release_order(sections, lead_time=16, start=0):
     return sent, late
 
 
+# RATE_SELECT through the resets
+
+CORE_PERIOD_NS = 1.176
+OVERLAP_CLEARS_NS = 3.53
+
+
+def overlap_ns(first, second):
+    """Return how long two reset intervals (start, end) in ns are low together."""
+    return max(0.0, min(first[1], second[1]) - max(first[0], second[0]))
+
+
+def landing(time, core_resets):
+    """Return when a write offered at a time reaches the register.
+
+    The ingest takes no transfer while the core reset is low, so a write
+    offered then waits for the end of that reset.
+    """
+    for start, end in core_resets:
+        if start <= time < end:
+            return end
+    return time
+
+
+def rate_select_allowed(old, core_resets, port_resets, writes=()):
+    """Return the set of values that RATE_SELECT may hold after the resets.
+
+    Resets are intervals (start, end) in ns. Writes are (time, value) pairs,
+    and each one replaces the set of values held when it lands. A core and a port reset low together for at least 3.53 ns clear
+    the register, and a shorter overlap may clear it or not.
+    """
+    events = [(start, "reset", (core, port)) for core in core_resets for port in port_resets
+              if overlap_ns(core, port) > 0.0 for start in [max(core[0], port[0])]]
+    events += [(landing(time, core_resets), "write", value) for time, value in writes]
+    held = {old}
+    for _, kind, detail in sorted(events, key=lambda event: event[0]):
+        if kind == "write":
+            held = {detail}
+        elif overlap_ns(*detail) >= OVERLAP_CLEARS_NS:
+            held = {0}
+        else:
+            held = held | {0}
+    return held
+
+
+def rate_select_cycles(old, core_resets, port_resets, writes=(), phase=0.0, period=CORE_PERIOD_NS):
+    """Return RATE_SELECT after the resets, clocked as the partition clocks it.
+
+    The core reset reaches the register through a reset synchronizer, which
+    asserts at once and releases on the second core_clk edge. The port reset
+    passes a two-stage synchronizer. The register is cleared at an edge where
+    both are seen, and a write lands at the first edge after its time unless
+    the core reset is seen there, in which case it waits, as the ingest does.
+    """
+    def low(intervals, time):
+        return any(start <= time < end for start, end in intervals)
+
+    def low_between(intervals, after, until):
+        return any(start < until and end > after for start, end in intervals)
+
+    times = [end for _, end in list(core_resets) + list(port_resets)] + [time for time, _ in writes]
+    last = max(times, default=0.0) + 4 * period
+    value = old
+    core_stages = [1, 1]
+    port_stages = [1, 1]
+    pending = sorted(writes)
+    edge = phase
+    while edge <= last:
+        if low_between(core_resets, edge - period, edge):
+            core_stages = [0, 0]
+        core_seen = core_stages[1] == 0
+        port_seen = port_stages[1] == 0
+        if core_seen and port_seen:
+            value = 0
+        elif pending and pending[0][0] < edge and not core_seen:
+            value = pending.pop(0)[1]
+        core_stages = [0, 0] if low(core_resets, edge) else [1, core_stages[0]]
+        port_stages = [0 if low(port_resets, edge) else 1, port_stages[0]]
+        edge += period
+    return value
+
+
 # Self-test
 
 def check(label, got, expected):
@@ -384,6 +465,44 @@ def self_test():
     order = release_order([Section(1, 0x10, 0x20, 0xFFFFFF00, 5, "after"), Section(0, 0xFFFFFFF0, 0x20, 0xFFFFFF00, 5, "wrap")],
                           start=0xFFFFFF00)
     results.append(check("windows compare modulo 2^32", order[0], ["wrap", "after"]))
+
+    print("RATE_SELECT and the resets")
+    phases = [CORE_PERIOD_NS * k / 16 for k in range(16)]
+
+    def outcomes(old, core, port, writes=()):
+        return {rate_select_cycles(old, core, port, writes, phase) for phase in phases}
+
+    cases = [
+        ("port reset alone keeps 10G", 1, [], [(100.0, 150.0)], (), {1}),
+        ("core reset alone keeps 10G", 1, [(100.0, 150.0)], [], (), {1}),
+        ("both together for 50 ns clear it", 1, [(100.0, 160.0)], [(105.0, 155.0)], (), {0}),
+        ("staggered, core first, 0.6 ns apart", 1, [(100.0, 150.0)], [(150.6, 200.6)], (), {1}),
+        ("staggered, ports first, 4 ns apart", 1, [(154.0, 204.0)], [(100.0, 150.0)], (), {1}),
+        ("overlap of exactly 3.53 ns clears it", 1, [(146.47, 196.47)], [(100.0, 150.0)], (), {0}),
+        ("write of 1 during a port reset alone is kept", 0, [], [(100.0, 600.0)], ((300.0, 1),), {1}),
+        ("write of 0 during a port reset alone is kept", 1, [], [(100.0, 600.0)], ((300.0, 0),), {0}),
+        ("write after both resets, core released first", 0, [(100.0, 150.0)], [(100.0, 153.0)], ((153.1, 1),),
+         {1}),
+        ("write after both resets, port released first", 0, [(100.0, 153.0)], [(100.0, 150.0)], ((153.1, 1),),
+         {1}),
+    ]
+    for label, old_value, core, port, writes, expected in cases:
+        results.append(check(label + ", every phase", outcomes(old_value, core, port, writes), expected))
+        results.append(check(label + ", within the rule", outcomes(old_value, core, port, writes) <=
+                             rate_select_allowed(old_value, core, port, writes), True))
+    results.append(check("a write offered during a core reset lands after it",
+                         outcomes(0, [(100.0, 150.0)], [], ((120.0, 1),)), {1}))
+
+    short = [outcomes(1, core, port) for overlap in (0.4, 1.3, 2.5, 3.4)
+             for core, port in (([(150.0 - overlap, 200.0 - overlap)], [(100.0, 150.0)]),
+                                ([(100.0, 150.0)], [(150.0 - overlap, 200.0 - overlap)]))]
+    results.append(check("overlaps under 3.53 ns keep 1 or clear it", all(held <= {0, 1} for held in short), True))
+    results.append(check("a 0.4 ns overlap, core first, clears it at some phases and not at others", short[1],
+                         {0, 1}))
+    results.append(check("the rule allows both after a 2.5 ns overlap",
+                         rate_select_allowed(1, [(147.5, 197.5)], [(100.0, 150.0)]), {0, 1}))
+    results.append(check("the rule keeps a staggered pair",
+                         rate_select_allowed(1, [(150.6, 200.6)], [(100.0, 150.0)]), {1}))
 
     passed = sum(results)
     failed = len(results) - passed

@@ -262,6 +262,10 @@ package fhr_scoreboard_pkg;
       foreach (pending[port][k]) begin
         if (pending[port][k].outcome != OUTCOME_NONE) pending[port][k].outcome = OUTCOME_MAYBE;
       end
+    endfunction
+
+    // RATE_SELECT returns to 25G only when the core and port resets are low together
+    function void resets_together(int port);
       config_value[port].rate = 1'b0;
     endfunction
 

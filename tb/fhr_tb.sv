@@ -199,6 +199,11 @@ module fhr_tb;
       .tready(egress_tready[p])
     );
 
+    // Follow the reset pins for RATE_SELECT
+    always @(negedge port_rst_n[p]) begin
+      if (core_rst_n === 1'b0) board.resets_together(p);
+    end
+
     // Run the port clocks
     initial begin
       port_clk_25[p] = 1'b0;
@@ -216,6 +221,12 @@ module fhr_tb;
       wait (clocks_started);
       #(phase_10[p]);
       forever #(3.2) port_clk_10[p] = ~port_clk_10[p];
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    for (int p = 0; p < 8; p++) begin
+      if (port_rst_n[p] === 1'b0) board.resets_together(p);
     end
   end
 
@@ -1793,7 +1804,7 @@ module fhr_tb;
     #(100.0);
     check_clock_rates(rate);
 
-    $display("[%t] every port at 10G, then reset back to 25G", $realtime);
+    $display("[%t] every port at 10G, then a reset of each domain alone and of both together", $realtime);
     for (int p = 0; p < 8; p++) begin
       rate[p] = 1'b1;
       cfg_write(port_register(p, 'h00), 32'h1);
@@ -1801,8 +1812,9 @@ module fhr_tb;
     cfg_sync();
     #(100.0);
     check_clock_rates(rate);
-    // Reset every port for 200 ns, in line, because a reset forked from this
-    // loop was never released in the simulator
+
+    // Reset every port alone, in line, because a reset forked from this loop
+    // was never released in the simulator
     for (int p = 0; p < 8; p++) begin
       port_rst_n[p] = 1'b0;
       board.port_state[p] = STATE_UNSURE;
@@ -1810,23 +1822,64 @@ module fhr_tb;
     end
 
     // Allow three slow edges after the reset is asserted, then the clock must stay stopped.
-    #(40.0);
     for (int p = 0; p < 8; p++) edges[p] = board.egress_edges[p];
+    #(40.0);
+    for (int p = 0; p < 8; p++) begin
+      if (board.egress_edges[p] - edges[p] > 3)
+        board.fail($sformatf("egress%0d_clk gave %0d edges in the first 40 ns of a port reset at 10G, expected at most 3",
+                             p, board.egress_edges[p] - edges[p]));
+      edges[p] = board.egress_edges[p];
+    end
     #(150.0);
     for (int p = 0; p < 8; p++) begin
       if (board.egress_edges[p] != edges[p])
         board.fail($sformatf("egress%0d_clk ran %0d cycles in a port reset at 10G", p, board.egress_edges[p] - edges[p]));
-      rate[p] = 1'b0;
     end
-    #(10.0);
+
+    // Write ports 0 to 3 back to 25G while their resets are held
+    for (int p = 0; p < 4; p++) begin
+      rate[p] = 1'b0;
+      cfg_write(port_register(p, 'h00), 32'h0);
+    end
+    cfg_sync();
     for (int p = 0; p < 8; p++) port_rst_n[p] = 1'b1;
     #(150.0);
     for (int p = 0; p < 8; p++) board.port_state[p] = STATE_RUNNING;
     #(50.0);
-    for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h00), 32'h0);
+    for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h00), 32'(rate[p]));
 
-    // Check that every clock restarts at 25G after the reset
+    // Ports 4 to 7 restart at 10G with no write, and ports 0 to 3 at 25G
     #(100.0);
+    check_clock_rates(rate);
+
+    $display("[%t] core reset alone with ports 4 to 7 at 10G", $realtime);
+    @(negedge core_clk);
+    begin_core_reset();
+    #(60.0);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    cfg_sync();
+    configure_all(8'hFF, 2, 4'd9);
+    for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h00), 32'(rate[p]));
+    check_clock_rates(rate);
+
+    $display("[%t] core and port resets together, every port back to 25G", $realtime);
+    @(negedge core_clk);
+    begin_core_reset();
+    for (int p = 0; p < 8; p++) begin
+      port_rst_n[p] = 1'b0;
+      board.port_state[p] = STATE_UNSURE;
+      board.port_reset(p);
+      rate[p] = 1'b0;
+    end
+    #(60.0);
+    core_rst_n = 1'b1;
+    for (int p = 0; p < 8; p++) port_rst_n[p] = 1'b1;
+    #(150.0);
+    for (int p = 0; p < 8; p++) board.port_state[p] = STATE_RUNNING;
+    cfg_sync();
+    configure_all(8'hFF, 2, 4'd9);
+    for (int p = 0; p < 8; p++) cfg_read_expect(port_register(p, 'h00), 32'h0);
     check_clock_rates(rate);
     drain();
     for (int p = 0; p < 8; p++) begin

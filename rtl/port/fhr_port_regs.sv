@@ -135,9 +135,10 @@ module fhr_port_regs (
     end
   end
 
-  // rate select, cleared only by the port reset
+  // Rate select keeps its value through a port reset alone and a core reset
+  // alone, and returns to 25G only in a cycle in which both are seen
   always_ff @(posedge clk) begin
-    if (!port_rst_core_n) begin
+    if (!port_rst_core_n && !rst_n) begin
       rate_select <= 1'b0;
     end else if (write_enable && request_addr == OFFSET_RATE_SELECT) begin
       rate_select <= request_data[0];

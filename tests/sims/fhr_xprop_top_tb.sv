@@ -313,7 +313,7 @@ module fhr_xprop_top_tb;
     pulse_resets(0, 0, 1);
     $display("xprop: %0.3f ns port resets released at 10G", $realtime);
     hold_check("after port reset from 10G", PORT_10_PERIOD);
-    expect_rates(PORT_25_PERIOD);
+    expect_rates(PORT_10_PERIOD);
 
     // Report
     checking = 1'b0;
