@@ -6,6 +6,10 @@ SHELL := /bin/bash
 BUILD ?= build
 CHECK_THREADS ?= 4
 
+# The layout is built, repaired and checked at the 1 GHz grade, whose mode
+# files end in _1ghz. The same layout is signed off at 850 MHz as well.
+export GRADE_SUFFIX := _1ghz
+
 include tb/bench.mk
 include model/model.mk
 include tools/port.mk
@@ -16,19 +20,6 @@ include tools/top_route.mk
 include tools/units.mk
 include flow/fhr_top/final.mk
 
-# Release 1.2 is release 1.1 with the RATE_SELECT change of eco/rate_keep.patch
-# applied as an ECO. The patch changes a copy of the sources under the build,
-# and rtl/ stays release 1.1's.
-ECO_PATCH := eco/rate_keep.patch
-ECO_BUILD := $(BUILD)/rate_keep
-ECO_SRC := $(ECO_BUILD)/src
-ECO_STAMP := $(ECO_SRC)/patched.txt
-ECO_RTL_SUM := $(ECO_SRC)/rtl.sha256
-ECO_FILES := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH))
-ECO_PORT_DESIGN := $(ECO_SRC)/designs/fhr_port.json
-ECO_TOP_DESIGN := $(ECO_SRC)/designs/fhr_top.json
-eco_files = $(foreach file,$(1),$(if $(filter $(file),$(ECO_FILES)),$(ECO_SRC)/$(file),$(file)))
-include tools/rate_keep.mk
 
 include tools/checks.mk
 include tools/handoff.mk
@@ -36,7 +27,8 @@ include tools/sims.mk
 include tools/activity.mk
 include formal/formal.mk
 
-.PHONY: help ci lock reference-model function-top function-port coverage signoff signoff-port signoff-top handoff handoff-bad
+.PHONY: help ci lock reference-model function-top function-port function-1ghz-top function-1ghz-port coverage
+.PHONY: signoff signoff-port signoff-top signoff-1ghz-port signoff-1ghz-top signoff-top-run signoff-1ghz-top-run handoff handoff-bad
 
 help:
 	@echo "make ci          the landing checks"
@@ -46,8 +38,8 @@ help:
 	@echo "make place-top   the top through detailed placement"
 	@echo "make final-port  the routed partition as DEF and GDS"
 	@echo "make final-top   the routed top as DEF and GDS"
-	@echo "make signoff     both levels of release 1.1 to GDS, the release 1.2 ECO, sign-off of each"
-	@echo "                 level of the ECO, the own checks and simulations"
+	@echo "make signoff     both levels to GDS at 1 GHz, sign-off of each level at 1 GHz and 850 MHz,"
+	@echo "                 the own checks and simulations"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make activity    the workload's SAIF on the final netlists and its power"
 
@@ -56,85 +48,71 @@ lock:
 	signoff lock
 
 # Check the reference model against its own cases
-reference-model: $(ECO_STAMP)
-	python3 $(call eco_files,model/fhr_ref.py) --self-test
+reference-model:
+	python3 model/fhr_ref.py --self-test
 
 # Run the design, bench and mutant checks of the top
 function-top:
 	signoff run signoff/fhr_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_function_top -j $(CHECK_THREADS)
 
+function-1ghz-top:
+	signoff run signoff/fhr_top_1ghz.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_function_1ghz_top \
+	  -j $(CHECK_THREADS)
+
 # Run the design and bench checks of the partition
 function-port:
 	signoff run signoff/fhr_port.toml --only lock,design,bench --out $(BUILD)/signoff_function_port -j $(CHECK_THREADS)
 
-# Line and branch coverage of both levels
-coverage: $(ECO_STAMP)
-	signoff run signoff/fhr_port_rate_keep.toml --only coverage --out $(BUILD)/signoff_coverage_port -j $(CHECK_THREADS)
-	signoff run signoff/fhr_top_rate_keep.toml --only coverage --out $(BUILD)/signoff_coverage_top -j $(CHECK_THREADS)
-
-# Patched copy of the sources that the ECO changes
-# A file of the copy is written only when its content changes, and the
-# patched RTL has a sum of its own, so that a change of the bench alone
-# leaves the ECO's layout as it is.
-$(ECO_STAMP): $(ECO_PATCH) $(wildcard $(ECO_FILES)) designs/fhr_port.json designs/fhr_top.json scripts/patched_copy.py
-	python3 scripts/patched_copy.py --patch $(ECO_PATCH) --copy $(ECO_SRC) --designs designs/fhr_port.json designs/fhr_top.json
-	@echo "$(ECO_PATCH) applied to $(ECO_FILES)" > $@
-
-$(ECO_RTL_SUM): $(ECO_STAMP)
-	@test -s $@
-
-.PHONY: rate-keep-source function-rate-keep-top function-rate-keep-port signoff-rate-keep-port signoff-rate-keep-top \
-  signoff-rate-keep-top-run
-
-rate-keep-source: $(ECO_STAMP)
-
-# Design, bench and mutant checks of the patched design
-function-rate-keep-top: $(ECO_STAMP)
-	signoff run signoff/fhr_top_rate_keep.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_function_rate_keep_top \
+function-1ghz-port:
+	signoff run signoff/fhr_port_1ghz.toml --only lock,design,bench --out $(BUILD)/signoff_function_1ghz_port \
 	  -j $(CHECK_THREADS)
 
-function-rate-keep-port: $(ECO_STAMP)
-	signoff run signoff/fhr_port_rate_keep.toml --only lock,design,bench --out $(BUILD)/signoff_function_rate_keep_port \
-	  -j $(CHECK_THREADS)
+# Line and branch coverage of both levels at 1 GHz
+coverage:
+	signoff run signoff/fhr_port_1ghz.toml --only coverage --out $(BUILD)/signoff_coverage_port -j $(CHECK_THREADS)
+	signoff run signoff/fhr_top_1ghz.toml --only coverage --out $(BUILD)/signoff_coverage_top -j $(CHECK_THREADS)
 
-# Whole sign-off of each level of the ECO, the partition first
-signoff-rate-keep-port: $(ECO_PORT_GDS) $(ECO_PORT_SYNTH) $(ECO_STAMP)
-	signoff run signoff/fhr_port_rate_keep.toml --out $(BUILD)/signoff/fhr_port_rate_keep -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
+# Whole sign-off of each level and grade, the partition first
+# The partition's sign-off runs with nothing beside it, since its rtl check
+# gave a different result on a loaded machine (run 29). Give
+# SIGNOFF_ARGS=--record after a change that moves the recorded figures.
+signoff-1ghz-port: $(PORT_FINAL_GDS)
+	signoff run signoff/fhr_port_1ghz.toml --out $(BUILD)/signoff/fhr_port_1ghz -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
 
-signoff-rate-keep-top: signoff-rate-keep-port
-	$(MAKE) signoff-rate-keep-top-run
-
-# The top alone, once the partition's run stands
-signoff-rate-keep-top-run: $(ECO_TOP_GDS) $(ECO_TOP_START) $(ECO_TOP_SYNTH) $(ECO_PORT_LIB)
-	signoff run signoff/fhr_top_rate_keep.toml --out $(BUILD)/signoff/fhr_top_rate_keep -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
-
-# Whole sign-off of each level, the partition first
-# Give SIGNOFF_ARGS=--record after a change that moves the recorded figures.
 signoff-port: $(PORT_FINAL_GDS)
 	signoff run signoff/fhr_port.toml --out $(BUILD)/signoff/fhr_port -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
 
+signoff-1ghz-top: $(TOP_FINAL_GDS) signoff-1ghz-port
+	$(MAKE) signoff-1ghz-top-run
+
 signoff-top: $(TOP_FINAL_GDS) signoff-port
+	$(MAKE) signoff-top-run
+
+# The top alone, once the partition's run of the same grade stands
+signoff-1ghz-top-run: $(TOP_FINAL_GDS)
+	signoff run signoff/fhr_top_1ghz.toml --out $(BUILD)/signoff/fhr_top_1ghz -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
+
+signoff-top-run: $(TOP_FINAL_GDS)
 	signoff run signoff/fhr_top.toml --out $(BUILD)/signoff/fhr_top -j $(CHECK_THREADS) $(SIGNOFF_ARGS)
 
-# Everything from the RTL to both layouts of release 1.1, the ECO and its
-# sign-off at both levels, and the own checks on the ECO's layouts
-# The partition's sign-off runs with nothing else beside it, since its rtl
-# check gave a different result on a loaded machine (run 29). The final
-# netlists follow, because the simulations take their inputs as they stand
-# (run 33 started six of them before the partition's netlist was written).
-# The top's sign-off and the own checks then run side by side under -j.
+# Everything from the RTL to both layouts, the sign-off of each level at
+# both grades, and the own checks on the final layouts
+# The partition's two sign-off runs go first, one at a time, and the final
+# netlists next, because the simulations take their inputs as they stand.
+# The top's sign-off runs and the own checks then run side by side under -j.
 # Every own check runs even where a sign-off fails, and make reports every
 # miss. The planted hand-off faults are copies of the written views, so they
 # follow once the views stand.
 signoff:
 	$(MAKE) final-top
-	-$(MAKE) signoff-rate-keep-port
-	$(MAKE) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(ECO_TOP_DEF)
+	-$(MAKE) signoff-1ghz-port
+	-$(MAKE) signoff-port
+	$(MAKE) $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)
 	@failed=0; \
-	$(MAKE) -k signoff-rate-keep-top-run check-layout-port check-layout-top clocks-port clocks-top flat-top sims formal \
-	  check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff \
-	  reset-rate reset-rate-netlist reset-rate-release equivalence-rate-keep \
-	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(ECO_TOP_DEF) || failed=1; \
+	$(MAKE) -k signoff-1ghz-top-run signoff-top-run check-layout-port check-layout-top clocks-port clocks-top flat-top \
+	  sims formal check-layout-port-bad check-layout-top-bad clocks-port-bad clocks-top-bad flat-top-bad sims-bad handoff \
+	  reset-rate reset-rate-netlist reset-rate-bad-clear \
+	  SIMS_PORT_NETLIST=$(CHECK_PORT_NETLIST) SIMS_TOP_DEF=$(TOP_FINAL_DEF) || failed=1; \
 	$(MAKE) handoff-bad || failed=1; \
 	[ $$failed -eq 0 ] || { echo "signoff: a sign-off or an own check failed, see above"; exit 1; }
 
@@ -202,7 +180,7 @@ handoff-bad:
 	@echo "handoff-bad: both planted faults failed"
 
 # The landing checks, three at a time
-CI_CHECKS := function-rate-keep-top function-rate-keep-port coverage gate-port gate-port-bad check-floorplan check-floorplan-bad \
+CI_CHECKS := function-1ghz-top function-1ghz-port coverage gate-port gate-port-bad check-floorplan check-floorplan-bad \
   equivalence-port early-port early-top-synth
 
 ci:

@@ -99,7 +99,7 @@
   "flow": {
     "config": "flow/fhr_port/settings.tcl",
     "sdc": [
-      "constraints/fhr_port/func25.sdc"
+      "constraints/fhr_port/func25_1ghz.sdc"
     ]
   },
   "goal": {

@@ -227,7 +227,7 @@
   "flow": {
     "config": "tools/top.mk",
     "sdc": [
-      "constraints/fhr_top/func25.sdc"
+      "constraints/fhr_top/func25_1ghz.sdc"
     ]
   },
   "goal": {

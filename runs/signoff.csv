@@ -13,20 +13,6 @@ fhr_port,setup_slack_ns,0.124216
 fhr_port,synth_cells,28382
 fhr_port,timed_endpoints,61971
 fhr_port,wire_length_um,207283
-fhr_port_rate_keep,bench_egress_gbps,199.22
-fhr_port_rate_keep,cell_area_um2,6316.42
-fhr_port_rate_keep,core_area_um2,9649.98
-fhr_port_rate_keep,die_area_um2,10087.8
-fhr_port_rate_keep,excepted_endpoints,1026
-fhr_port_rate_keep,exceptions,14
-fhr_port_rate_keep,hold_slack_ns,0.006799
-fhr_port_rate_keep,max_delays_ns,1.176
-fhr_port_rate_keep,period_ns,1.176
-fhr_port_rate_keep,power_mw,5.82683
-fhr_port_rate_keep,setup_slack_ns,0.123859
-fhr_port_rate_keep,synth_cells,28365
-fhr_port_rate_keep,timed_endpoints,61971
-fhr_port_rate_keep,wire_length_um,207499
 fhr_top,bench_egress_gbps,199.22
 fhr_top,cell_area_um2,7051.65
 fhr_top,core_area_um2,167157
@@ -41,17 +27,3 @@ fhr_top,setup_slack_ns,0.038306
 fhr_top,synth_cells,25889
 fhr_top,timed_endpoints,86833
 fhr_top,wire_length_um,1.34485e+06
-fhr_top_rate_keep,bench_egress_gbps,199.22
-fhr_top_rate_keep,cell_area_um2,7051.65
-fhr_top_rate_keep,core_area_um2,167157
-fhr_top_rate_keep,die_area_um2,169230
-fhr_top_rate_keep,excepted_endpoints,552
-fhr_top_rate_keep,exceptions,15
-fhr_top_rate_keep,hold_slack_ns,0.01574
-fhr_top_rate_keep,max_delays_ns,1.176
-fhr_top_rate_keep,period_ns,1.176
-fhr_top_rate_keep,power_mw,157.645
-fhr_top_rate_keep,setup_slack_ns,0.038306
-fhr_top_rate_keep,synth_cells,25889
-fhr_top_rate_keep,timed_endpoints,86833
-fhr_top_rate_keep,wire_length_um,1.34485e+06

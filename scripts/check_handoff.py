@@ -10,6 +10,8 @@ import sys
 
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func25", "func10", "shift")
+# Each mode is written for both grades, with core_clk's period in ps
+GRADES = {"": 1176.0, "_1ghz": 1000.0}
 CORNER_VOLTS = {"slow": 0.63, "typical": 0.7, "fast": 0.77}
 SIZE_TOLERANCE_UM = 0.001
 
@@ -165,27 +167,35 @@ def check_spef(views, signals):
         views.note(f"{name}: {nets} nets")
 
 
-# SDC: one file a mode, with the level's clocks and port budgets
+# SDC: one file a mode and grade, with the level's clocks and port budgets
 def check_sdc(views):
-    texts = {}
-    for mode in MODES:
-        name = f"{views.level}_{mode}.sdc"
-        text = read_text(views, name)
-        if text is None:
-            continue
-        texts[mode] = text
-        if not re.search(rf"^current_design\s+{views.level}\b", text, re.M):
-            views.fault(f"{name} is not written for {views.level}")
-        if "core_clk" not in " ".join(re.findall(r"^create_clock.*$", text, re.M)):
-            views.fault(f"{name} has no core_clk")
-        if re.search(r"\bat_mean_arrival\b|^\s*source\s", text, re.M):
-            views.fault(f"{name} still calls a procedure or sources a file")
-        delays = len(re.findall(r"^set_(input|output)_delay\b", text, re.M))
-        if delays == 0:
-            views.fault(f"{name} has no port budgets")
-        views.note(f"{name}: {delays} port delays")
-    if "shift" in texts and "func25" in texts and texts["shift"] == texts["func25"]:
-        views.fault("shift and func25 constraints are equal")
+    for suffix, period in GRADES.items():
+        texts = {}
+        for mode in MODES:
+            name = f"{views.level}_{mode}{suffix}.sdc"
+            text = read_text(views, name)
+            if text is None:
+                continue
+            texts[mode] = text
+            if not re.search(rf"^current_design\s+{views.level}\b", text, re.M):
+                views.fault(f"{name} is not written for {views.level}")
+            clocks = re.findall(r"^create_clock\s.*-name\s+core_clk\s.*$", text, re.M)
+            if not clocks:
+                views.fault(f"{name} has no core_clk")
+            else:
+                found = re.search(r"-period\s+([0-9.]+)", clocks[0])
+                if not found:
+                    views.fault(f"{name}: core_clk has no period")
+                elif abs(float(found.group(1)) - period) > 0.05:
+                    views.fault(f"{name}: core_clk period {found.group(1)} ps, the grade's is {period:.1f}")
+            if re.search(r"\bat_mean_arrival\b|^\s*source\s", text, re.M):
+                views.fault(f"{name} still calls a procedure or sources a file")
+            delays = len(re.findall(r"^set_(input|output)_delay\b", text, re.M))
+            if delays == 0:
+                views.fault(f"{name} has no port budgets")
+            views.note(f"{name}: {delays} port delays")
+        if "shift" in texts and "func25" in texts and texts["shift"] == texts["func25"]:
+            views.fault(f"shift{suffix} and func25{suffix} constraints are equal")
 
 
 # GDS: one top cell of the level's name on the LEF's outline

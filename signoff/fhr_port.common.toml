@@ -1,21 +1,4 @@
-# fhr_port modes, crossings and port budgets, shared by every configuration of the partition
-
-include = "signoff/fhr_port.limits.toml"
-
-# Every port at 25G
-[[mode]]
-name = "func25"
-sdc = ["constraints/fhr_port/func25.sdc"]
-
-# Every port at 10G
-[[mode]]
-name = "func10"
-sdc = ["constraints/fhr_port/func10.sdc"]
-
-# Scan shift on scan_clk
-[[mode]]
-name = "shift"
-sdc = ["constraints/fhr_port/shift.sdc"]
+# fhr_port crossings and port budgets, shared by every configuration of the partition
 
 [[inserted]]
 hold = { scan_en = 0 }

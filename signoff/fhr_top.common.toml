@@ -1,6 +1,4 @@
-# fhr_top modes, macros, crossings and port budgets, shared by every configuration of the top
-
-include = "signoff/fhr_top.limits.toml"
+# fhr_top macros, crossings and port budgets, shared by every configuration of the top
 
 # Board drive and load of every port, clocks included
 [[timing.port]]
@@ -14,18 +12,6 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-
-[[mode]]
-name = "func25"
-sdc = ["constraints/fhr_top/func25.sdc"]
-
-[[mode]]
-name = "func10"
-sdc = ["constraints/fhr_top/func10.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fhr_top/shift.sdc"]
 
 # The kit's model ORs each write into the old word, so the project's own
 # model with plain overwrite stands in for it.

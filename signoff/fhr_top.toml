@@ -1,7 +1,19 @@
-# fhr_top sign-off
+# fhr_top at 850 MHz, on the layout built at the 1 GHz grade
 
-include = "signoff/fhr_top.common.toml"
+include = ["signoff/fhr_top.limits.toml", "signoff/fhr_top.common.toml"]
 design = "designs/fhr_top.json"
+
+[[mode]]
+name = "func25"
+sdc = ["constraints/fhr_top/func25.sdc"]
+
+[[mode]]
+name = "func10"
+sdc = ["constraints/fhr_top/func10.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhr_top/shift.sdc"]
 
 [files]
 synth = "build/fhr_top/synth/synth.v"
@@ -14,3 +26,4 @@ name = "fhr_port"
 lef = "build/fhr_top/views/fhr_port.lef"
 gds = "build/fhr_port/6_final.gds"
 lib = { slow = "build/fhr_top/views/fhr_port_slow.lib", typical = "build/fhr_top/views/fhr_port_typical.lib", fast = "build/fhr_top/views/fhr_port_fast.lib" }
+report = "build/signoff/fhr_port/report.json"

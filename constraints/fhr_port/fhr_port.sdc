@@ -1,7 +1,24 @@
 # fhr_port constraints
 
+# Grade
+# The mode file sets grade to 850 (core_clk at 850 MHz) or 1ghz (the 1 GHz
+# speed grade), and mode to func25, func10 or shift. Only the core period and
+# its setup uncertainty, 3% of the period, follow the grade.
+switch $grade {
+  850 {
+    set core_period 1176.0
+    set core_setup_uncertainty 35.3
+  }
+  1ghz {
+    set core_period 1000.0
+    set core_setup_uncertainty 30.0
+  }
+  default {
+    error "fhr_port.sdc: unknown grade $grade"
+  }
+}
+
 # Mode
-set core_period 1176.0
 set scan_period 10000.0
 switch $mode {
   func25 {
@@ -67,7 +84,7 @@ create_generated_clock -name $egress_clock -source [get_pins u_port_clock_mux.u_
   -master_clock $port_clock -divide_by 1 [get_ports egress_clk]
 
 # Uncertainty: 3% of each period for setup, rounded up to 0.1 ps, and 8 ps for hold
-set setup_uncertainty [dict create core_clk 35.3 port_clk_25 76.8 port_clk_10 192.0 scan_clk 300.0]
+set setup_uncertainty [dict create core_clk $core_setup_uncertainty port_clk_25 76.8 port_clk_10 192.0 scan_clk 300.0]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   foreach {root value} $setup_uncertainty {

@@ -1,13 +1,29 @@
 # fhr_top constraints
 
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. The mode
-# file sets fhr_mode to func25, func10 or shift before it sources this file.
+# file sets fhr_mode to func25, func10 or shift, and fhr_grade to 850 (core_clk
+# at 850 MHz) or 1ghz (the 1 GHz speed grade), before it sources this file.
+# Only the core period and its setup uncertainty, 3% of the period, follow the
+# grade.
+switch $fhr_grade {
+  850 {
+    set core_period 1176
+    set core_setup_uncertainty 35.3
+  }
+  1ghz {
+    set core_period 1000
+    set core_setup_uncertainty 30.0
+  }
+  default {
+    error "fhr_top.sdc: unknown grade $fhr_grade"
+  }
+}
 
 set port_count 8
 
 # Core clock
-create_clock -name core_clk -period 1176 [get_ports core_clk]
-set_clock_uncertainty -setup 35.3 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 
 # Timing reference clock
 create_clock -name time_clk -period 8138 [get_ports time_clk]
@@ -125,10 +141,10 @@ if {$fhr_mode eq "shift"} {
   # the scan ports only need their wires bounded, with no hold check.
   set scan_inputs [get_ports {scan_in[*]}]
   set scan_outputs [get_ports {scan_out[*]}]
-  set_max_delay -ignore_clock_latency 1176 -from $scan_inputs
+  set_max_delay -ignore_clock_latency $core_period -from $scan_inputs
   set_false_path -hold -from $scan_inputs
   # The chain outputs are idle in the same way.
-  set_max_delay -ignore_clock_latency 1176 -to $scan_outputs
+  set_max_delay -ignore_clock_latency $core_period -to $scan_outputs
   set_false_path -hold -to $scan_outputs
 }
 
@@ -137,16 +153,16 @@ set resets [get_ports {core_rst_n time_rst_n port_rst_n_*}]
 # Each reset is asserted asynchronously and released through a synchronizer
 # in every domain that it reaches, so its wire only needs to arrive within a
 # core period and has no hold check.
-set_max_delay -ignore_clock_latency 1176 -from $resets
+set_max_delay -ignore_clock_latency $core_period -from $resets
 set_false_path -hold -from $resets
 
 # Time to core crossing
 # The tick count crosses as a Gray code and the offset by a handshake, so the
 # bits must arrive within one core period of each other and hold is not checked.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks time_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks time_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks time_clk] -to [get_clocks core_clk]
 # The offset handshake returns its acknowledge through a synchronizer.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks time_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks time_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks time_clk]
 
 # On-chip variation

@@ -1,4 +1,5 @@
-# fhr_top func25 mode
+# fhr_top func25 mode, 850 MHz grade
 
 set fhr_mode func25
+set fhr_grade 850
 source constraints/fhr_top/fhr_top.sdc

@@ -11,7 +11,7 @@ if {$level eq "top"} {
 } else {
   source [file join [file dirname [info script]] .. fhr_port settings.tcl]
   set_thread_count $::env(THREADS)
-  set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/fhr_port/$mode.sdc"}]
+  set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/fhr_port/$mode$::env(GRADE_SUFFIX).sdc"}]
 
   # Check the inputs
   foreach input [list $::env(PORT_DEF) $::env(PORT_SPEF) $sdc_file] {

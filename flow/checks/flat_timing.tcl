@@ -34,7 +34,7 @@ if {$step eq "netlist"} {
 # Check the inputs
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/fhr_top/$mode.sdc"}]
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/fhr_top/$mode$::env(GRADE_SUFFIX).sdc"}]
 foreach input [list $::env(TOP_NETLIST) $::env(PORT_NETLIST) $::env(TOP_SPEF) $::env(PORT_SPEF) $sdc_file] {
   if {![file readable $input]} {
     error "flat: cannot read $input"
@@ -89,8 +89,8 @@ set_propagated_clock [all_clocks]
 # The top's constraints see a partition through its timing view, which holds
 # the partition's own exceptions. Flat, each copy needs them again, as the
 # partition's constraints give them: the rate mux arc of the unused rate,
-# and the crossings bounded to one core period with no hold check.
-set crossing_bound 1176.0
+# and the crossings bounded to one core period of the grade with no hold check.
+set crossing_bound [get_property [get_clocks core_clk] period]
 foreach copy $copies {
   switch $mode {
     func25 {

@@ -28,7 +28,7 @@ foreach corner {slow fast} process {SS FF} {
 }
 
 read_def $build/3_3_place.def
-set sdc_file constraints/fhr_top/func25.sdc
+set sdc_file constraints/fhr_top/func25$::env(GRADE_SUFFIX).sdc
 read_sdc $sdc_file
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}

@@ -43,7 +43,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 read_spef -corner slow $build/5_3_fill.spef
 read_spef -corner fast $build/5_3_fill.spef
 set ::clock_tree_built 1
-read_sdc constraints/fhr_top/shift.sdc
+read_sdc constraints/fhr_top/shift$::env(GRADE_SUFFIX).sdc
 set_propagated_clock [all_clocks]
 puts [format "eco: shift hold before %.1f ps, %.1f ps in all" [worst_slack -min] [total_negative_slack -min]]
 

@@ -5,7 +5,7 @@ source flow/fhr_top/setup.tcl
 # Read the netlist and the main mode
 read_verilog $build/synth/synth.v
 link_design fhr_top
-read_sdc constraints/fhr_top/$mode.sdc
+read_sdc constraints/fhr_top/$mode$::env(GRADE_SUFFIX).sdc
 source $platform/setRC.tcl
 
 # Find the partitions and the ring SRAMs

@@ -19,7 +19,7 @@ lassign [scan_swap_flops $block scan_en {\.stage\\?\[[0-9]+} $scan_roots] swappe
 puts "place: $swapped flops swapped for scan flops, [llength $left_plain] left plain"
 
 # Read the main mode once the scan flops stand under their final names
-read_sdc constraints/fhr_top/$mode.sdc
+read_sdc constraints/fhr_top/$mode$::env(GRADE_SUFFIX).sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 

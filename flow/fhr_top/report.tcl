@@ -5,7 +5,7 @@ source flow/fhr_top/setup.tcl
 # Read the placed layout and one mode
 set layout [expr {[info exists ::env(TOP_DEF)] ? $::env(TOP_DEF) : "$build/3_3_place.def"}]
 read_def $layout
-read_sdc constraints/fhr_top/$mode.sdc
+read_sdc constraints/fhr_top/$mode$::env(GRADE_SUFFIX).sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement

@@ -40,7 +40,7 @@ if {$step eq "timing"} {
   read_def $build/5_4_eco.def
   read_spef $build/5_4_eco.spef
   set ::clock_tree_built 1
-  read_sdc constraints/fhr_top/$mode.sdc
+  read_sdc constraints/fhr_top/$mode$::env(GRADE_SUFFIX).sdc
   set_propagated_clock [all_clocks]
 
   set report $build/reports/route_${mode}_$corner
@@ -91,7 +91,7 @@ read_def $build/4_3_shift.def
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_sdc constraints/fhr_top/func25.sdc
+read_sdc constraints/fhr_top/func25$::env(GRADE_SUFFIX).sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # The hold cells take the place of chains of small buffers in hold repair.

@@ -40,7 +40,7 @@ set_wire_rc -clock -layer M5
 # between them become paths of one clock, which the functional repair never
 # saw.
 set ::clock_tree_built 1
-read_sdc constraints/fhr_top/shift.sdc
+read_sdc constraints/fhr_top/shift$::env(GRADE_SUFFIX).sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min

@@ -1,7 +1,7 @@
 # Workload power of fhr_top
 
 set_thread_count $::env(THREADS)
-set sdc_file constraints/fhr_top/func25.sdc
+set sdc_file constraints/fhr_top/func25$::env(GRADE_SUFFIX).sdc
 set saif_file $::env(SAIF)
 set saif_scope $::env(SAIF_SCOPE)
 set report_file $::env(POWER_REPORT)
