@@ -21,7 +21,7 @@ ACTIVITY_CELLS := $(ACTIVITY_BUILD)/cells
 ACTIVITY_MIN_SHARE := 95
 
 # The bench as sign-off builds it, without the checks bound into the design
-ACTIVITY_BENCH := $(call eco_files,$(filter-out tb/fhr_bound_checks.sv,$(BENCH_TB)))
+ACTIVITY_BENCH := $(filter-out tb/fhr_bound_checks.sv,$(BENCH_TB))
 
 # Cell models for the activity
 # Poppy writes no activity inside a module marked `celldefine or holding a
@@ -56,7 +56,7 @@ done
 endef
 
 # Run the workload on the netlists
-activity-sim: $(ECO_STAMP)
+activity-sim:
 	@$(call activity_inputs,$(ACTIVITY_PORT_NETLIST) $(ACTIVITY_TOP_NETLIST)); \
 	rm -rf $(ACTIVITY_CELLS) $(ACTIVITY_SAIF); mkdir -p $(ACTIVITY_CELLS) $(ACTIVITY_LOGS); \
 	for model in $(SIMS_CELL_MODELS); do $(ACTIVITY_CELL_EDIT) $$model > $(ACTIVITY_CELLS)/$$(basename $$model); done; \

@@ -7,14 +7,12 @@ CHECKS_MODES := func25 func10 shift
 CHECKS_CORNERS := slow fast
 
 # Final layouts of both levels
-# Release 1.2 is the partition of the RATE_SELECT ECO under the top of
-# release 1.1. The ECO keeps the scan chains of release 1.1.
-CHECK_PORT_DEF ?= $(ECO_PORT_DEF)
+CHECK_PORT_DEF ?= $(PORT_BUILD)/6_final.def
 CHECK_PORT_SCAN_DEF ?= $(PORT_BUILD)/3_1_scan.def
-CHECK_PORT_SPEF ?= $(ECO_PORT_SPEF)
-CHECK_TOP_DEF ?= $(ECO_TOP_DEF)
+CHECK_PORT_SPEF ?= $(PORT_BUILD)/5_3_fill.spef
+CHECK_TOP_DEF ?= $(TOP_BUILD)/6_final.def
 CHECK_TOP_SPEF ?= $(TOP_BUILD)/5_4_eco.spef
-CHECK_TOP_PORT_LEF ?= $(ECO_VIEWS)/fhr_port.lef
+CHECK_TOP_PORT_LEF ?= $(TOP_BUILD)/views/fhr_port.lef
 CHECK_PORT_NETLIST ?= $(CHECKS_BUILD)/fhr_port_final.v
 CHECK_TOP_NETLIST ?= $(CHECKS_BUILD)/fhr_top_final.v
 
@@ -269,3 +267,34 @@ flat-top-bad: $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(CHECK_TOP_SPEF) $(CHE
 	grep -m1 "^flat: across func25 slow setup" $$log | grep -q -e " -[0-9.]* ps .*-> u_port0/.*time" \
 	  || { echo "flat-top-bad: the worst path across a boundary is not the planted one"; exit 1; }; \
 	echo "flat-top-bad: the bad case failed as planted"
+
+# Failing setup paths of the routed layouts at the slow corner, by class
+# A report, not a check: it lists each failing endpoint once, in its class,
+# against the budget that the mode file gives it. The inputs default to the
+# final layouts, and any routed layouts can be given in their place.
+GRADE_PATHS_DIR ?= $(CHECKS_BUILD)/grade_paths
+GRADE_PATHS_SUFFIX ?= $(GRADE_SUFFIX)
+GRADE_PORT_DEF ?= $(CHECK_PORT_DEF)
+GRADE_PORT_SPEF ?= $(CHECK_PORT_SPEF)
+GRADE_TOP_DEF ?= $(CHECK_TOP_DEF)
+GRADE_TOP_SPEF ?= $(CHECK_TOP_SPEF)
+GRADE_PORT_VIEWS ?= $(TOP_VIEWS)
+GRADE_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+GRADE_PORT_NETLIST ?= $(CHECK_PORT_NETLIST)
+
+.PHONY: grade-paths
+grade-paths:
+	@mkdir -p $(GRADE_PATHS_DIR)/logs
+	@failed=0; for level in port top flat; do for mode in $(CHECKS_MODES); do \
+	  [ $$level = flat ] && [ $$mode = shift ] && continue; \
+	  log=$(GRADE_PATHS_DIR)/logs/$${level}_$$mode.log; \
+	  sdc=constraints/fhr_$$( [ $$level = port ] && echo port || echo top )/$$mode$(GRADE_PATHS_SUFFIX).sdc; \
+	  echo "grade-paths: $$level $$mode, $$sdc, laypnr, $(CHECKS_THREADS) threads"; \
+	  LEVEL=$$level MODE=$$mode SDC_FILE=$$sdc REPORT_DIR=$(GRADE_PATHS_DIR)/reports THREADS=$(CHECKS_THREADS) \
+	    PORT_DEF=$(GRADE_PORT_DEF) PORT_SPEF=$(GRADE_PORT_SPEF) TOP_BUILD=$(TOP_BUILD) TOP_DEF=$(GRADE_TOP_DEF) \
+	    TOP_SPEF=$(GRADE_TOP_SPEF) PORT_VIEWS=$(GRADE_PORT_VIEWS) TOP_NETLIST=$(GRADE_TOP_NETLIST) \
+	    PORT_NETLIST=$(GRADE_PORT_NETLIST) laypnr -exit flow/checks/grade_paths.tcl > $$log 2>&1; status=$$?; \
+	  grep -h -e "^grade: [0-9]" -e "^grade: class" -e "^Error" $$log; \
+	  [ $$status -eq 0 ] || { failed=$$((failed + 1)); tail -5 $$log; }; \
+	done; done; \
+	[ $$failed -eq 0 ] || { echo "grade-paths: $$failed sessions failed"; exit 1; }

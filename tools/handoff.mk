@@ -1,16 +1,17 @@
 # Hand-off constraints of both levels, written by laypnr from the final layouts
 
-# Release 1.2: the partition of the RATE_SELECT ECO under the top of release 1.1
-HANDOFF_PORT_GDS ?= $(ECO_PORT_GDS)
-HANDOFF_PORT_DEF ?= $(ECO_PORT_DEF)
-HANDOFF_PORT_VIEWS ?= $(ECO_VIEWS)
-HANDOFF_TOP_GDS ?= $(ECO_TOP_GDS)
-HANDOFF_TOP_DEF ?= $(ECO_TOP_DEF)
-HANDOFF_TOP_VIEWS ?= $(ECO_TOP_HANDOFF)
+# The final layouts of both levels
+HANDOFF_PORT_GDS ?= $(PORT_FINAL_GDS)
+HANDOFF_PORT_DEF ?= $(PORT_FINAL_DEF)
+HANDOFF_PORT_VIEWS ?= $(TOP_VIEWS)
+HANDOFF_TOP_GDS ?= $(TOP_FINAL_GDS)
+HANDOFF_TOP_DEF ?= $(TOP_FINAL_DEF)
+HANDOFF_TOP_VIEWS ?= $(TOP_HANDOFF)
 
 HANDOFF_SDC_DIR ?= $(BUILD)/handoff_sdc
 HANDOFF_LOGS := $(HANDOFF_SDC_DIR)/logs
-HANDOFF_MODES := func25 func10 shift
+# Each mode of both grades: the 850 MHz files have no suffix
+HANDOFF_MODES := $(foreach mode,func25 func10 shift,$(mode) $(mode)_1ghz)
 HANDOFF_PORT_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/fhr_port_$(mode).sdc)
 HANDOFF_TOP_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/fhr_top_$(mode).sdc)
 HANDOFF_SDCS := $(HANDOFF_PORT_SDCS) $(HANDOFF_TOP_SDCS)

@@ -25,7 +25,7 @@ PORT_EQ_LIBS := $(foreach vt,LVT RVT SLVT,\
   $(PORT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(PORT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
-PORT_PNR_ENV = RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/func25.sdc NETLIST=$(PORT_SYNTH)
+PORT_PNR_ENV = RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/func25$(GRADE_SUFFIX).sdc NETLIST=$(PORT_SYNTH)
 
 .PHONY: synth-port synth-port-sweep floorplan-port place-port timing-port eqcheck-port-layout eqcheck-port early-port picture-port
 
@@ -37,7 +37,7 @@ place-port: $(PORT_PLACED_DEF)
 $(PORT_SYNTH): $(PORT_RTL) $(PORT_DESIGN) $(PORT_SDC) tools/synth.tcl
 	@mkdir -p $(PORT_BUILD)/synth $(PORT_LOGS)
 	@echo "synth-port: gatesyn, $(PORT_THREADS) threads"
-	set -o pipefail; gatesyn tools/synth.tcl -design $(PORT_DESIGN) -sdc $(PORT_SDC_DIR)/func25.sdc \
+	set -o pipefail; gatesyn tools/synth.tcl -design $(PORT_DESIGN) -sdc $(PORT_SDC_DIR)/func25$(GRADE_SUFFIX).sdc \
 	  -out $(PORT_BUILD)/synth -threads $(PORT_THREADS) \
 	  $(if $(PORT_RE_PER_CYCLE),-parameter RE_PER_CYCLE=$(PORT_RE_PER_CYCLE)) \
 	  2>&1 | tee $(PORT_LOGS)/synth.log
@@ -48,7 +48,7 @@ synth-port-sweep: $(PORT_RTL) $(PORT_DESIGN) $(PORT_SDC) tools/synth.tcl
 	@mkdir -p $(PORT_BUILD)/sweep
 	@for lanes in 2 3 4 5 6; do \
 	  echo "synth-port-sweep: RE_PER_CYCLE=$$lanes"; \
-	  gatesyn tools/synth.tcl -design $(PORT_DESIGN) -sdc $(PORT_SDC_DIR)/func25.sdc \
+	  gatesyn tools/synth.tcl -design $(PORT_DESIGN) -sdc $(PORT_SDC_DIR)/func25$(GRADE_SUFFIX).sdc \
 	    -out $(PORT_BUILD)/sweep/re$$lanes -threads $(PORT_THREADS) -parameter RE_PER_CYCLE=$$lanes \
 	    > $(PORT_BUILD)/sweep/re$$lanes.log 2>&1 || exit 1; \
 	  grep -h "FLOW-040" $(PORT_BUILD)/sweep/re$$lanes.log; \
@@ -76,7 +76,7 @@ $(PORT_PLACED_DEF): $(PORT_FLOORPLAN_DEF) $(PORT_FLOW)/place.tcl $(PORT_SDC) $(P
 timing-port: $(PORT_PLACED_DEF)
 	@for mode in $(PORT_MODES); do \
 	  echo "timing-port: $$mode"; \
-	  RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/$$mode.sdc MODE=$$mode THREADS=$(PORT_CHECK_THREADS) \
+	  RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/$$mode$(GRADE_SUFFIX).sdc MODE=$$mode THREADS=$(PORT_CHECK_THREADS) \
 	    laypnr -exit $(PORT_FLOW)/timing.tcl > $(PORT_LOGS)/timing_$$mode.log 2>&1 || exit 1; \
 	  grep -h "^timing:" $(PORT_LOGS)/timing_$$mode.log; \
 	done
@@ -123,7 +123,7 @@ eqcheck-port: eqcheck-port-layout
 
 # Constraints and taps of the placed partition
 early-port: $(PORT_PLACED_DEF)
-	signoff run signoff/fhr_port.toml --early $(PORT_PLACED_DEF) --out $(PORT_SIGNOFF_OUT) -j $(PORT_CHECK_THREADS)
+	signoff run signoff/fhr_port_1ghz.toml --early $(PORT_PLACED_DEF) --out $(PORT_SIGNOFF_OUT) -j $(PORT_CHECK_THREADS)
 
 include scripts/check_floorplan.mk
 
@@ -134,7 +134,7 @@ include scripts/check_floorplan.mk
 gate-port: $(PORT_PLACED_DEF)
 	@for mode in $(PORT_MODES); do \
 	  echo "gate-port: $$mode"; \
-	  MODE=$$mode PLACED_DEF=$(PORT_PLACED_DEF) SDC_FILE=$(PORT_SDC_DIR)/$$mode.sdc \
+	  MODE=$$mode PLACED_DEF=$(PORT_PLACED_DEF) SDC_FILE=$(PORT_SDC_DIR)/$$mode$(GRADE_SUFFIX).sdc \
 	    laypnr -threads $(PORT_CHECK_THREADS) -exit tools/stage_gate.tcl > $(PORT_LOGS)/gate_$$mode.log 2>&1; \
 	  status=$$?; grep -h "^gate:" $(PORT_LOGS)/gate_$$mode.log; \
 	  [ $$status -eq 0 ] || { echo "gate-port: $$mode failed"; exit 1; }; \

@@ -5,7 +5,7 @@ PORT_CTS_DEF := $(PORT_BUILD)/4_2_repaired.def
 PORT_ROUTED_DEF := $(PORT_BUILD)/5_3_fill.def
 PORT_CORNERS := slow fast
 
-PORT_ROUTE_ENV = RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/func25.sdc THREADS=$(PORT_ROUTE_THREADS)
+PORT_ROUTE_ENV = RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/func25$(GRADE_SUFFIX).sdc THREADS=$(PORT_ROUTE_THREADS)
 
 .PHONY: cts-port route-port timing-route-port
 
@@ -32,7 +32,7 @@ timing-route-port: $(PORT_ROUTED_DEF)
 	@for mode in $(PORT_MODES); do \
 	  for corner in $(PORT_CORNERS); do \
 	    echo "timing-route-port: $$mode at the $$corner corner"; \
-	    RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/$$mode.sdc MODE=$$mode CORNER=$$corner ROUTE_STEP=timing \
+	    RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/$$mode$(GRADE_SUFFIX).sdc MODE=$$mode CORNER=$$corner ROUTE_STEP=timing \
 	      THREADS=$(PORT_ROUTE_THREADS) laypnr -exit $(PORT_FLOW)/route.tcl > $(PORT_LOGS)/timing_route_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(PORT_LOGS)/timing_route_$${mode}_$$corner.log; exit 1; }; \
 	    grep -h "^timing:" $(PORT_LOGS)/timing_route_$${mode}_$$corner.log; \

@@ -13,7 +13,7 @@ SIMS_POPPY = poppy sim -nospecify --threads $(SIMS_THREADS) --build-threads $(SI
 # Inputs: the placed partition netlist and the top's placed layout
 SIMS_PORT_NETLIST ?= $(BUILD)/fhr_port/3_3_placed.v
 SIMS_TOP_DEF ?= $(BUILD)/fhr_top/3_3_place.def
-SIMS_TOP_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(ECO_VIEWS)/fhr_port.lef
+SIMS_TOP_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(BUILD)/fhr_top/views/fhr_port.lef
 SIMS_TOP_NETLIST ?=
 SIMS_TOP_USED = $(or $(SIMS_TOP_NETLIST),$(SIMS_BUILD)/top/fhr_top_placed.v)
 
@@ -21,20 +21,15 @@ SIMS_TOP_USED = $(or $(SIMS_TOP_NETLIST),$(SIMS_BUILD)/top/fhr_top_placed.v)
 SIMS_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIMS_CELL_MODELS := $(sort $(wildcard $(SIMS_CELLS)/asap7sc7p5t_*.v)) $(SIMS_CELLS)/empty.v
 SIMS_MODELS := $(SIMS_CELL_MODELS) sim/fakeram7_256x256.sv
-# The RTL of release 1.2, with the files that the ECO's patch changes taken from its copy
-SIMS_RTL = $(call eco_files,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhr_top.json"))["files"]))'))
+SIMS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhr_top.json"))["files"]))')
 
 # The kit models only the R flavour, and every flavour shares its function
 SIMS_FLAVOURS := sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /'
 
-# Benches of release 1.2, with the files that the ECO's patch changes taken from its copy
-SIMS_SCAN_FILES := $(call eco_files,tests/sims/fhr_scan_flush.sv)
-SIMS_XPROP_FILES := $(call eco_files,tests/sims/fhr_sim_ingest.sv tests/sims/fhr_xprop_port_watch.sv \
-  tests/sims/fhr_xprop_top_tb.sv)
-SIMS_RATE_FILES := $(call eco_files,tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv \
-  tests/sims/fhr_rate_switch_tb.sv)
-SIMS_RATE_ALL_FILES := $(call eco_files,tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv \
-  tests/sims/fhr_rate_switch_all_tb.sv)
+SIMS_SCAN_FILES := tests/sims/fhr_scan_flush.sv
+SIMS_XPROP_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_xprop_port_watch.sv tests/sims/fhr_xprop_top_tb.sv
+SIMS_RATE_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_rate_switch_tb.sv
+SIMS_RATE_ALL_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_rate_switch_all_tb.sv
 
 .PHONY: sims scan-flush-port scan-flush-top xprop-top rate-switch rate-switch-all rate-switch-final rate-switch-sdf
 .PHONY: sims-bad scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad rate-switch-all-bad
@@ -42,12 +37,6 @@ SIMS_RATE_ALL_FILES := $(call eco_files,tests/sims/fhr_sim_ingest.sv tests/sims/
 
 sims: scan-flush-port scan-flush-top xprop-top rate-switch rate-switch-all rate-switch-final
 sims-bad: scan-flush-port-bad scan-flush-top-bad xprop-top-bad rate-switch-bad rate-switch-all-bad
-
-# Runs of the RTL read the patched copy
-xprop-top xprop-top-bad rate-switch rate-switch-bad rate-switch-all rate-switch-all-bad reset-rate reset-rate-bad \
-  reset-rate-netlist reset-rate-release rate-switch-final rate-switch-sdf rate-switch-sdf-fast rate-switch-sdf-bad \
-  scan-flush-port scan-flush-top \
-  scan-flush-port-bad scan-flush-top-bad: $(ECO_STAMP)
 
 # Inputs are taken as they stand, and never built from here, because the
 # layout targets would rebuild a whole level.
@@ -315,7 +304,7 @@ SIMS_SDF_FLAVOURS := sed -E 's/^(  \(CELLTYPE "[A-Za-z0-9_]+_ASAP7_75t_)(L|SL)"\
 SIMS_SDF_TARGETS := rate-switch-sdf rate-switch-sdf-fast rate-switch-sdf-bad
 $(SIMS_SDF_TARGETS): SIMS_THREADS = $(SIMS_SDF_THREADS)
 $(SIMS_SDF_TARGETS): SIMS_POPPY = poppy sim --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS) -sdf_macro none
-$(SIMS_SDF_TARGETS): SIMS_RATE_ALL_FILES += $(call eco_files,tests/sims/fhr_rate_insertion_watch.sv)
+$(SIMS_SDF_TARGETS): SIMS_RATE_ALL_FILES += tests/sims/fhr_rate_insertion_watch.sv
 SIMS_SDF_OPTIONS := -D TIMED_INTERFACES -D FHR_SRAM_TIMING --top fhr_rate_insertion_watch
 
 # SDF of the final netlists, written again whenever an input is newer
@@ -412,17 +401,17 @@ rate-switch-sdf-bad:
 
 # RATE_SELECT and the rate of every port through the core and port resets,
 # alone, together, staggered and overlapping
-# The bench is release 1.2's, from the ECO's patched copy. The random seeds
+# The random seeds
 # start every partition from a random state instead of unknowns.
 SIMS_RESET_RATE_SEEDS ?= 1 2
 SIMS_RESET_RATE_RANDOM_SEEDS ?= 3
 SIMS_RESET_RATE_NETLIST_SEEDS ?= 1
 SIMS_RESET_RATE_ARGS ?=
-SIMS_RESET_RATE_FILES := $(call eco_files,tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv \
-  tests/sims/fhr_reset_rate_tb.sv)
-SIMS_RELEASE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fhr_top.json"))["files"]))')
+SIMS_RESET_RATE_FILES := tests/sims/fhr_sim_ingest.sv tests/sims/fhr_rate_clock_watch.sv tests/sims/fhr_reset_rate_tb.sv
+SIMS_OLD_CLEAR := tests/cases/old_rate_clear.patch
+SIMS_OLD_CLEAR_FILE := rtl/port/fhr_port_regs.sv
 
-.PHONY: reset-rate reset-rate-bad reset-rate-netlist reset-rate-release
+.PHONY: reset-rate reset-rate-bad reset-rate-netlist reset-rate-bad-clear
 
 # One seed ($1 label, $2 log, $3 design files, $4 options)
 # Every case line is in the log. Only failing lines and the verdict of each
@@ -465,16 +454,21 @@ reset-rate-netlist:
 	done; \
 	[ $$failed -eq 0 ] && echo "reset-rate-netlist: PASS" || { echo "reset-rate-netlist: FAIL"; exit 1; }
 
-# The bench on the RTL of release 1.1, whose port reset returns RATE_SELECT to
-# 25G, expected to fail there
-reset-rate-release:
-	@dir=$(SIMS_BUILD)/reset_rate_release; rm -rf $$dir; mkdir -p $$dir; failed=0; log=$$dir/seed$(SIMS_SEED).log; \
-	echo "reset-rate-release: the RTL of release 1.1, seed $(SIMS_SEED), expected to fail"; \
-	$(call sims_reset_rate,reset-rate-release: seed $(SIMS_SEED),$$log,$(SIMS_RELEASE_RTL),--seed $(SIMS_SEED) +seed=$(SIMS_SEED)); \
-	[ $$failed -ne 0 ] || { echo "reset-rate-release: the RTL of release 1.1 passed"; exit 1; }; \
+# The bench on the RTL with the planted clear of release 1.1, by which a port
+# reset alone returns RATE_SELECT to 25G, expected to fail on it
+reset-rate-bad-clear:
+	@dir=$(SIMS_BUILD)/reset_rate_bad_clear; rm -rf $$dir; mkdir -p $$dir/rtl; failed=0; log=$$dir/seed$(SIMS_SEED).log; \
+	echo "reset-rate-bad-clear: the RTL with $(SIMS_OLD_CLEAR), seed $(SIMS_SEED), expected to fail"; \
+	patch -s -p1 -o $$dir/rtl/$(notdir $(SIMS_OLD_CLEAR_FILE)) $(SIMS_OLD_CLEAR_FILE) < $(SIMS_OLD_CLEAR) \
+	  || { echo "reset-rate-bad-clear: $(SIMS_OLD_CLEAR) does not apply"; exit 1; }; \
+	cmp -s $$dir/rtl/$(notdir $(SIMS_OLD_CLEAR_FILE)) $(SIMS_OLD_CLEAR_FILE) \
+	  && { echo "reset-rate-bad-clear: the patch changed nothing"; exit 1; }; \
+	rtl="$(patsubst $(SIMS_OLD_CLEAR_FILE),$$dir/rtl/$(notdir $(SIMS_OLD_CLEAR_FILE)),$(SIMS_RTL))"; \
+	$(call sims_reset_rate,reset-rate-bad-clear: seed $(SIMS_SEED),$$log,$$rtl,--seed $(SIMS_SEED) +seed=$(SIMS_SEED)); \
+	[ $$failed -ne 0 ] || { echo "reset-rate-bad-clear: the planted clear passed"; exit 1; }; \
 	grep -q '^reset-rate: port resets alone, round 1: port 3 RATE_SELECT reads 0, expected 1' $$log || \
-	  { echo "reset-rate-release: failed, but not on the port reset of port 3"; exit 1; }; \
-	echo "reset-rate-release: the RTL of release 1.1 failed on the port reset"
+	  { echo "reset-rate-bad-clear: failed, but not on the port reset of port 3"; exit 1; }; \
+	echo "reset-rate-bad-clear: the planted clear failed on the port reset"
 
 # The core reset case without the configuration written again, whose sections
 # are then discarded at the ingest

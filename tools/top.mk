@@ -39,7 +39,7 @@ picture-top: $(TOP_PICTURE)
 $(TOP_SYNTH): $(TOP_RTL) $(TOP_DESIGN) $(TOP_SDC) tools/synth.tcl
 	@mkdir -p $(TOP_BUILD)/synth $(TOP_LOGS)
 	@echo "synth-top: gatesyn, $(TOP_THREADS) threads"
-	set -o pipefail; gatesyn tools/synth.tcl -design $(TOP_DESIGN) -sdc $(TOP_SDC_DIR)/func25.sdc \
+	set -o pipefail; gatesyn tools/synth.tcl -design $(TOP_DESIGN) -sdc $(TOP_SDC_DIR)/func25$(GRADE_SUFFIX).sdc \
 	  -out $(TOP_BUILD)/synth -threads $(TOP_THREADS) -blackbox fhr_port -macro_lib $(TOP_SRAM_LIB) \
 	  2>&1 | tee $(TOP_LOGS)/synth.log
 	@grep -h "FLOW-040" $(TOP_LOGS)/synth.log
@@ -97,8 +97,8 @@ $(TOP_PICTURE): $(TOP_PLACED_DEF) $(TOP_FLOW)/image.tcl
 
 # Constraints and taps of the placed top
 early-top: $(TOP_PLACED_DEF)
-	signoff run signoff/fhr_top.toml --early $(TOP_PLACED_DEF) --out $(TOP_SIGNOFF_OUT) -j $(TOP_CHECK_THREADS)
+	signoff run signoff/fhr_top_1ghz.toml --early $(TOP_PLACED_DEF) --out $(TOP_SIGNOFF_OUT) -j $(TOP_CHECK_THREADS)
 
 # The top's constraints on its synthesized netlist, without the partition's views
 early-top-synth: $(TOP_SYNTH)
-	signoff run signoff/fhr_top.toml --early $(TOP_SYNTH) --out $(TOP_SIGNOFF_OUT) -j $(TOP_CHECK_THREADS)
+	signoff run signoff/fhr_top_1ghz.toml --early $(TOP_SYNTH) --out $(TOP_SIGNOFF_OUT) -j $(TOP_CHECK_THREADS)

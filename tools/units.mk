@@ -46,7 +46,7 @@ $(UNITS_GLUE_RESULTS): $(TOP_RTL) $(TOP_DESIGN) $(TOP_SDC) tools/synth.tcl
 	@rm -f $@
 	@mkdir -p $(UNITS_BUILD)/glue/synth
 	@echo "sizes-top-units: gatesyn fhr_top less $(UNITS), $(UNITS_THREADS) threads"
-	@gatesyn tools/synth.tcl -design $(TOP_DESIGN) -sdc $(TOP_SDC_DIR)/func25.sdc \
+	@gatesyn tools/synth.tcl -design $(TOP_DESIGN) -sdc $(TOP_SDC_DIR)/func25$(GRADE_SUFFIX).sdc \
 	  -out $(UNITS_BUILD)/glue/synth -threads $(UNITS_THREADS) -blackbox fhr_port \
 	  $(foreach unit,$(UNITS),-blackbox $(unit)) -macro_lib $(TOP_SRAM_LIB) \
 	  > $(UNITS_BUILD)/glue/synth.log 2>&1 || { tail -20 $(UNITS_BUILD)/glue/synth.log; exit 1; }
