@@ -1,5 +1,7 @@
 # fhr_top clock tree
 
+source [file join [file dirname [info script]] keep_enable.tcl]
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(TOP_BUILD)
 set port_views $::env(PORT_VIEWS)
@@ -681,7 +683,9 @@ report_tns -min
 set setup_margin 0.0
 set hold_margin 3.0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+keep_enable_fork
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+release_enable_fork
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,7 @@
 # fhr_top hold repair in shift on the routed layout
 
+source [file join [file dirname [info script]] keep_enable.tcl]
+
 # The shift-mode hold repair before routing works from estimated wires, and
 # the long clock paths of shift miss by a few tens of picoseconds once the
 # wires are extracted. This step repairs them on the extracted wires, places
@@ -313,7 +315,9 @@ puts [format "eco: outputs held %.1f ps after the top's mean arrival in the repa
 # Repair hold in shift, and place the new buffers
 set hold_margin 5.0
 global_route -start_incremental
+keep_enable_fork
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+release_enable_fork
 detailed_placement
 check_placement -verbose
 

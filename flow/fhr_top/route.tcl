@@ -1,5 +1,7 @@
 # fhr_top routing
 
+source [file join [file dirname [info script]] keep_enable.tcl]
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(TOP_BUILD)
 set port_views $::env(PORT_VIEWS)
@@ -133,7 +135,9 @@ set_case_analysis 0 $test_ports
 # The shift-mode hold buffers lie on crossings that the functional modes do
 # not time, and setup repair would take them out again.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
+keep_enable_fork
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+release_enable_fork
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/logs/congestion_incremental.rpt
 check_placement -verbose

@@ -1,5 +1,7 @@
 # fhr_top hold repair in shift
 
+source [file join [file dirname [info script]] keep_enable.tcl]
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(TOP_BUILD)
 set port_views $::env(PORT_VIEWS)
@@ -55,7 +57,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+keep_enable_fork
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+release_enable_fork
 
 # List the new buffers
 # The functional repairs after this step would size them, or swap them to a
