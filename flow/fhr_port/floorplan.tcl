@@ -35,9 +35,9 @@ puts "floorplan: [llength [$block getInsts]] cells, $flop_count scan flops, [for
 
 # Size the core for the target utilization
 set core_area [expr {$cell_area / $core_utilization}]
-set rows [expr {int(ceil(sqrt($core_area * $core_aspect_ratio) / $row_height))}]
+set core_width [expr {$core_sites * $site_width}]
+set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um"

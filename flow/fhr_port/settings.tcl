@@ -21,8 +21,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set site asap7sc7p5t
 
 # Floorplan
+# The top's 12 um channels fix the partition's width at 82.30 um, so the core
+# keeps 1484 sites across and a larger netlist adds rows only.
 set core_utilization 0.58
-set core_aspect_ratio 1.5
+set core_sites 1484
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
