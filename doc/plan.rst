@@ -704,17 +704,19 @@ the slow one):
      - 32 ps
      - 0 ps (-1.7 ps)
 
-The upper bound comes from the read path. A pair that switches earlier gives
-its read data more setup time (439 ps of setup slack at the slow corner in run
-22, so setup gives no bound above), but less hold at the partitions' read
-pins, where the macro's clock-to-output (218 ps, 196 ps with the 10% early
+Both bounds are hold bounds, so neither depends on the core period, and they
+serve the 850 MHz and the 1 GHz grade alike. The upper bound comes from the
+read data's hold. A pair that switches earlier gives its read data more setup
+time (439 ps of setup slack at the slow corner in run 22, so setup gives no
+bound above), but less hold at the partitions' read pins, where the macro's clock-to-output (218 ps, 196 ps with the 10% early
 derate that its typical-only model carries) is all the delay there is. Run
 22 had 182 ps of read hold slack at the fast corner and 219 ps at the slow one
 over mean leads of about 44 ps, which puts the limit near 225 ps. The bound is
 set at 150 ps at both corners, which leaves room for the spread of a pair's
 registers (up to 45 ps) and for shift, where the partitions' read registers
 run on their scan pins. The write and address paths lose setup as the lead
-grows, and had 595 ps to spare at the slow corner in run 22.
+grows, and had 595 ps to spare at the slow corner in run 22, which leaves
+about 318 ps at a 150 ps lead in the 1 GHz grade.
 
 The tree step aims each pair's mean lead at 85 ps on estimated wires. The
 routed layout then moves each pair's buffer to the net and size that bring the

@@ -79,6 +79,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Test controls
 if {$fhr_mode eq "shift"} {
   # Shift holds both test controls high, so every register runs on scan_clk.
+  # The scan flops' D-pin checks carry no condition on SE in the library, so
+  # shift times the functional D paths as well. They are kept rather than cut:
+  # a false path on them would rest on every SE pin being held by scan_en, and
+  # the hold padding that they ask for goes on each register's own branch.
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 } else {
