@@ -5,8 +5,9 @@ Release 1.2's routed layouts (run 33, commit 8fcceb2) were timed with the
 constraints of the 1 GHz grade before any change, to list what the grade
 breaks. The constraints are those of commit 0f159f5, whose mode files differ
 from release 1.2's only in the core period (1000 ps) and its setup
-uncertainty (30 ps). The report comes from ``make grade-paths`` (script
-``flow/checks/grade_paths.tcl``) with the inputs set to run 33's databases:
+uncertainty (30 ps). The report comes from ``flow/checks/grade_paths.tcl``,
+the script of ``make grade-paths``, run one level and mode a session on run
+33's databases:
 the ECO partition's DEF and SPEF, the top's final DEF and ``5_4_eco.spef``
 over the ECO's partition views, and the final netlists of both levels for the
 flat run. Slack is setup at the slow corner with OCV, the uncertainty and
@@ -85,7 +86,9 @@ bit indices and copies folded (``u_port*`` is any partition):
    from pin   -0.1 ps   1  ingest_tvalid -> u_ingest.input_valid/D
 
 The partition's boundary paths keep positive slack at 1 GHz. The worst from
-each input group of the partition alone, at the slow corner in func25:
+each input group of the partition alone, at the slow corner in func25 (the
+script's boundary lines, added after the first sessions of this run and read
+in a second session of the partition on the same inputs):
 
 .. list-table::
    :header-rows: 1

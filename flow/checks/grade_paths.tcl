@@ -187,4 +187,17 @@ dict for {class list} $worst_paths {
     close $out
   }
 }
+# Worst path of each boundary group of the partition, failing or not
+if {$level eq "port"} {
+  foreach group {ring_rd_data* ring_wr_* cfg_* core_time*} {
+    set path [lindex [find_timing_paths -from [get_ports $group] -path_delay max -sort_by_slack] 0]
+    puts [format "grade: boundary from %-14s %8.1f ps  %s" $group [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  foreach group {ring_rd_addr* ring_rd_valid ring_free_* cfg_r* port_active} {
+    set path [lindex [find_timing_paths -to [get_ports $group] -path_delay max -sort_by_slack] 0]
+    puts [format "grade: boundary to %-14s %8.1f ps  %s" $group [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]]]
+  }
+}
 puts "grade: reports in $report_dir"
