@@ -45,8 +45,11 @@ module fhr_scheduler (
 
   logic [31:0]      time_limit;
   logic             time_limit_valid;
+  logic             limit_carry;
+  logic [15:0]      limit_high;
   logic [RINGS-1:0] time_ok;
-  logic [31:0]      time_margin [RINGS];
+  logic [RINGS-1:0] margin_borrow;
+  logic [RINGS-1:0] margin_negative;
 
   logic [RINGS-1:0] dirty;
   logic [RINGS-1:0] ready;
@@ -89,6 +92,23 @@ module fhr_scheduler (
   logic             granted_aborted;
   logic             granted_single;
 
+  // carry out of x + y over the low width bits
+  // Build the carry as a prefix tree. Synthesis maps a plain add or compare of
+  // this width as a ripple chain, which misses the 1 GHz grade.
+  function automatic logic carry_out(input logic [31:0] x, input logic [31:0] y, input int width);
+    logic [31:0] carry;
+    logic [31:0] propagate;
+    carry = x & y;
+    propagate = x | y;
+    for (int span = 1; span < width; span = span * 2) begin
+      for (int low = 0; low + span < width; low = low + 2 * span) begin
+        carry[low] = carry[low + span] | (propagate[low + span] & carry[low]);
+        propagate[low] = propagate[low + span] & propagate[low];
+      end
+    end
+    return carry[0];
+  endfunction
+
   // Compare the head opening with core_time plus the lead, so that one
   // adder serves all eight rings.
   always_ff @(posedge clk) begin
@@ -99,13 +119,22 @@ module fhr_scheduler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    time_limit <= core_time + {16'b0, lead_time};
+  // add the lead, selecting the upper half by the carry
+  always_comb begin
+    limit_carry = carry_out({16'b0, core_time[15:0]}, {16'b0, lead_time}, 16);
+    limit_high = limit_carry ? core_time[31:16] + 16'd1 : core_time[31:16];
   end
 
+  always_ff @(posedge clk) begin
+    time_limit <= {limit_high, core_time[15:0] + lead_time};
+  end
+
+  // A head is due when time_limit - head_open is not negative, modulo 2^32.
+  // The borrow out of the low 31 bits is the carry of ~time_limit + head_open.
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
-      time_margin[r] = time_limit - head_open[r];
+      margin_borrow[r] = carry_out({1'b0, ~time_limit[30:0]}, {1'b0, head_open[r][30:0]}, 31);
+      margin_negative[r] = time_limit[31] ^ head_open[r][31] ^ margin_borrow[r];
     end
   end
 
@@ -114,7 +143,7 @@ module fhr_scheduler (
       time_ok <= '0;
     end else begin
       for (int r = 0; r < RINGS; r++) begin
-        time_ok[r] <= time_limit_valid && !time_margin[r][31];
+        time_ok[r] <= time_limit_valid && !margin_negative[r];
       end
     end
   end
