@@ -44,20 +44,19 @@ and shift) at the slow and fast corners.
    * - ``make handoff``
      - the hand-off views of both levels against each other
      - 30 s after the views are written
-   * - ``make equivalence-rate-keep``
-     - the ECO's partition netlist equal to the patched synthesis, and that
-       to the patched RTL
-     - 2 min
+   * - ``make grade-paths``
+     - a report, not a check: the failing setup paths of the routed layouts
+       at the slow corner, by class and structure, for each level and flat
+     - 10 min
 
 Each result that a check prints is marked ``PASS``, ``FAIL`` or ``note``, so
 you can find the misses with ``grep FAIL``. The logs of the clock and timing
 sessions are written to ``build/checks/logs`` and the worst paths of each
 flat session to ``build/checks/reports``.
 
-The inputs default to the final layouts of release 1.2: the ECO's partition
-in ``build/rate_keep/fhr_port`` and the top of release 1.1, copied to
-``build/rate_keep/fhr_top``. You can point any of them elsewhere on the make
-command line.
+The inputs default to the final layouts of both levels, and the mode files to
+those of the 1 GHz grade, at which the layouts are built. You can point any
+of them elsewhere on the make command line.
 
 .. list-table::
    :header-rows: 1
@@ -66,19 +65,19 @@ command line.
    * - Variable
      - Default
    * - ``CHECK_PORT_DEF``
-     - the ECO's ``6_final.def`` of the partition
+     - the partition's ``6_final.def``
    * - ``CHECK_PORT_SCAN_DEF``
      - the partition's ``3_1_scan.def``, its synthesized cells with the scan
        flops in, in the core as sized
    * - ``CHECK_PORT_SPEF``
-     - the ECO's ``5_3_fill.spef`` of the partition
+     - the partition's ``5_3_fill.spef``
    * - ``CHECK_TOP_DEF``
-     - the ECO's copy of the top's ``6_final.def``
+     - the top's ``6_final.def``
    * - ``CHECK_TOP_SPEF``
      - the top's ``5_4_eco.spef``, from the ECO step that follows routing
    * - ``CHECK_TOP_PORT_LEF``
-     - the partition's view written from the ECO's layout,
-       ``build/rate_keep/fhr_top/views/fhr_port.lef``
+     - the partition's view that the top's flow writes,
+       ``build/fhr_top/views/fhr_port.lef``
    * - ``CHECK_PORT_NETLIST``, ``CHECK_TOP_NETLIST``
      - netlists that make writes from the two final DEF files
 

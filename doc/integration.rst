@@ -382,7 +382,8 @@ checks them with ``scripts/check_handoff.py``. None of them is committed.
      - ``make views-top`` (partition), ``make views-final-top`` (top)
      - the hand-off check: size, pins with shapes, VDD and VSS; the
        partition LEF equals the one the top was built and signed off with
-   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, for
+       both grades, since a view's arcs do not depend on the core period
      - as the LEF, one corner a session
      - the top's sign-off timing on the partition views against flat timing
        (``make flat-top``, run 33: setup +38.3 against +31.7 ps, hold +15.7
@@ -397,10 +398,14 @@ checks them with ``scripts/check_handoff.py``. None of them is committed.
      - the flat timing and clock checks read it; the hand-off check: design
        name and every port. The kit's extraction rules hold one wire corner,
        so the three files are the same extraction.
-   * - ``LEVEL_func25.sdc``, ``LEVEL_func10.sdc``, ``LEVEL_shift.sdc``
-     - ``make handoff``, from the mode's constraints on the final layout
+   * - ``LEVEL_func25.sdc``, ``LEVEL_func10.sdc``, ``LEVEL_shift.sdc``, and
+       ``LEVEL_func25_1ghz.sdc``, ``LEVEL_func10_1ghz.sdc``,
+       ``LEVEL_shift_1ghz.sdc``
+     - ``make handoff``, from the mode's constraints of each grade on the
+       final layout
      - sign-off's timing runs the same mode files; the hand-off check:
-       clocks, port budgets, no project procedures left
+       clocks, the grade's core_clk period, port budgets, no project
+       procedures left
    * - ``LEVEL.def``
      - ``make final-port``, ``make final-top``
      - the layout and clock checks read it

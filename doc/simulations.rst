@@ -58,9 +58,10 @@ writes into ``build/sims/``.
    * - ``make reset-rate-netlist``
      - the same bench on the netlists of both levels, seed 1
      - 75 s
-   * - ``make reset-rate-release``
-     - the same bench on the RTL of release 1.1, seed 1, expected to fail on
-       the port reset of port 3
+   * - ``make reset-rate-bad-clear``
+     - the same bench on a copy of the RTL with the planted clear of
+       ``tests/cases/old_rate_clear.patch``, seed 1, expected to fail on the
+       port reset of port 3
      - 2 min
    * - ``make sims``, ``make sims-bad``
      - all six, and all five planted faults
@@ -595,8 +596,8 @@ RATE_SELECT keeps its value through a reset of one domain alone and returns
 to 25G only when core_rst_n and port_rst_n_N are low together. A port that
 ran at 10G must therefore send at 10G again after either reset alone, with
 no configuration write. ``make reset-rate`` runs the bench
-``fhr_reset_rate_tb`` on the top RTL of release 1.2, with the patched files
-from the ECO's copy, with every clock at its frequency and a random phase. Seeds 1 and 2 start in four states, and seed 3 starts every
+``fhr_reset_rate_tb`` on the top RTL, with every clock at its frequency and
+a random phase. Seeds 1 and 2 start in four states, and seed 3 starts every
 partition from random register values, so the first reset, both domains
 together for 50 ns, must clear RATE_SELECT. ``make reset-rate-netlist`` runs
 the same bench on the netlists that ``rate-switch-final`` takes.
@@ -844,8 +845,9 @@ and passes only when the simulation fails on the planted fault itself.
    * - ``reset-rate-bad``
      - no window or eAxC entry written after the core reset
      - 0 of 3 sections written after the core reset arrive
-   * - ``reset-rate-release``
-     - the RTL of release 1.1, whose port reset returns RATE_SELECT to 25G
+   * - ``reset-rate-bad-clear``
+     - the clear of release 1.1, by which a port reset alone returns
+       RATE_SELECT to 25G, planted by patch in a copy of the RTL
      - port 3 reads RATE_SELECT 0 after its port reset at 10G
    * - ``activity-bad``
      - the scope of ``u_port3`` renamed in a copy of the workload SAIF
