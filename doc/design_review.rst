@@ -335,7 +335,68 @@ an RTL change after release 1.1.
        now defines. The change is an ECO on the routed partition of release
        1.1: the new fan-in cone of the register, 35 cells from the patched
        netlist, in place of 4 cells that fed only the old one.
-     - ``make reset-rate`` (45 cases on every port, on the patched RTL),
-       ``make reset-rate-netlist`` (the ECO's netlists) and
-       ``make reset-rate-release`` (fails on release 1.1's RTL), with the
-       bench's ``+test=rate``
+     - ``make reset-rate`` (45 cases on every port), ``make
+       reset-rate-netlist`` (the final netlists) and ``make
+       reset-rate-bad-clear`` (fails on the old clear, planted by patch),
+       with the bench's ``+test=rate``. The change is in the RTL since
+       release 1.3.
+
+Review of the 1 GHz grade plan
+------------------------------
+
+The plan for the 1 GHz grade was reviewed against the grade's limits and the
+measured release 1.2. Each finding below names the run or test that settles
+it. Run 34 timed release 1.2's routed layouts with the grade's constraints
+before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Case
+     - Severity
+     - Resolution
+     - Test
+   * - S1
+     - A register after ``count_core`` leaves the path from the timing
+       unit's synchronizer through the Gray decode as it is (-65.4 ps at
+       1 GHz in run 34).
+     - major
+     - The decode is cut by a register inside its XOR levels, and core_time
+       reaches the core one core_clk cycle later, as the interface
+       specification now states.
+     - run 34, the top's timing at 1 GHz, and the bench's ``+test=time`` at
+       1 GHz on the locked bench
+   * - S2
+     - A flat 171 ps loss overstates the boundary paths and misses the
+       paths inside each level.
+     - major
+     - The failing list comes from run 34, each path against its own
+       budget, at both levels and flat. The ring read data into the read
+       buffer keeps +56.7 ps, so the read path keeps four stages.
+     - run 34 (``make grade-paths``)
+   * - S3
+     - The ready budget leaves 380 ps at 1 GHz, not 410, and the hold
+       padding on ``resp_tready`` ahead of the fork to the response gate
+       takes 255 ps of it.
+     - minor
+     - Every hold repair of the top keeps the nets that the enable shares
+       with the response registers, and their drivers, out of its reach
+       (``flow/fhr_top/keep_enable.tcl``).
+     - the top's sign-off and ``make flat-top`` at 1 GHz, with the path
+       through ``resp_tready`` among the worst paths
+   * - S4
+     - The die-area allowances of the two levels are one budget, since the
+       12 um channels fix the partition's width.
+     - minor
+     - The partition's core keeps 1484 sites across (82.30 um die) and
+       grows in rows only.
+     - the die-area goals of both levels
+   * - S5
+     - The SRAM lead's upper bound comes from the read data's hold, not from
+       setup.
+     - minor
+     - Both bounds are stated as hold bounds in the plan, independent of the
+       period: 32 (fast) and 0 (slow) to 150 ps.
+     - ``make clocks-top``, lead bounds at both corners
