@@ -610,10 +610,13 @@ first cycle with ``time_ref_valid`` high after a reset, or after
 ``time_ref_valid`` was low, the difference between ``time_ref_symbol`` and that
 count is taken as the offset and sent to the core domain by handshake. The core
 domain loads the offset only while its time is invalid. ``core_time`` is the
-count, passed to the core as a Gray code, plus the offset. It is valid from the
-offset load until ``time_ref_valid`` falls or the time domain is reset. Each
-partition passes core_time into its port domain as a Gray code and sees it as
-valid three port cycles after the last load.
+count plus the offset. The count crosses to the core as a Gray code and passes
+a two-stage synchronizer, a two-stage decode to binary and the offset add. A
+count value appears in ``core_time`` three core_clk cycles after it leaves the
+synchronizer. ``core_time`` is valid from the offset load until
+``time_ref_valid`` falls or the time domain is reset. Each partition passes
+core_time into its port domain as a Gray code and sees it as valid three port
+cycles after the last load.
 
 Resets
 ------
