@@ -130,12 +130,31 @@ module fhr_time_unit (
     .q(acknowledge_seen)
   );
 
-  // convert the count back to binary, five XOR levels deep
+  // Convert the count back to binary in two steps. The five XOR levels do not
+  // fit one 1 GHz cycle, so the shifts by 1, 2 and 4 are registered in
+  // count_partial and the shifts by 8 and 16 follow it.
+  logic [31:0] count_partial_next;
+  logic [31:0] count_partial;
   logic [31:0] count_binary;
 
   always_comb begin
-    count_binary = count_gray_core;
-    for (int shift = 1; shift < 32; shift = shift * 2) begin
+    count_partial_next = count_gray_core;
+    for (int shift = 1; shift < 8; shift = shift * 2) begin
+      count_partial_next = count_partial_next ^ (count_partial_next >> shift);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      count_partial <= '0;
+    end else begin
+      count_partial <= count_partial_next;
+    end
+  end
+
+  always_comb begin
+    count_binary = count_partial;
+    for (int shift = 8; shift < 32; shift = shift * 2) begin
       count_binary = count_binary ^ (count_binary >> shift);
     end
   end
@@ -164,9 +183,23 @@ module fhr_time_unit (
   end
 
   // The offset is steady for the whole request, so it is sampled directly
-  // once the synchronized request is seen.
+  // once the synchronized request is seen. The load and the valid flag wait
+  // one cycle more, to match the count's extra decode stage.
+  logic offset_load;
+  logic time_valid_late;
+
   always_ff @(posedge core_clk) begin
-    if (request_core && !acknowledge && !time_valid) begin
+    if (!core_reset_n) begin
+      offset_load <= 1'b0;
+      time_valid_late <= 1'b0;
+    end else begin
+      offset_load <= request_core && !acknowledge && !time_valid;
+      time_valid_late <= time_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (offset_load) begin
       offset_core <= offset;
     end
   end
@@ -180,7 +213,7 @@ module fhr_time_unit (
     if (!core_reset_n) begin
       core_time_valid <= 1'b0;
     end else begin
-      core_time_valid <= time_valid;
+      core_time_valid <= time_valid_late;
     end
   end
 
