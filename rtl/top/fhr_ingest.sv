@@ -184,6 +184,10 @@ module fhr_ingest
   logic [7:0]           group_any;
   logic [7:0]           group_first;
   logic [NUM_EAXC-1:0]  lowest_match;
+  logic                 skid_valid_next;
+  logic [15:0]          skid_eaxc_next;
+  logic [15:0]          input_eaxc_next;
+  logic [15:0]          head_eaxc;
 
   // A beat behind a configuration packet waits until the packet has been
   // executed, so that its lookup sees the table as the packet left it.
@@ -191,10 +195,26 @@ module fhr_ingest
   assign stage_free = ~stage_valid | stage_done;
   assign head_take = head_valid & stage_free & ~hold_for_config;
 
+  // The compares read a copy of the head beat's eAxC ID, because skid_valid
+  // selects hundreds of head mux bits and arrives too late through that
+  // fan-out. The copy is loaded with the value that head_user will carry in
+  // the next cycle. Its selects follow the input and skid clock gates with
+  // test_mode included, so it also tracks the head while the gates are forced
+  // open.
+  assign skid_valid_next = rst_n & (skid_valid ? ~head_take : skid_load);
+  assign skid_eaxc_next = (skid_load | test_mode) ? input_user[TUSER_EAXC_LSB +: 16]
+                                                  : skid_user[TUSER_EAXC_LSB +: 16];
+  assign input_eaxc_next = (ready | test_mode) ? ingest_tuser[TUSER_EAXC_LSB +: 16]
+                                               : input_user[TUSER_EAXC_LSB +: 16];
+
+  always_ff @(posedge clk) begin
+    head_eaxc <= skid_valid_next ? skid_eaxc_next : input_eaxc_next;
+  end
+
   // compare, then keep the lowest match in groups of eight
   always_comb begin
     for (int i = 0; i < NUM_EAXC; i++) begin
-      match[i] = entry_enable[i] & (entry_id[i] == head_user[TUSER_EAXC_LSB +: 16]);
+      match[i] = entry_enable[i] & (entry_id[i] == head_eaxc);
     end
     for (int g = 0; g < 8; g++) begin
       group_any[g] = |match[8*g +: 8];
