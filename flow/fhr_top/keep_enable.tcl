@@ -11,11 +11,11 @@ proc enable_shared_objects {} {
   set port [get_ports resp_tready]
   set enable [get_pins u_config.u_resp_gate.u_cell/ENA]
   set reached [dict create]
-  foreach pin [all_fanout -from $port -flat] {
+  foreach pin [get_fanout -from $port -flat] {
     dict set reached [get_full_name $pin] 1
   }
   set enable_cone [dict create]
-  foreach pin [all_fanin -to $enable -flat] {
+  foreach pin [get_fanin -to $enable -flat] {
     set name [get_full_name $pin]
     if {[dict exists $reached $name]} {
       dict set enable_cone $name 1
@@ -27,11 +27,11 @@ proc enable_shared_objects {} {
 
   # Pins on the way to the enable that also lead to another endpoint
   set shared [dict create]
-  foreach endpoint [all_fanout -from $port -flat -endpoints_only] {
+  foreach endpoint [get_fanout -from $port -flat -endpoints_only] {
     if {[get_full_name $endpoint] eq [get_full_name $enable]} {
       continue
     }
-    foreach pin [all_fanin -to $endpoint -flat] {
+    foreach pin [get_fanin -to $endpoint -flat] {
       set name [get_full_name $pin]
       if {[dict exists $enable_cone $name]} {
         dict set shared $name 1
