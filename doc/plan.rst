@@ -350,8 +350,8 @@ Clocks, resets and modes
      - Source
      - Reaches
    * - core_clk
-     - 850 MHz
-     - 1176 ps
+     - 850 MHz, 1 GHz in the 1 GHz grade
+     - 1176 ps, 1000 ps
      - chip PLL
      - the top, the SRAMs and the core side of every partition
    * - port_clk_25_N
@@ -424,8 +424,10 @@ an asynchronous reset.
 The minimum low time covers three edges of the slowest clock on the far side
 of every crossing that a reset touches. For core_rst_n and port_rst_n_N that is
 a port clock in a switch into 10G, which pauses for up to 24.2 ns, so they must
-stay low for 50 ns. time_rst_n needs three time_clk edges, so 30 ns. RATE_SELECT is reset by its own port's reset only, so a core reset
-never switches a running port.
+stay low for 50 ns. time_rst_n needs three time_clk edges, so 30 ns.
+RATE_SELECT keeps its value through a reset of either domain alone and
+returns to 25G only in a core_clk cycle in which the partition sees both
+resets, so neither reset alone switches a running port.
 
 Only a free-running binary tick count crosses from the time domain, as a Gray
 code, so the value seen in the core can step by one at most. The offset to the
@@ -878,6 +880,52 @@ share of the boundary path as an estimate. Placed timing at the slow corner,
 with scan flops, clock gates, OCV and uncertainty in, must be within about 5%
 of the period (59 ps for core_clk) before the first full pass. Long paths are
 fixed in the RTL, not by the flow.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade runs core_clk at 1000 ps with 30 ps of setup uncertainty, on
+the same function, outline and other clocks. One layout, built at 1 GHz,
+serves both grades. The fabric's port budgets stay in picoseconds, because
+its clock-to-output and wire delays do not shrink with the core period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 850 MHz
+     - 1 GHz
+   * - core_clk period, setup uncertainty
+     - 1176 ps, 35.3 ps
+     - 1000 ps, 30.0 ps
+   * - ingest inputs and response outputs, after uncertainty
+     - 530 ps, 610.7 ps left
+     - 530 ps, 440 ps left
+   * - ingest_tready and resp_tready, after uncertainty
+     - 590 ps, 550.7 ps left
+     - 590 ps, 380 ps left
+   * - partition boundary, 40% / 20% / 40%
+     - 470.4 / 235.2 / 470.4 ps
+     - 400 / 200 / 400 ps
+   * - SRAM power for the IR drop
+     - 3.5 mW a macro
+     - 4.12 mW a macro, scaled with the clock
+
+A path inside one level loses 176.5 ps of period less 5.3 ps of uncertainty,
+171 ps in all. A path from a partition's input pin is held to 40% of the
+period and loses about 65 ps. Release 1.2's layouts timed at 1 GHz (run 34)
+failed by up to 65.4 ps inside the top, 18.5 ps inside the partition and
+139 ps on resp_tready, whose padding came from the layout. The timing unit's
+decode, the ingest's ID compare and the scheduler's window compare were cut
+in the RTL. The placed timing target before the first full pass is 50 ps at
+1 GHz. Insertion, skew, the SRAM lead's bounds, the SLVT share, utilization,
+channels and die area keep their figures.
+
+The partition's width is fixed at 82.30 um by the 12 um channels, so a larger
+partition grows in height only, and the top carries that height. Each percent
+of partition area costs the top about 895 um2, and the top's 6,770 um2 of
+headroom allows about 7% in the partition.
 
 Protocol models
 ---------------
