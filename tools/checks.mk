@@ -288,7 +288,7 @@ grade-paths:
 	@failed=0; for level in port top flat; do for mode in $(CHECKS_MODES); do \
 	  [ $$level = flat ] && [ $$mode = shift ] && continue; \
 	  log=$(GRADE_PATHS_DIR)/logs/$${level}_$$mode.log; \
-	  sdc=constraints/fhr_$$( [ $$level = port ] && echo port || echo top )/$$mode$(GRADE_PATHS_SUFFIX).sdc; \
+	  sdc=constraints/fhr_$$( [ $$level = port ] && echo port || echo top )/$${mode}$(GRADE_PATHS_SUFFIX).sdc; \
 	  echo "grade-paths: $$level $$mode, $$sdc, laypnr, $(CHECKS_THREADS) threads"; \
 	  LEVEL=$$level MODE=$$mode SDC_FILE=$$sdc REPORT_DIR=$(GRADE_PATHS_DIR)/reports THREADS=$(CHECKS_THREADS) \
 	    PORT_DEF=$(GRADE_PORT_DEF) PORT_SPEF=$(GRADE_PORT_SPEF) TOP_BUILD=$(TOP_BUILD) TOP_DEF=$(GRADE_TOP_DEF) \

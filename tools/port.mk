@@ -76,7 +76,7 @@ $(PORT_PLACED_DEF): $(PORT_FLOORPLAN_DEF) $(PORT_FLOW)/place.tcl $(PORT_SDC) $(P
 timing-port: $(PORT_PLACED_DEF)
 	@for mode in $(PORT_MODES); do \
 	  echo "timing-port: $$mode"; \
-	  RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/$$mode$(GRADE_SUFFIX).sdc MODE=$$mode THREADS=$(PORT_CHECK_THREADS) \
+	  RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/$${mode}$(GRADE_SUFFIX).sdc MODE=$$mode THREADS=$(PORT_CHECK_THREADS) \
 	    laypnr -exit $(PORT_FLOW)/timing.tcl > $(PORT_LOGS)/timing_$$mode.log 2>&1 || exit 1; \
 	  grep -h "^timing:" $(PORT_LOGS)/timing_$$mode.log; \
 	done
@@ -134,7 +134,7 @@ include scripts/check_floorplan.mk
 gate-port: $(PORT_PLACED_DEF)
 	@for mode in $(PORT_MODES); do \
 	  echo "gate-port: $$mode"; \
-	  MODE=$$mode PLACED_DEF=$(PORT_PLACED_DEF) SDC_FILE=$(PORT_SDC_DIR)/$$mode$(GRADE_SUFFIX).sdc \
+	  MODE=$$mode PLACED_DEF=$(PORT_PLACED_DEF) SDC_FILE=$(PORT_SDC_DIR)/$${mode}$(GRADE_SUFFIX).sdc \
 	    laypnr -threads $(PORT_CHECK_THREADS) -exit tools/stage_gate.tcl > $(PORT_LOGS)/gate_$$mode.log 2>&1; \
 	  status=$$?; grep -h "^gate:" $(PORT_LOGS)/gate_$$mode.log; \
 	  [ $$status -eq 0 ] || { echo "gate-port: $$mode failed"; exit 1; }; \

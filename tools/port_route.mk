@@ -32,7 +32,7 @@ timing-route-port: $(PORT_ROUTED_DEF)
 	@for mode in $(PORT_MODES); do \
 	  for corner in $(PORT_CORNERS); do \
 	    echo "timing-route-port: $$mode at the $$corner corner"; \
-	    RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/$$mode$(GRADE_SUFFIX).sdc MODE=$$mode CORNER=$$corner ROUTE_STEP=timing \
+	    RESULTS_DIR=$(PORT_BUILD) SDC_FILE=$(PORT_SDC_DIR)/$${mode}$(GRADE_SUFFIX).sdc MODE=$$mode CORNER=$$corner ROUTE_STEP=timing \
 	      THREADS=$(PORT_ROUTE_THREADS) laypnr -exit $(PORT_FLOW)/route.tcl > $(PORT_LOGS)/timing_route_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(PORT_LOGS)/timing_route_$${mode}_$$corner.log; exit 1; }; \
 	    grep -h "^timing:" $(PORT_LOGS)/timing_route_$${mode}_$$corner.log; \

@@ -459,7 +459,7 @@ reset-rate-netlist:
 reset-rate-bad-clear:
 	@dir=$(SIMS_BUILD)/reset_rate_bad_clear; rm -rf $$dir; mkdir -p $$dir/rtl; failed=0; log=$$dir/seed$(SIMS_SEED).log; \
 	echo "reset-rate-bad-clear: the RTL with $(SIMS_OLD_CLEAR), seed $(SIMS_SEED), expected to fail"; \
-	patch -s -p1 -o $$dir/rtl/$(notdir $(SIMS_OLD_CLEAR_FILE)) $(SIMS_OLD_CLEAR_FILE) < $(SIMS_OLD_CLEAR) \
+	patch -s -p1 -o - $(SIMS_OLD_CLEAR_FILE) < $(SIMS_OLD_CLEAR) > $$dir/rtl/$(notdir $(SIMS_OLD_CLEAR_FILE)) \
 	  || { echo "reset-rate-bad-clear: $(SIMS_OLD_CLEAR) does not apply"; exit 1; }; \
 	cmp -s $$dir/rtl/$(notdir $(SIMS_OLD_CLEAR_FILE)) $(SIMS_OLD_CLEAR_FILE) \
 	  && { echo "reset-rate-bad-clear: the patch changed nothing"; exit 1; }; \
