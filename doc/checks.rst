@@ -74,7 +74,8 @@ of them elsewhere on the make command line.
    * - ``CHECK_TOP_DEF``
      - the top's ``6_final.def``
    * - ``CHECK_TOP_SPEF``
-     - the top's ``5_4_eco.spef``, from the ECO step that follows routing
+     - the top's ``5_5_trim.spef``, from the trim step that follows the ECO
+       step after routing
    * - ``CHECK_TOP_PORT_LEF``
      - the partition's view that the top's flow writes,
        ``build/fhr_top/views/fhr_port.lef``

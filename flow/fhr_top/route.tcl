@@ -39,8 +39,8 @@ if {$step eq "timing"} {
   set mode $::env(TOP_MODE)
   set corner $::env(CORNER)
   read_corner $corner
-  read_def $build/5_4_eco.def
-  read_spef $build/5_4_eco.spef
+  read_def $build/5_5_trim.def
+  read_spef $build/5_5_trim.spef
   set ::clock_tree_built 1
   read_sdc constraints/fhr_top/$mode$::env(GRADE_SUFFIX).sdc
   set_propagated_clock [all_clocks]

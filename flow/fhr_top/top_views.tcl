@@ -30,7 +30,7 @@ read_liberty $port_views/fhr_port_$corner.lib
 
 # Read the routed top with its wires and trees
 read_def $build/6_final.def
-read_spef $build/5_4_eco.spef
+read_spef $build/5_5_trim.spef
 read_sdc constraints/fhr_top/top_view.sdc
 set_propagated_clock [all_clocks]
 puts "top views: $corner view of $build/6_final.def"
