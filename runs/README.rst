@@ -34,7 +34,10 @@ of clean checkouts of commits 23c657d, c98ccfb, 7ca4365 and 8fcceb2 (``make
 signoff``, which builds release 1.1's layouts and the ECO of release 1.2);
 runs 31 and 32 were stopped by hand, and run 33, whose sign-off runs are
 ``signoff run --release``, is release 1.2. Their layouts are release 1.1's
-with the partition's ECO.
+with the partition's ECO. Run 34 is release 1.2's layouts of run 33 timed with
+the constraints of the 1 GHz grade of commit 0f159f5. Run 35 is both levels
+built at 1 GHz from the RTL of commit b799147 with the scripts of commit
+a53fd48, timed at 1 GHz in the table, and signed off at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -382,6 +385,33 @@ with the partition's ECO.
      - 0 after the extra passes
      - 0 beyond a stock block's
      - 51,166 cells, die 169,230 um2; frozen and goals met; release PASS
+   * - 34
+     - both, flat
+     - release 1.2's routed layouts timed at 1 GHz
+     - -18.5 ps partition, -135.4 ps top, -139.0 ps flat
+     - -127.4 ps partition, -660.6 ps top, -1,712.5 ps flat
+     - not reported
+     - as run 33
+     - as run 33
+     - the failing list of the 1 GHz grade by class
+   * - 35
+     - fhr_port
+     - sign-off at 1 GHz and 850 MHz
+     - +82.3 ps at 1 GHz
+     - 0
+     - +7.6 ps (fast)
+     - none left after detailed routing
+     - 0
+     - 35,767 logic cells, die 10,199 um2; SIGNOFF PASS at 1 GHz
+   * - 35
+     - fhr_top
+     - sign-off at 1 GHz and 850 MHz, after the trim step
+     - +12.7 ps at 1 GHz, +7.0 ps flat
+     - 0
+     - +10.2 ps (shift, fast)
+     - none left after detailed routing
+     - 0
+     - 50,752 logic cells, die 170,218 um2; SIGNOFF PASS at 1 GHz
 
 Areas for the die goal
 ----------------------
@@ -440,3 +470,5 @@ Records
    28_output_margin
    29_release_1_1
    30_release_1_2
+   34_grade_1ghz_paths
+   35_grade_1ghz
