@@ -155,7 +155,7 @@ Sign-off
      - +12.7 ps (``ingest_tuser[8]`` into ``u_ingest.head_eaxc[5]``)
      - +10.2 ps (shift, fast)
    * - ``fhr_top`` (850 MHz)
-     - not ended at this record; slack passed in a first start
+     - SIGNOFF PASS, 29 passed (a second start with 14 jobs; the first, with 4, was stopped after its slack check had passed)
      - +183.4 ps
      - +10.2 ps (shift, fast)
 

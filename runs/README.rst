@@ -402,7 +402,7 @@ a53fd48, timed at 1 GHz in the table, and signed off at both grades.
      - +7.6 ps (fast)
      - none left after detailed routing
      - 0
-     - 35,767 logic cells, die 10,199 um2; SIGNOFF PASS at 1 GHz
+     - 35,767 logic cells, die 10,199 um2; SIGNOFF PASS at 1 GHz and 850 MHz
    * - 35
      - fhr_top
      - sign-off at 1 GHz and 850 MHz, after the trim step
@@ -411,7 +411,7 @@ a53fd48, timed at 1 GHz in the table, and signed off at both grades.
      - +10.2 ps (shift, fast)
      - none left after detailed routing
      - 0
-     - 50,752 logic cells, die 170,218 um2; SIGNOFF PASS at 1 GHz
+     - 50,752 logic cells, die 170,218 um2; SIGNOFF PASS at 1 GHz and 850 MHz
 
 Areas for the die goal
 ----------------------

@@ -28,19 +28,19 @@ fhr_port_1ghz,synth_cells,29019
 fhr_port_1ghz,timed_endpoints,61971
 fhr_port_1ghz,wire_length_um,207992
 fhr_top,bench_egress_gbps,199.22
-fhr_top,cell_area_um2,7051.65
-fhr_top,core_area_um2,167157
-fhr_top,die_area_um2,169230
+fhr_top,cell_area_um2,6933.74
+fhr_top,core_area_um2,168140
+fhr_top,die_area_um2,170217
 fhr_top,excepted_endpoints,552
 fhr_top,exceptions,15
-fhr_top,hold_slack_ns,0.01574
+fhr_top,hold_slack_ns,0.010241
 fhr_top,max_delays_ns,1.176
 fhr_top,period_ns,1.176
-fhr_top,power_mw,157.64
-fhr_top,setup_slack_ns,0.038306
-fhr_top,synth_cells,25889
-fhr_top,timed_endpoints,86833
-fhr_top,wire_length_um,1.34485e+06
+fhr_top,power_mw,157.726
+fhr_top,setup_slack_ns,0.183395
+fhr_top,synth_cells,26032
+fhr_top,timed_endpoints,87133
+fhr_top,wire_length_um,1.3631e+06
 fhr_top_1ghz,bench_egress_gbps,199.39
 fhr_top_1ghz,cell_area_um2,6933.74
 fhr_top_1ghz,core_area_um2,168140
