@@ -256,6 +256,7 @@ module fhr_ingest
   logic                fragment_write;
   logic                first_write;
   logic                abort_needed;
+  logic                wait_abort;
   logic                want_write;
   logic                want_abort;
   logic                ring_room;
@@ -314,10 +315,15 @@ module fhr_ingest
   // when its port is in reset or a new first fragment arrives for it.
   assign first_write = stage_found & port_ok & (stage_section_first ^ entry_is_open);
   assign abort_needed = stage_found & entry_is_open & (~port_ok | stage_section_first);
-  assign want_abort = stage_first_beat & abort_needed;
-  assign want_write = stage_first_beat ? first_write : fragment_write;
   assign ring_room = ~(words_full | (same_entry & words_last))
                      & ~(header_word & (sections_full | (same_entry & count_header & sections_last)));
+
+  // A later beat that waits on a full ring while its port is in reset would
+  // hold the whole stream until the ring drains. It closes the section with
+  // an abort mark instead, and the rest of its fragment is discarded.
+  assign wait_abort = ~stage_first_beat & fragment_write & ~port_ok & ~ring_room;
+  assign want_abort = (stage_first_beat & abort_needed) | wait_abort;
+  assign want_write = stage_first_beat ? first_write : (fragment_write & ~wait_abort);
   assign item_free = ~|(item_target & column_busy);
 
   assign issue_abort = stage_valid & ~stage_config & want_abort & item_free;
@@ -342,6 +348,8 @@ module fhr_ingest
       stage_valid <= head_take | (stage_valid & ~stage_done);
       if (stage_valid && !stage_config && stage_first_beat && stage_done) begin
         fragment_write <= issue_word;
+      end else if (stage_valid && !stage_config && wait_abort && item_free) begin
+        fragment_write <= 1'b0;
       end
     end
   end
