@@ -64,6 +64,7 @@ module fhr_scheduler (
   logic [RINGS-1:0][RINGS-1:0] precedes;
   logic             earlier [RINGS][RINGS];
 
+  logic             rebuild_pending;
   logic [RINGS-1:0] eligible;
   logic [RINGS-1:0] wins;
   logic [2:0]       credits;
@@ -241,7 +242,11 @@ module fhr_scheduler (
   assign lock_final_word = lock_ended && lock_words == 6'd1;
   assign lock_open = lock_ring & {RINGS{!lock_ended && !lock_aborted}};
 
-  assign header_grant = wins & {RINGS{credit_ok && !lock_active && !ring_writing}};
+  // Hold every header grant while a row of the matrix is being rebuilt.
+  // Otherwise a short section can end its lock before the next head of its
+  // ring is ready, and a head that opens later wins in its place.
+  assign rebuild_pending = (|dirty) || compare_valid;
+  assign header_grant = wins & {RINGS{credit_ok && !lock_active && !ring_writing && !rebuild_pending}};
   assign word_grant = credit_ok && lock_active && lock_has_word && !ring_writing;
   assign token_grant = credit_ok && lock_active && !lock_has_word && lock_aborted;
   assign any_grant = (|header_grant) || word_grant || token_grant;
