@@ -21,6 +21,7 @@
     "rtl/port/fhr_scheduler.sv",
     "rtl/port/fhr_section_reader.sv",
     "rtl/port/fhr_section_tracker.sv",
+    "rtl/port/fhr_sent_count_sync.sv",
     "rtl/port/fhr_time_sync.sv",
     "rtl/top/fhr_config.sv",
     "rtl/top/fhr_ingest.sv",

@@ -12,6 +12,7 @@ module fhr_gate_miter (
   input logic [7:0]  head_keep,
   input logic        head_last,
   input logic        head_abort,
+  input logic        out_idle,
   input logic        out_ready
 );
 
@@ -35,12 +36,14 @@ module fhr_gate_miter (
     .head_keep(head_keep),
     .head_last(head_last),
     .head_abort(head_abort),
+    .out_idle(out_idle),
     .out_valid(design_valid),
     .out_ready(out_ready),
     .out_data(),
     .out_keep(),
     .out_last(),
     .out_abort(),
+    .frame_eaxc(),
     .late_count(design_late)
   );
 
@@ -57,12 +60,14 @@ module fhr_gate_miter (
     .head_keep(head_keep),
     .head_last(head_last),
     .head_abort(head_abort),
+    .out_idle(out_idle),
     .out_valid(mutant_valid),
     .out_ready(out_ready),
     .out_data(),
     .out_keep(),
     .out_last(),
     .out_abort(),
+    .frame_eaxc(),
     .late_count(mutant_late)
   );
 

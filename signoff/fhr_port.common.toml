@@ -31,6 +31,11 @@ reason = "core time as a Gray code that steps by at most one, with its valid bit
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_sent_count_sync.gray"]
+reason = "each eAxC's count of frames started on the egress, a two-bit Gray code that steps by one"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_late_count_sync.request", "u_late_count_sync.acknowledge"]
 reason = "request and acknowledge of the LATE_COUNT handshake"
 

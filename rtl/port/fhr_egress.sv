@@ -10,6 +10,8 @@ module fhr_egress (
   input  logic [7:0]  in_keep,
   input  logic        in_last,
   input  logic        in_abort,
+  output logic        idle,
+  output logic        frame_started,
   output logic [63:0] egress_tdata,
   output logic [7:0]  egress_tkeep,
   output logic        egress_tuser,
@@ -44,6 +46,7 @@ module fhr_egress (
   assign in_ready = ~skid_valid & upstream_rst_n & ~close_cut;
   assign take = in_valid & in_ready;
   assign load = take | inject;
+  assign frame_started = take & ~in_frame;
 
   assign beat_data = inject ? '0 : in_data;
   assign beat_keep = inject ? '0 : in_keep;
@@ -64,6 +67,7 @@ module fhr_egress (
   end
 
   assign out_free = ~out_valid | egress_tready;
+  assign idle = ~out_valid & ~skid_valid;
 
   // output register and one skid entry, so tready reaches no further
   always_ff @(posedge clk) begin

@@ -13,12 +13,14 @@ module fhr_gate (
   input  logic [7:0]  head_keep,
   input  logic        head_last,
   input  logic        head_abort,
+  input  logic        out_idle,
   output logic        out_valid,
   input  logic        out_ready,
   output logic [63:0] out_data,
   output logic [7:0]  out_keep,
   output logic        out_last,
   output logic        out_abort,
+  output logic [2:0]  frame_eaxc,
   output logic [31:0] late_count
 );
 
@@ -43,7 +45,10 @@ module fhr_gate (
   assign open_reached = ~earlier(time_value, head_data[31:0]);
   assign close_passed = earlier(head_data[63:32], time_value);
 
-  assign window_head = state == WAIT_WINDOW && head_valid && head_desc;
+  // Decide only once the egress has handed every beat of the frame ahead to
+  // the MAC. A section released earlier would wait in the egress while the
+  // MAC holds that frame's tail, and could be offered after its close.
+  assign window_head = state == WAIT_WINDOW && head_valid && head_desc && out_idle;
   assign late = window_head && time_valid && close_passed;
   assign release_frame = window_head && time_valid && !close_passed && open_reached;
 
@@ -89,6 +94,13 @@ module fhr_gate (
           state <= WAIT_WINDOW;
         end
       endcase
+    end
+  end
+
+  // eAxC of the frame being sent, carried in the window entry's keep bits
+  always_ff @(posedge clk) begin
+    if (release_frame) begin
+      frame_eaxc <= head_keep[2:0];
     end
   end
 

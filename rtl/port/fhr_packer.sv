@@ -11,6 +11,7 @@ module fhr_packer #(
   input  logic                   rst_n,
   input  logic                   header_ready,
   input  logic [63:0]            window_entry,
+  input  logic [2:0]             window_eaxc,
   output logic [1:0]             header_index,
   input  logic [63:0]            header_beat,
   input  logic [31:0]            header_tail,
@@ -106,6 +107,7 @@ module fhr_packer #(
           push = 1'b1;
           push_desc = 1'b1;
           push_data = window_entry;
+          push_keep = {5'b0, window_eaxc};
           frame_start = 1'b1;
         end
       end

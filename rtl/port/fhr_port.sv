@@ -82,6 +82,11 @@ module fhr_port #(
   logic        beat_last;
   logic        beat_abort;
   logic [31:0] late_count_port;
+  logic        egress_idle;
+  logic        frame_started;
+  logic [2:0]  frame_eaxc;
+  logic        sent_valid;
+  logic [2:0]  sent_eaxc;
   logic        unused_scan;
 
   // scan_in and scan_en are kept for the scan chains that the flow stitches,
@@ -186,6 +191,8 @@ module fhr_port #(
     .core_time_valid(core_time_valid),
     .port_rst_core_n(port_reset_core_n),
     .late_count(late_count_core),
+    .sent_valid(sent_valid),
+    .sent_eaxc(sent_eaxc),
     .rate_select(rate_select),
     .time_q(time_q),
     .time_valid_q(time_valid_q),
@@ -244,6 +251,17 @@ module fhr_port #(
     .copy(late_count_core)
   );
 
+  fhr_sent_count_sync u_sent_count_sync (
+    .port_clk(port_clock),
+    .port_rst_n(port_side_reset_n),
+    .frame_started(frame_started),
+    .frame_eaxc(frame_eaxc),
+    .core_clk(core_clock),
+    .core_rst_n(core_side_reset_n),
+    .sent_valid(sent_valid),
+    .sent_eaxc(sent_eaxc)
+  );
+
   // port side
 
   fhr_gate u_gate (
@@ -259,12 +277,14 @@ module fhr_port #(
     .head_keep(head_keep),
     .head_last(head_last),
     .head_abort(head_abort),
+    .out_idle(egress_idle),
     .out_valid(beat_valid),
     .out_ready(beat_ready),
     .out_data(beat_data),
     .out_keep(beat_keep),
     .out_last(beat_last),
     .out_abort(beat_abort),
+    .frame_eaxc(frame_eaxc),
     .late_count(late_count_port)
   );
 
@@ -278,6 +298,8 @@ module fhr_port #(
     .in_keep(beat_keep),
     .in_last(beat_last),
     .in_abort(beat_abort),
+    .idle(egress_idle),
+    .frame_started(frame_started),
     .egress_tdata(egress_tdata),
     .egress_tkeep(egress_tkeep),
     .egress_tuser(egress_tuser[0]),

@@ -12,6 +12,8 @@ module fhr_port_regs (
   output logic [31:0]     cfg_rdata,
   output logic            cfg_rerror,
   input  logic [31:0]     late_count,
+  input  logic            sent_valid,
+  input  logic [2:0]      sent_eaxc,
   input  logic            frame_start,
   input  logic [2:0]      frame_eaxc,
   input  logic            eth_taken,
@@ -50,6 +52,7 @@ module fhr_port_regs (
   logic [15:0] eth_src_hi;
   logic [31:0] eth_src_lo;
   logic [7:0][31:0] sections_sent;
+  logic [7:0][7:0]  sections_read;
 
   logic [4:0]  group;
   logic [2:0]  index;
@@ -203,21 +206,26 @@ module fhr_port_regs (
     end
   end
 
-  // frame counters, one incrementer for all eight
-  assign sent_next = sections_sent[frame_eaxc] + 32'd1;
+  // frames that reached the egress, one incrementer for all eight
+  assign sent_next = sections_sent[sent_eaxc] + 32'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sections_sent <= '0;
-    end else if (frame_start) begin
-      sections_sent[frame_eaxc] <= sent_next;
+    end else if (sent_valid) begin
+      sections_sent[sent_eaxc] <= sent_next;
     end
   end
 
-  always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      sequence_id[e] = sections_sent[e][7:0];
+  // sections read, which number the frames
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sections_read <= '0;
+    end else if (frame_start) begin
+      sections_read[frame_eaxc] <= sections_read[frame_eaxc] + 8'd1;
     end
   end
+
+  assign sequence_id = sections_read;
 
 endmodule
