@@ -92,7 +92,7 @@ pins at the slow corner with 5% OCV, on the latest register (make
      - 156.25 MHz
      - 262.6 ps through the rate and test muxes
      - 4.2 ps
-     - MAC of port N, running while the port may use 10G
+     - MAC of port N, running on a port that never uses 10G as well
    * - time_clk
      - 122.88 MHz
      - 133.4 ps
@@ -218,14 +218,19 @@ synchronizer in every domain that they reach.
      - core logic, rings and configuration
    * - port_rst_n_N
      - 50 ns
-     - port N's egress and gate. Both clocks of port N must run while the
-       reset is released.
+     - port N's egress and gate
    * - core_rst_n and port_rst_n_N together
      - 50 ns of overlap
      - RATE_SELECT of port N, which returns to 25G
    * - time_rst_n
      - 30 ns
      - timing unit
+
+Both port clocks of port N must run from the assertion of each reset of port N
+until its release, so a power-up reset begins only once they run. The slow
+half of the rate mux has no reset and is cleared only by port_clk_10_N edges.
+If port_clk_10_N starts late, slow pulses can pass beside the fast clock and
+give egressN_clk low phases of about 640 ps.
 
 From release 1.2, RATE_SELECT keeps its value through a reset of either
 domain alone, so a port that ran at 10G sends at 10G again after its own reset

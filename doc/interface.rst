@@ -47,7 +47,9 @@ Top-level ports
      - in
      - 64
      - core_clk
-     - byte enables (only checked on configuration packets)
+     - byte enables, ignored on fragments. On a configuration packet bytes 0
+       to 11 must be enabled, or it gets MALFORMED, and the other bits are
+       ignored.
    * - ingest_tuser
      - in
      - 19
@@ -206,7 +208,8 @@ The ``12P`` resource elements follow in order, 16 to a word: RE ``k`` lies in
 word ``1 + k/16``, lane ``k mod 16``, with I in bits ``[32*lane+15:32*lane]`` and
 Q in bits ``[32*lane+31:32*lane+16]``, both 16-bit two's complement. A section
 therefore takes ``1 + ceil(12P/16)`` ring words (19 for 24 PRBs, 206 for 273).
-Unused lanes of the last word are ignored.
+Unused lanes of the last word are ignored. Words after those that the ``P``
+PRBs need are read and ignored.
 
 A section is sent as fragments of at most 16 beats, each ending with tlast. Its
 first fragment has first set, its last fragment has last set, and a section of
@@ -228,16 +231,23 @@ to the lowest-numbered enabled entry whose ID equals TUSER's eaxc_id.
 A fragment is discarded, one count per beat in ``DISCARD_COUNT``, when:
 
 * no enabled entry matches its ID;
-* its port is in reset (``port_rst_n_N`` low, as seen in the core domain);
+* its port is in reset (``port_rst_n_N`` low, as seen in the core domain) when
+  the lookup reaches the fragment's first beat;
 * an earlier fragment of the same section was discarded, or the section's first
   fragment was never accepted. Discarding lasts through the fragment that has
   last set.
 
+The lookup reaches a fragment's first beat in the cycle after
+``ingest_tready`` took it, or later while the ingest waits, and the whole
+fragment follows the port state seen there. A later beat that must wait on its
+full ring while its port is in reset is discarded instead, with the rest of
+its fragment and a count for each beat, so the stream behind it moves on.
+
 If a section had words written to its ring before its fragments began to be
 discarded, the ring gets an abort mark at that point. A write that disables
-the entry marks the ring at once, when it takes effect, and the rest of the
-section is discarded even if the entry is enabled again. The section is then
-read up to the mark and sent as an aborted frame.
+the entry or changes its ID marks the ring at once, when it takes effect, and
+the rest of the section is discarded even if the entry is enabled again. The
+section is then read up to the mark and sent as an aborted frame.
 
 Ring
 ~~~~
@@ -250,13 +260,16 @@ hold the stream in this way, and it frees space as its sections are sent.
 Flow control
 ~~~~~~~~~~~~
 
-``ingest_tready`` is high from the fifth core_clk edge after core_rst_n is
-released, and it stays high as long as no beat that the ingest has taken must
-wait. The ingest holds at most the three beats that it took last. One of them
-must wait only while:
+``ingest_tready`` rises at the third core_clk edge after core_rst_n is
+released, or at the fourth when the release falls within the synchronizer's
+capture window, so the first beat can be taken at the edge after. It stays
+high as long as no beat that the ingest has taken must wait. The ingest holds
+at most the three beats that it took last. One of them must wait only while:
 
-* it belongs to a configuration packet whose response has not yet been
-  taken, which includes a packet behind a response held by ``resp_tready``;
+* it belongs to a configuration packet that has not been carried out. A
+  packet is carried out, and the stream behind it moves on, as soon as its
+  response is offered, which waits until every earlier response has been
+  taken;
 * it is a fragment beat for a ring that is full, or the header word of a
   fifth section in its ring;
 * it closes an open section with an abort mark, which takes a cycle of its
@@ -284,7 +297,7 @@ A configuration packet is one beat with tlast set and TUSER config set.
    * - 0
      - opcode: 8'h01 write, 8'h02 read
    * - 1
-     - zero
+     - zero, ignored
    * - 2 to 3
      - tag, returned in the response
    * - 4 to 7
@@ -295,7 +308,8 @@ A configuration packet is one beat with tlast set and TUSER config set.
 Packets take effect in stream order: a write affects every section whose first
 beat comes after the packet and no section whose first beat comes before it.
 A packet of more than one beat, or with another opcode, gets a MALFORMED
-response, and its remaining beats are dropped.
+response, and its remaining beats are dropped without a count in
+``DISCARD_COUNT``.
 
 Responses
 ---------
@@ -322,15 +336,16 @@ of the packets.
      - [31:0]
      - read data, zero for a write or an error; tlast set
 
-While the response stream is held by ``resp_tready``, configuration packets wait
-at the ingest, and so does the stream behind them.
+A configuration packet behind a response held by ``resp_tready`` waits at the
+ingest, with the stream behind it.
 
 Registers
 ---------
 
-Addresses select a top register when bits [15:12] are 0, and a register of port
-``p`` when bits [15:12] are 1 and bits [11:8] are ``p``. Other addresses return
-BAD_ADDRESS, and so do writes to read-only registers. Bits not listed read as 0.
+Addresses select a top register when bits [31:12] are 0, and a register of port
+``p`` when bits [31:12] are 1 and bits [11:8] are ``p``. Other addresses return
+BAD_ADDRESS, and so do writes to read-only registers and reads of RING_RESET.
+Bits not listed read as 0.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -450,8 +465,9 @@ Offsets from 0x1000 + 0x100 * p.
    * - 0x20 + e
      - SECTIONS_SENT[e]
      - R
-     - 0
-     - frames sent for local eAxC e, aborted ones included, wraps
+     - 0 by core_rst_n
+     - frames of local eAxC e whose first beat reached the egress, whole or
+       aborted, wraps
    * - 0x30
      - LATE_COUNT
      - R
@@ -483,7 +499,8 @@ to 0 (25G) only when port_rst_n_N and core_rst_n are asserted together
 
 Window tables, the Ethernet header and the mantissa width reach the partition
 in stream order with the ring notices, so each section takes the values in
-force when its header word was written.
+force when its header word was written. A LEAD_TIME write applies at once, to
+the sections in the rings as well.
 
 Scheduling and transmission
 ---------------------------
@@ -550,7 +567,8 @@ last beat, where it covers the remaining bytes from byte 0.
    * - 22 to 23
      - ecpriPcid, copied from header bytes 8 and 9
    * - 24
-     - ecpriSeqid: the eAxC's 8-bit frame counter, 0 after core reset
+     - ecpriSeqid, the eAxC's 8-bit count of sections read, 0 after core
+       reset. A section dropped as late or at a port reset leaves a gap.
    * - 25
      - 0x80 (E bit set, subsequence 0)
    * - 26 to 29
@@ -591,7 +609,10 @@ set, and the MAC must discard it. This happens when its section reaches an abort
 mark, when its last word comes before all ``P`` PRBs are complete, and when a
 reset cuts a frame that has started on the egress. The closing beat may carry
 no valid byte (``tkeep`` zero). A section cut before its first beat reached the
-egress is not sent at all. SECTIONS_SENT counts aborted frames as sent.
+egress is not sent at all. SECTIONS_SENT counts every frame whose first beat
+reached the egress, aborted ones included. A section dropped as late, dropped
+at the egress FIFO during a port reset or cut before its first beat is not
+counted.
 
 Throughput
 ~~~~~~~~~~
@@ -617,6 +638,9 @@ synchronizer. ``core_time`` is valid from the offset load until
 ``time_ref_valid`` falls or the time domain is reset. Each partition passes
 core_time into its port domain as a Gray code and sees it as valid three port
 cycles after the last load.
+
+time_clk must run through every core and time reset and whenever time_rst_n is
+high. Hold time_rst_n low while the reference's clock is absent.
 
 Resets
 ------
@@ -649,11 +673,14 @@ have seen it.
 A reset reaches the far side of each crossing through a plain two-stage
 synchronizer, so it must stay low for three edges of the slowest clock on that
 far side. For core_rst_n and port_rst_n_N this is a port clock that is being
-switched into 10G, which pauses for up to 24.2 ns before its first 6.4 ns
-period, giving 43.4 ns, rounded up to 50 ns. time_rst_n reaches only the time
-and core domains, and three time_clk edges take 24.4 ns, rounded up to 30 ns.
-Every synchronous-reset register behind a synchronizer then sees at least two
-clock edges in reset.
+switched into 10G, which pauses for up to 24.32 ns before its first 6.4 ns
+period, giving 24.32 + 3 x 6.4 = 43.52 ns, rounded up to 50 ns. time_rst_n
+reaches only the time and core domains, and three time_clk edges take 24.4 ns,
+rounded up to 30 ns. Every synchronous-reset register behind a synchronizer
+then sees at least two clock edges in reset.
+
+Both port clocks of port N must run from the assertion of each reset of port
+N until its release, so a power-up reset begins only once they run.
 
 During a reset of one domain alone:
 
@@ -667,13 +694,13 @@ During a reset of one domain alone:
   three slow edges in reset, then its clock stops until the reset ends and
   restarts at 10G through the handshake of the glitch-free mux, with no
   configuration write. Through the stop and the restart no pulse on
-  ``egressN_clk`` is shorter than half a port_clk_25 period (1280 ps). Both
-  port clocks must run when the reset is released. A
+  ``egressN_clk`` is shorter than half a port_clk_25 period (1280 ps). A
   frame cut by the port reset gets no abort beat, because the MAC that drives
-  the reset discards it. Fragments for port N are discarded at the ingest and sections that its
-  scheduler reads are dropped at the egress FIFO's write side. After the reset
-  the FIFO accepts data again only from the start of a section, and the
-  scheduler continues with the sections still in the rings.
+  the reset discards it. Fragments for port N are discarded at the ingest
+  (Lookup and discard), and sections that its scheduler reads are dropped at
+  the egress FIFO's write side. After the reset the FIFO accepts data again
+  only from the start of a section, and the scheduler continues with the
+  sections still in the rings.
 
 No port accepts a transfer while the logic behind it is in reset. A transfer in
 the first cycle after a reset ends is accepted normally.
@@ -849,9 +876,17 @@ registered on its own side of the boundary. Every signal is in core_clk.
      - the port side is out of reset, in core_clk
 
 A read request registered at edge ``k`` has its data on ``ring_rd_data`` for
-the partition's input register at edge ``k + 3``. The top sends notices,
-ring resets and configuration requests from one ordered queue per column, so
-the partition sees them in stream order. A ring reset is applied once the eAxC
+the partition's input register at edge ``k + 3``. A section whose header
+notice the top registers at edge ``k`` can be started by a read request
+registered at edge ``k + 6`` or later. The top sends notices, ring resets and
+configuration requests from one ordered queue per column, so the partition
+sees them in stream order. At most one of ``ring_wr_valid`` and ``cfg_valid``
+is high in a cycle. A request registered by the top at edge ``k`` is answered
+on ``cfg_rvalid`` at edge ``k + 2``. A ring reset is applied once the eAxC
 is disabled, every read issued on its ring has returned and the section being
 read from it, if any, has ended, and is then acknowledged by
 ``ring_free_reset``. The ring then holds no word on either side.
+
+``core_time_valid`` is low while core_rst_n or time_rst_n is low and until the
+timing unit loads an offset after the release. Once it falls, it stays low for
+at least two time_clk periods less two core_clk periods (13.9 ns at 850 MHz).

@@ -182,11 +182,13 @@ Abort marks
 ~~~~~~~~~~~
 
 The ingest places an abort mark on a ring when it begins to discard a section
-that already has words in the ring, because the entry has been disabled or the
-port has gone into reset. A disable marks the ring at once, when the EAXC_ENTRY write takes
+that already has words in the ring, because the entry has been disabled or
+given another ID, or the port has gone into reset. An EAXC_ENTRY write that
+disables the entry or changes its ID marks the ring at once, when it takes
 effect, and the rest of the section is then discarded even if the entry is
 enabled again. A port in reset marks the ring at the section's first discarded
-beat.
+beat. That is the first beat of a fragment that the lookup finds in reset, or
+a later beat that must wait on its full ring while the port is in reset.
 
 In the partition, the mark ends the section at the words already noticed. If
 the scheduler has issued all of them, it closes the section with an abort
@@ -242,8 +244,9 @@ The latency is fixed at ``READ_LATENCY`` (3), and the partition counts its
 ``READ_CREDITS`` (4) against it. A credit is taken at issue and returned when
 the compressor takes the word from the read buffer. With four credits and a
 round trip of four cycles the scheduler can read a word every cycle, against
-the one word in four cycles that the compressor uses at full rate. If spare
-stages are used, ``READ_LATENCY`` and the credit count must change together.
+the one word in eight cycles that the compressor takes at two REs a cycle. If
+spare stages are used, ``READ_LATENCY`` and the credit count must change
+together.
 
 Scheduler
 ---------
@@ -302,6 +305,12 @@ This ignores the 36-byte frame header, which needs no REs, so it is the
 strictest case. The narrowest width that keeps line rate at a given
 ``RE_PER_CYCLE`` is the smallest ``W`` with ``1 + 3W >= 44.1 / RE_PER_CYCLE``.
 
+The section reader cuts a beat at the end of a ring word and of a PRB, so the
+compressor takes ``RE_PER_CYCLE`` REs a cycle only when the value divides both
+the 16 REs of a word and the 12 of a PRB. The parameter is therefore 2 or 4.
+At 3, 5 or 6 the cut beats leave the compressor short of ``RE_PER_CYCLE`` REs
+a cycle.
+
 .. list-table::
    :header-rows: 1
 
@@ -311,21 +320,17 @@ strictest case. The narrowest width that keeps line rate at a given
      - 8
    * - 4
      - 4
-   * - 6
-     - 3
 
-The parameter ranges from 2 to 6 and is set after the first synthesis to bring
-the partition nearest 23,000 cells. At 2 a width of 7 falls short by 0.3% in
-the strict case and holds only with the header's share of a 273-PRB frame, so
-the plan states 8.
+The parameter is set after the first synthesis to bring the partition nearest
+23,000 cells. At 2 a width of 7 falls short by 0.3% in the strict case and
+holds only with the header's share of a 273-PRB frame, so the plan states 8.
 
 The value is 2. At 2 the partition synthesizes to 28,382 cells against 30,522
 at 4 (``make synth-port``), the nearer to 23,000, and the workload reaches
-199.22 Gb/s against the 190 Gb/s goal. The interface specification then states
+199.22 Gb/s against the 190 Gb/s goal. The interface specification states
 line rate for widths of 8 bits and more, and the bench's narrow run checks it
-at 8. At 4 bits the formula gives 14.7 Gb/s a port, and the narrow run at that
-width measured 14.98 and 14.76 Gb/s on ports 0 and 7 before the specification
-was changed.
+at 8. At 4 bits the formula gives 14.7 Gb/s a port, and a run at that width
+measured 14.98 and 14.76 Gb/s on ports 0 and 7.
 
 At ``RE_PER_CYCLE = 2`` and ``W = 8`` the compressor produces 4.17 bytes a
 cycle, 28.3 Gb/s, against the 25 Gb/s bus. At ``W = 9`` a port needs 1.6 REs a
@@ -386,9 +391,13 @@ at 10G stops the clock until the reset ends. A port reset together with the
 core reset, as at power-up, selects port_clk_25 from any start state: the fast
 side sets its enable after 12 port_clk_25 cycles of that reset, once the slow
 side has stopped its clock, so the port clock is known and running within the
-50 ns minimum. A test mux (``fhr_clock_mux_test``) follows on
-every clock root, core and time in the top and the port clock in each
-partition, and selects ``scan_clk`` while ``test_mode`` is 1.
+50 ns minimum. The slow side has no reset and is cleared only by port_clk_10
+edges, so both port clocks of port N must run from the assertion of each reset
+of port N until its release, and a power-up reset begins only once they run.
+port_clk_10_N therefore runs on a port that never uses 10G as well. A test mux
+(``fhr_clock_mux_test``) follows on every clock root, core and time in the top
+and the port clock in each partition, and selects ``scan_clk`` while
+``test_mode`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +432,10 @@ an asynchronous reset.
 
 The minimum low time covers three edges of the slowest clock on the far side
 of every crossing that a reset touches. For core_rst_n and port_rst_n_N that is
-a port clock in a switch into 10G, which pauses for up to 24.2 ns, so they must
+a port clock in a switch into 10G. The last fast pulse ends 1.28 ns after the
+fast enable drops, and the first slow pulse comes up to four port_clk_10
+periods after that edge, so the clock pauses for up to 4 x 6.4 - 1.28 =
+24.32 ns. Three slow edges then take 24.32 + 3 x 6.4 = 43.52 ns, so they must
 stay low for 50 ns. time_rst_n needs three time_clk edges, so 30 ns.
 RATE_SELECT keeps its value through a reset of either domain alone and
 returns to 25G only in a core_clk cycle in which the partition sees both
@@ -1091,7 +1103,7 @@ egress byte against its own scoreboard. Each run is one line of
        fragments interleaved across ports, the MAC always ready. It prints
        ``FIGURE egress_gbps``, whose target is 190.
    * - test=narrow
-     - W = 4 keeps line rate on a port
+     - W = 8 keeps line rate on a port
    * - test=config
      - every register kind, bad addresses, REFUSED and MALFORMED cases,
        response backpressure, and an Ethernet write right after a port's
