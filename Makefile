@@ -59,12 +59,13 @@ function-1ghz-top:
 	signoff run signoff/fhr_top_1ghz.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_function_1ghz_top \
 	  -j $(CHECK_THREADS)
 
-# Run the design and bench checks of the partition
+# Run the design, bench and mutant checks of the partition
 function-port:
-	signoff run signoff/fhr_port.toml --only lock,design,bench --out $(BUILD)/signoff_function_port -j $(CHECK_THREADS)
+	signoff run signoff/fhr_port.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_function_port \
+	  -j $(CHECK_THREADS)
 
 function-1ghz-port:
-	signoff run signoff/fhr_port_1ghz.toml --only lock,design,bench --out $(BUILD)/signoff_function_1ghz_port \
+	signoff run signoff/fhr_port_1ghz.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_function_1ghz_port \
 	  -j $(CHECK_THREADS)
 
 # Line and branch coverage of both levels at 1 GHz

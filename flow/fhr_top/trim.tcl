@@ -163,23 +163,32 @@ proc hold_holds {name} {
   return 1
 }
 
-# Give a hold cell of the path the smallest size that keeps hold, if any
-# A smaller hold cell loses about three times as much delay at the slow
-# corner as at the fast one, so it buys setup for little hold.
+# Give a hold cell of the path a smaller size or a faster threshold that keeps
+# hold, if any, trying the fastest first
+# A faster hold cell loses about three times as much delay at the slow corner
+# as at the fast one, so it buys setup for little hold. The thresholds share
+# one footprint, and a smaller size fits inside the old cell.
 set hold_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set hold_flavours {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
 proc shrink_hold_cell {path} {
-  global block hold_sizes resized
+  global block hold_sizes hold_flavours resized
   foreach entry [lsort -real -decreasing -index 1 [path_hold_cells $path]] {
     set name [lindex $entry 0]
     set master [[[$block findInst $name] getMaster] getName]
     if {![regexp {^(HB[1-4]xp67)(_ASAP7_75t_.*)$} $master -> size flavour]} {
       continue
     }
-    foreach smaller [lrange $hold_sizes 0 [expr {[lsearch $hold_sizes $size] - 1}]] {
-      replace_cell $name $smaller$flavour
-      if {[hold_holds $name]} {
-        dict set resized $name 1
-        return $name
+    set faster [lrange $hold_flavours 0 [lsearch $hold_flavours $flavour]]
+    foreach smaller [lrange $hold_sizes 0 [lsearch $hold_sizes $size]] {
+      foreach threshold $faster {
+        if {"$smaller$threshold" eq $master} {
+          continue
+        }
+        replace_cell $name $smaller$threshold
+        if {[hold_holds $name]} {
+          dict set resized $name 1
+          return $name
+        }
       }
     }
     replace_cell $name $master
@@ -238,7 +247,7 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 puts "trim: hold cells out: [lsort $removed]"
-puts "trim: hold cells made smaller: [lsort [dict keys $resized]]"
+puts "trim: hold cells made smaller or faster: [lsort [dict keys $resized]]"
 
 # Place the smaller cells, and route the nets of each changed cell again
 foreach name [dict keys $resized] {
@@ -255,7 +264,7 @@ foreach scene $scenes {
   puts [format "trim: %s setup %.1f ps, hold %.1f ps (estimated on the joined nets)" $scene \
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
-puts "trim: [llength $removed] hold cells taken out and [dict size $resized] made smaller in all"
+puts "trim: [llength $removed] hold cells taken out and [dict size $resized] made smaller or faster in all"
 
 # Route the joined nets again
 # A smaller hold cell keeps its origin and fits inside the old one, so no
