@@ -21,6 +21,8 @@ module fhr_egress_monitor #(
 
   byte unsigned frame[$];
   bit in_frame;
+  bit offered;
+  int frame_beats;
   bit held;
   logic [63:0] held_data;
   logic [7:0] held_keep;
@@ -31,6 +33,8 @@ module fhr_egress_monitor #(
 
   initial begin
     in_frame = 0;
+    offered = 0;
+    frame_beats = 0;
     held = 0;
     beats = 0;
     last_edge = 0;
@@ -62,6 +66,8 @@ module fhr_egress_monitor #(
   always @(negedge rst_n) begin
     frame.delete();
     in_frame = 0;
+    offered = 0;
+    frame_beats = 0;
     held = 0;
     board.frame_open[PORT] = 0;
   end
@@ -70,12 +76,20 @@ module fhr_egress_monitor #(
     if (!rst_n) begin
       frame.delete();
       in_frame = 0;
+      offered = 0;
+      frame_beats = 0;
       held = 0;
       board.frame_open[PORT] = 0;
     end else if (board.judging) begin
       // Hold the beat while stalled
       if (held && (!tvalid || tdata != held_data || tkeep != held_keep || tlast != held_last))
         board.fail($sformatf("egress%0d changed a beat before it was taken", PORT));
+
+      // Note the reference time at which a frame is first offered
+      if (tvalid && !in_frame && !offered) begin
+        board.frame_offer(PORT);
+        offered = 1;
+      end
 
       if (tvalid && tready) begin
         automatic int count;
@@ -87,8 +101,12 @@ module fhr_egress_monitor #(
           board.fail($sformatf("egress%0d tkeep %02h before the last beat", PORT, tkeep));
         if (tlast && !tuser && count == 0)
           board.fail($sformatf("egress%0d ended a frame with no valid byte and no abort", PORT));
-        if (!in_frame) board.frame_start(PORT);
+        if (!in_frame) begin
+          board.frame_start(PORT);
+          frame_beats = 0;
+        end
         in_frame = 1;
+        frame_beats++;
         board.frame_open[PORT] = 1;
         for (int k = 0; k < count; k++) frame.push_back(tdata[8*k +: 8]);
         board.egress_bytes[PORT] += count;
@@ -98,6 +116,7 @@ module fhr_egress_monitor #(
           board.frame_done(PORT, frame, tuser);
           frame.delete();
           in_frame = 0;
+          offered = 0;
           board.frame_open[PORT] = 0;
         end
       end
@@ -105,6 +124,12 @@ module fhr_egress_monitor #(
       held_data = tdata;
       held_keep = tkeep;
       held_last = tlast;
+    end
+
+    // Stop taking beats once a frame has given the number asked for
+    if (board.egress_hold_at[PORT] > 0 && in_frame && frame_beats == board.egress_hold_at[PORT]) begin
+      board.egress_ready_percent[PORT] = 0;
+      board.egress_hold_at[PORT] = 0;
     end
     tready <= ($urandom_range(99) < board.egress_ready_percent[PORT]);
   end

@@ -44,6 +44,7 @@ module fhr_ingest_driver (
   always @(posedge clk) begin
     automatic bit accepted;
     automatic bit holding;
+    automatic int held_port;
 
     // Record the beat taken at this edge
     accepted = tvalid && tready && rst_n && current != null;
@@ -68,8 +69,13 @@ module fhr_ingest_driver (
     run_edges = rst_n ? run_edges + 1 : 0;
     if (run_edges > 4 && !tready && board.judging) begin
       low_cycles++;
-      if (!board.ingest_may_stall())
-        board.fail("ingest_tready is low with no response owed and no beat that may wait");
+      if (!board.ingest_may_stall()) begin
+        held_port = board.full_ring_in_reset();
+        if (held_port >= 0)
+          board.fail($sformatf("ingest_tready is low behind a full ring of port %0d, which is in reset", held_port));
+        else
+          board.fail("ingest_tready is low with no response owed and no beat that may wait");
+      end
     end
 
     // Drop a packet cut by core reset

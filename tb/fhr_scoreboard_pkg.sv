@@ -160,6 +160,7 @@ package fhr_scoreboard_pkg;
     bit judging;
     realtime time_back_ns;
     int egress_ready_percent[8];
+    int egress_hold_at[8];
     longint egress_bytes[8];
     longint egress_edges[8];
     int response_ready_percent;
@@ -202,6 +203,7 @@ package fhr_scoreboard_pkg;
         port_state[p] = STATE_RESET;
         config_value[p] = default_config();
         egress_ready_percent[p] = 100;
+        egress_hold_at[p] = 0;
         egress_bytes[p] = 0;
         egress_edges[p] = 0;
         shortest_pulse[p] = 1.0e9;
@@ -261,6 +263,11 @@ package fhr_scoreboard_pkg;
     function void port_reset(int port);
       foreach (pending[port][k]) begin
         if (pending[port][k].outcome != OUTCOME_NONE) pending[port][k].outcome = OUTCOME_MAYBE;
+      end
+
+      // Beats of an open section that wait in the ingest are discarded once the reset is seen
+      foreach (open_by_id[id]) begin
+        if (open_by_id[id].port == port) discard_known = 0;
       end
     endfunction
 
@@ -710,8 +717,10 @@ package fhr_scoreboard_pkg;
 
     // A port may read its rings once a section is eligible, until its frame has
     // left. Sections written while time is invalid are not read before it returns.
+    // In a settled port reset the frames are dropped out of sight, so every
+    // eligible section that the bench still holds counts as read.
     function bit port_may_read(int port);
-      if (port_state[port] != STATE_RUNNING) return 1;
+      if (port_state[port] == STATE_UNSURE) return 1;
       foreach (pending[port][k]) begin
         if (time_state == STATE_RESET && pending[port][k].header_ns > time_lost_ns + 200.0) continue;
         if (eligible_now(pending[port][k], -64)) return 1;
@@ -721,19 +730,31 @@ package fhr_scoreboard_pkg;
 
     // True when one of the three beats that the ingest took last may still
     // wait: a beat that closes an open section with an abort mark, or a word
-    // for a ring that may be full or hold four sections. With reads set, an
-    // item for a port that may be reading its rings counts too, because a
-    // ring read takes the SRAM pair before a write. The fourth beat back
-    // counts there, since its item can hold the next one.
+    // for a ring that may be full or hold four sections, unless its port is
+    // in reset. With reads set, an item for a port that may be reading its
+    // rings counts too, because a ring read takes the SRAM pair before a
+    // write. The fourth beat back counts there, since its item can hold the
+    // next one.
     function bit beats_may_wait(bit reads);
       foreach (recent[k]) begin
         if (reads && recent[k].port >= 0 && port_may_read(recent[k].port)) return 1;
         if (k + 3 < recent.size()) continue;
         if (recent[k].abort) return 1;
-        if (recent[k].entry < 0) continue;
+        if (recent[k].entry < 0 || port_state[recent[k].port] == STATE_RESET) continue;
         if (ring_words_at_most(recent[k].entry) >= 32 || ring_sections_at_most(recent[k].entry) >= 4) return 1;
       end
       return 0;
+    endfunction
+
+    // Port of a full ring among the last beats taken whose port is in reset,
+    // and so may not hold the stream, or -1
+    function int full_ring_in_reset();
+      foreach (recent[k]) begin
+        if (recent[k].entry < 0 || port_state[recent[k].port] != STATE_RESET) continue;
+        if (ring_words_at_most(recent[k].entry) >= 32 || ring_sections_at_most(recent[k].entry) >= 4)
+          return recent[k].port;
+      end
+      return -1;
     endfunction
 
     // ingest_tready may be low only while a configuration packet is owed its
@@ -745,6 +766,12 @@ package fhr_scoreboard_pkg;
     // Egress frames
     realtime frame_begin_ns[8];
     logic [31:0] frame_begin_ref[8];
+    logic [31:0] frame_offer_ref[8];
+
+    // The first beat of a frame is offered, taken or not
+    function void frame_offer(int port);
+      frame_offer_ref[port] = ref_time;
+    endfunction
 
     function void frame_start(int port);
       frame_begin_ns[port] = $realtime;
@@ -869,9 +896,15 @@ package fhr_scoreboard_pkg;
 
     // The port time lags the reference, so no frame may start before its
     // window opens by the reference. A frame that waited at the gate must
-    // start as the window opens.
+    // start as the window opens. Its first beat may not be offered after the
+    // window closes, with the same margin for the lag.
     function void check_window(int port, fhr_section section);
       logic [31:0] lag;
+      logic [31:0] overrun;
+      overrun = frame_offer_ref[port] - section.closing;
+      if (time_before(section.closing + 32'(PUNCTUAL_TICKS), frame_offer_ref[port]))
+        fail($sformatf("port %0d offered %s at reference %08h, %0d ticks after its window closed at %08h", port,
+                       section.name(), frame_offer_ref[port], overrun, section.closing));
       if (section.outcome == OUTCOME_NONE) return;
       lag = frame_begin_ref[port] - section.opening;
       if (time_before(frame_begin_ref[port], section.opening))

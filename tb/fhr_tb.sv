@@ -541,6 +541,35 @@ module fhr_tb;
     while (board.egress_bytes[port] == start) @(posedge core_clk);
   endtask
 
+  // Wait until a port has sent count frames in all, for at most limit_ns
+  task automatic wait_frames(int port, int count, realtime limit_ns, output bit arrived);
+    realtime start;
+    start = $realtime;
+    while (board.port_log[port].size() < count && $realtime < start + limit_ns) @(posedge core_clk);
+    arrived = board.port_log[port].size() >= count;
+  endtask
+
+  // Cut a section again into a first fragment of first_size beats and the rest of size beats each
+  function automatic void refragment(ref fhr_packet fragments[$], input int first_size, input int size);
+    logic [511:0] words[$];
+    logic [15:0] id;
+    int first;
+    int count;
+    id = fragments[0].user[18:3];
+    foreach (fragments[f]) words = {words, fragments[f].beats};
+    fragments.delete();
+    first = 0;
+    while (first < words.size()) begin
+      fhr_packet packet;
+      count = (first == 0) ? first_size : size;
+      if (first + count > words.size()) count = words.size() - first;
+      packet = new({id, 1'(first + count == words.size()), 1'(first == 0), 1'b0});
+      for (int w = first; w < first + count; w++) packet.beats.push_back(words[w]);
+      fragments.push_back(packet);
+      first += count;
+    end
+  endfunction
+
   // Resets and time
 
   task automatic time_valid_on();
@@ -1188,12 +1217,12 @@ module fhr_tb;
     for (int p = 0; p < 8; p++) begin
       cfg_read_expect(port_register(p, 'h30), (p == 1) ? 32'd3 : (p == 2) ? 32'd1 : 32'(1 + p % 3));
 
-      // A late section may or may not count as sent
+      // A section dropped as late never reached the egress, so it is not counted as sent
       for (int e = 0; e < 8; e++) begin
         late = (p == 1) ? ((e == 0) ? 2 : (e == 1) ? 1 : 0) : (p == 2) ? ((e == 0) ? 1 : 0) :
                (e >= 1 && e <= 1 + p % 3) ? 1 : 0;
         cfg_read(port_register(p, 'h20 + e), data);
-        if (data < 32'(board.frames_sent[8 * p + e]) || data > 32'(board.frames_sent[8 * p + e] + late))
+        if (data != 32'(board.frames_sent[8 * p + e]))
           board.fail($sformatf("port %0d SECTIONS_SENT[%0d] is %0d, %0d frames were sent and %0d dropped late", p, e,
                                data, board.frames_sent[8 * p + e], late));
       end
@@ -1217,8 +1246,6 @@ module fhr_tb;
     fhr_packet fragments[$];
     int serial;
     int best;
-    int other;
-    int previous;
     int rank[8][$];
     int position[$];
 
@@ -1285,23 +1312,19 @@ module fhr_tb;
     drain(8000.0);
 
     // Replay the release rule on the queues and compare with what was sent.
-    // The next section may be chosen while the last one is still its ring's
-    // head, so the pick without that eAxC is accepted as well.
+    // The next section of an eAxC is its head once the section before it has
+    // been read, and competes with the other heads from then on.
     for (int p = 0; p < 8; p++) begin
-      previous = -1;
       for (int position = log_start[p]; position < board.port_log[p].size(); position++) begin
         best = -1;
-        other = -1;
         for (int e = 0; e < 8; e++) begin
           if (opening[p][e].size() == 0) continue;
           if (best < 0 || time_before(opening[p][e][0], opening[p][best][0])) best = e;
-          if (e != previous && (other < 0 || time_before(opening[p][e][0], opening[p][other][0]))) other = e;
         end
         if (best < 0) begin
           board.fail($sformatf("port %0d sent section %0d beyond the queued ones", p, board.port_log[p][position]));
           break;
         end
-        if (other >= 0 && board.port_log[p][position] == serials[p][other][0]) best = other;
         if (board.port_log[p][position] != serials[p][best][0]) begin
           board.fail($sformatf("port %0d sent section %0d, expected %0d of eAxC %0d (open %08h)", p,
                                board.port_log[p][position], serials[p][best][0], best, opening[p][best][0]));
@@ -1309,7 +1332,6 @@ module fhr_tb;
         end
         void'(serials[p][best].pop_front());
         void'(opening[p][best].pop_front());
-        previous = best;
       end
       for (int e = 0; e < 8; e++) begin
         if (serials[p][e].size() != 0) board.fail($sformatf("port %0d left eAxC %0d with %0d queued sections", p, e,
@@ -2002,6 +2024,303 @@ module fhr_tb;
     end
   endtask
 
+  // Full ring and port reset
+
+  // A 60-PRB section of entry 8p fills its ring, and word 32, the tenth beat
+  // of its third fragment, waits at the ingest with a section of port p + 1
+  // behind it. Once port p is reset, the waiting beat and the rest of the
+  // section must be discarded and the stream must move on.
+  task automatic test_stall_reset();
+    fhr_packet fragments[$];
+    logic [31:0] discard_before;
+    logic [31:0] discard_after;
+    realtime reset_ns;
+    int port;
+    int other;
+    int words;
+    int log_size;
+    bit arrived;
+    watchdog_ns = 30000.0;
+    bring_up();
+    port = $urandom_range(6);
+    other = port + 1;
+
+    // Keep the reset windows on port p and open the window of port p + 1
+    cfg_write(port_register(other, 'h10), 32'hFFFF);
+    cfg_write(port_register(other, 'h18), 32'h0);
+    cfg_write(32'(8 * port), {15'h0, 1'b1, entry_id(8 * port)});
+    cfg_write(32'(8 * other), {15'h0, 1'b1, entry_id(8 * other)});
+    cfg_sync();
+    cfg_read(32'h0400, discard_before);
+
+    // Queue the section in fragments of 8, 15, 15 and 8 beats, its window about 160 us ahead
+    $display("[%t] 60-PRB section of entry %0d in fragments of 8 and 15 beats, one of entry %0d behind it",
+             $realtime, 8 * port, 8 * other);
+    void'(build_section(entry_id(8 * port), 60, board.ref_time + 32'd20000, 0, fragments));
+    refragment(fragments, 8, 15);
+    words = 0;
+    foreach (fragments[f]) begin
+      words += fragments[f].beats.size();
+      ingest_queue.push_back(fragments[f]);
+    end
+    log_size = board.port_log[other].size();
+    send_section(8 * other, 2, 32'h4000);
+
+    // Check that the stream waits on the full ring
+    #(3000.0);
+    if (ingest_tready !== 1'b0 || board.port_log[other].size() != log_size)
+      board.fail($sformatf("the ingest did not wait with word 32 of entry %0d on its full ring", 8 * port));
+
+    $display("[%t] port %0d reset with the stream waiting on its full ring", $realtime, port);
+    reset_ns = $realtime;
+    fork
+      hold_port_reset(port, 10000.0);
+    join_none
+
+    // The stream moves within a few core cycles of the reset reaching the core
+    // domain, and 2 us leaves ample time for the frame of port p + 1.
+    wait_frames(other, log_size + 1, 2000.0, arrived);
+    if (!arrived)
+      board.fail($sformatf("port %0d sent no frame within 2 us of the reset of port %0d, whose full ring held the stream",
+                           other, port));
+    else
+      $display("[%t] port %0d sent its section %0.1f ns after the reset", $realtime, other, $realtime - reset_ns);
+
+    // Check that the waiting beat and every beat after it were discarded
+    wait_ingest_idle();
+    cfg_read(32'h0400, discard_after);
+    $display("DISCARD_COUNT %0d before the reset, %0d after", discard_before, discard_after);
+    if (discard_after - discard_before != 32'(words - 32))
+      board.fail($sformatf("DISCARD_COUNT rose by %0d over the reset of port %0d, expected %0d for word 32 and the %0d words after it",
+                           discard_after - discard_before, port, words - 32, words - 33));
+    drain(5000.0);
+  endtask
+
+  // Release order after a one-PRB section
+
+  // With the reference lost, queue X and A on eAxC a and C on eAxC c, with
+  // openings 2 ticks apart and all three windows open. Once time returns X
+  // goes first, and then A is the head of eAxC a with the earliest opening
+  // and must go before C.
+  task automatic test_order_short();
+    fhr_packet fragments[$];
+    logic [31:0] symbol;
+    int serial[3];
+    int eaxc[3];
+    int port;
+    int lower;
+    int higher;
+    int log_size;
+    int aborted;
+    bit arrived;
+    watchdog_ns = 30000.0;
+    bring_up();
+    port = $urandom_range(7);
+
+    for (int round = 0; round < 4; round++) begin
+      port = (port + 3) % 8;
+      lower = $urandom_range(6);
+      higher = $urandom_range(lower + 1, 7);
+      eaxc[0] = (round % 2 == 0) ? lower : higher;
+      eaxc[1] = eaxc[0];
+      eaxc[2] = lower + higher - eaxc[0];
+
+      // Open every window of the port
+      for (int e = 0; e < 8; e++) begin
+        cfg_write(port_register(port, 'h10 + e), 32'h1000);
+        cfg_write(port_register(port, 'h18 + e), 32'h0);
+        cfg_write(32'(8 * port + e), {15'h0, 1'b1, entry_id(8 * port + e)});
+      end
+      cfg_sync();
+
+      // Lose the reference
+      @(negedge time_clk);
+      time_ref_valid = 1'b0;
+      time_lost();
+      #(400.0);
+      cfg_read_expect(32'h0401, 32'h0);
+
+      // Queue X and A on eAxC a, then C on eAxC c, opening about 600 ticks back
+      $display("[%t] port %0d round %0d: one-PRB sections X and A on eAxC %0d, C on eAxC %0d", $realtime, port,
+               round, eaxc[0], eaxc[2]);
+      symbol = board.ref_time + 32'h1000 - 32'd600;
+      for (int k = 0; k < 3; k++) begin
+        serial[k] = build_section(entry_id(8 * port + eaxc[k]), 1, symbol + 32'(2 * k), 0, fragments);
+        foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+      end
+      wait_ingest_idle();
+      #(50.0);
+      log_size = board.port_log[port].size();
+      aborted = board.frames_aborted[port];
+      time_valid_on();
+
+      // Check the three frames in order of window opening
+      wait_frames(port, log_size + 3, 3000.0, arrived);
+      if (!arrived)
+        board.fail($sformatf("port %0d sent %0d of sections X, A and C", port, board.port_log[port].size() - log_size));
+      else if (board.port_log[port][log_size] != serial[0] || board.port_log[port][log_size + 1] != serial[1] ||
+               board.port_log[port][log_size + 2] != serial[2])
+        board.fail($sformatf("port %0d sent sections %0d, %0d, %0d; expected X %0d, A %0d (eAxC %0d), C %0d (eAxC %0d) by window opening",
+                             port, board.port_log[port][log_size], board.port_log[port][log_size + 1],
+                             board.port_log[port][log_size + 2], serial[0], serial[1], eaxc[1], serial[2], eaxc[2]));
+      if (board.frames_aborted[port] != aborted) board.fail($sformatf("port %0d aborted a one-PRB frame", port));
+    end
+    drain(5000.0);
+  endtask
+
+  // Late section behind a held frame
+
+  // Port 3 sends A, and B of eAxC 1 follows with a window that opens 30
+  // ticks ahead and closes 90 ticks ahead. The MAC holds A's last beat until
+  // 40 ticks past B's close, so B waits at the gate past its close and must
+  // be dropped and counted late. The MAC takes A in bursts in the second
+  // round, and the reference locks again during the hold in the third.
+  task automatic test_late_tail();
+    fhr_packet fragments[$];
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [31:0] symbol;
+    logic [31:0] closing;
+    int prbs;
+    int beats;
+    int serial;
+    int log_size;
+    bit arrived;
+    watchdog_ns = 30000.0;
+    bring_up();
+
+    // Give eAxC 0 a wide window and eAxC 1 one that opens 100 and closes 40 ticks before T
+    cfg_write(port_register(3, 'h10), 32'h8000);
+    cfg_write(port_register(3, 'h18), 32'h0);
+    cfg_write(port_register(3, 'h11), 32'd100);
+    cfg_write(port_register(3, 'h19), 32'd40);
+    cfg_write(32'd24, {15'h0, 1'b1, entry_id(24)});
+    cfg_write(32'd25, {15'h0, 1'b1, entry_id(25)});
+    cfg_sync();
+
+    for (int round = 0; round < 3; round++) begin
+      wait_port_idle(3);
+      cfg_read(port_register(3, 'h30), late_before);
+
+      // Keep A short enough in bursts to reach its last beat before B closes
+      prbs = (round == 1) ? $urandom_range(20, 24) : $urandom_range(20, 40);
+      beats = (frame_length(prbs, 9) + 7) / 8;
+      log_size = board.port_log[3].size();
+      board.egress_ready_percent[3] = (round == 1) ? 60 : 100;
+      board.egress_hold_at[3] = beats - 1;
+
+      $display("[%t] round %0d: A of %0d PRBs held at its last beat, B closing 90 ticks ahead", $realtime, round,
+               prbs);
+      void'(build_section(entry_id(24), prbs, board.ref_time + 32'h4000, 0, fragments));
+      foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+      symbol = board.ref_time + 32'd130;
+      closing = symbol - 32'd40;
+      serial = build_section(entry_id(25), 1, symbol, 0, fragments);
+      board.must_drop[serial] = 1;
+      foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+
+      // Release the MAC 40 ticks past B's close
+      while (board.egress_hold_at[3] != 0 && time_before(board.ref_time, closing + 32'd40)) @(posedge core_clk);
+      $display("[%t] A held at its last beat at reference %08h, B closes at %08h", $realtime, board.ref_time,
+               closing);
+      if (round == 2) begin
+        @(negedge time_clk);
+        time_ref_valid = 1'b0;
+        time_lost();
+        #(100.0);
+        time_valid_on();
+        $display("[%t] reference locked again at %08h", $realtime, board.ref_time);
+      end
+      while (time_before(board.ref_time, closing + 32'd40)) @(posedge core_clk);
+      board.egress_hold_at[3] = 0;
+      board.egress_ready_percent[3] = 100;
+
+      // Check that only A was sent and that B was counted late
+      wait_frames(3, log_size + 1, 2000.0, arrived);
+      if (!arrived) board.fail("port 3 did not send A once the MAC took its last beat");
+      #(1000.0);
+      cfg_read(port_register(3, 'h30), late_after);
+      if (late_after != late_before + 32'd1)
+        board.fail($sformatf("port 3 LATE_COUNT went from %0d to %0d, while B waited at the gate past its close at %08h",
+                             late_before, late_after, closing));
+    end
+    drain(5000.0);
+  endtask
+
+  // SECTIONS_SENT against the frames on the egress
+
+  // Compare SECTIONS_SENT[0] of a port with the frames that its eAxC 0 sent
+  task automatic check_sections_sent(int port, logic [31:0] sent_before, int frames_before, string cause);
+    logic [31:0] sent_after;
+    int frames;
+    frames = board.frames_sent[8 * port] - frames_before;
+    cfg_read(port_register(port, 'h20), sent_after);
+    $display("[%t] port %0d SECTIONS_SENT[0] rose by %0d over %0d frames", $realtime, port, sent_after - sent_before,
+             frames);
+    if (sent_after - sent_before != 32'(frames))
+      board.fail($sformatf("port %0d SECTIONS_SENT[0] rose by %0d, but %0d frames reached the egress (%s)", port,
+                           sent_after - sent_before, frames, cause));
+  endtask
+
+  // A late section and sections read while the port is in reset never reach
+  // the egress, so SECTIONS_SENT must not count them.
+  task automatic test_sent_count();
+    logic [31:0] sent_before;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    int port;
+    int entry;
+    int frames;
+    int log_size;
+    bit arrived;
+    watchdog_ns = 30000.0;
+    bring_up();
+    port = $urandom_range(7);
+    entry = 8 * port;
+    cfg_write(32'(entry), {15'h0, 1'b1, entry_id(entry)});
+    cfg_sync();
+
+    // Queue a section whose window closed about 164 ticks ago, then one in its window
+    $display("[%t] port %0d: a late one-PRB section, then one in its window", $realtime, port);
+    cfg_read(port_register(port, 'h20), sent_before);
+    cfg_read(port_register(port, 'h30), late_before);
+    frames = board.frames_sent[entry];
+    log_size = board.port_log[port].size();
+    send_section(entry, 1, -32'd100);
+    send_section(entry, 1, 32'h01C0);
+    wait_frames(port, log_size + 1, 3000.0, arrived);
+    if (!arrived) board.fail($sformatf("port %0d did not send the section in its window", port));
+    #(200.0);
+    check_sections_sent(port, sent_before, frames, "one section dropped as late");
+    cfg_read(port_register(port, 'h30), late_after);
+    if (late_after != late_before + 32'd1)
+      board.fail($sformatf("port %0d LATE_COUNT went from %0d to %0d over one late section", port, late_before,
+                           late_after));
+
+    // Queue two sections that become eligible 44 ticks ahead, and reset the
+    // port before then, so that they are read and dropped in the reset.
+    wait_port_idle(port);
+    $display("[%t] port %0d: two sections read while the port is in reset", $realtime, port);
+    cfg_read(port_register(port, 'h20), sent_before);
+    frames = board.frames_sent[entry];
+    send_section(entry, 1, 32'h0200 + 32'd60);
+    send_section(entry, 1, 32'h0200 + 32'd62);
+    wait_ingest_idle();
+    fork
+      hold_port_reset(port, 2000.0);
+    join_none
+    #(2200.0);
+
+    // Check the count once the port has sent a section again
+    log_size = board.port_log[port].size();
+    send_section(entry, 1, 32'h01C0);
+    wait_frames(port, log_size + 1, 3000.0, arrived);
+    if (!arrived) board.fail($sformatf("port %0d did not send a section after its reset", port));
+    #(200.0);
+    check_sections_sent(port, sent_before, frames, "two sections read while the port was in reset");
+    drain(5000.0);
+  endtask
+
   // Main
   initial begin
     real period;
@@ -2041,6 +2360,10 @@ module fhr_tb;
       "rate": test_rate();
       "backpressure": test_backpressure();
       "vectors": test_vectors();
+      "stall_reset": test_stall_reset();
+      "order_short": test_order_short();
+      "late_tail": test_late_tail();
+      "sent_count": test_sent_count();
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
