@@ -90,11 +90,7 @@
       "+test=time +seed=9",
       "+test=rate +seed=10",
       "+test=backpressure +seed=11",
-      "+test=vectors +seed=12",
-      "+test=stall_reset +seed=13",
-      "+test=order_short +seed=14",
-      "+test=late_tail +seed=15",
-      "+test=sent_count +seed=16"
+      "+test=vectors +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -77,3 +77,14 @@ against = "pin"
 name = ["core_clk", "port_clk_25", "port_clk_10", "scan_clk", "core_rst_n", "port_rst_n", "test_mode", "scan_en", "egress_clk"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# The design's runs stop at twelve, so the runs of the four mended faults of
+# release 1.4 form a second bench of the same testbench
+[[extra_bench]]
+top = "fhr_tb"
+files = ["rtl/top/fhr_config.sv", "rtl/top/fhr_ingest.sv", "rtl/top/fhr_ring_column.sv", "rtl/top/fhr_sram_pair.sv",
+         "rtl/top/fhr_time_unit.sv", "rtl/top/fhr_top.sv", "sim/fakeram7_256x256.sv", "tb/fhr_frame_pkg.sv",
+         "tb/fhr_scoreboard_pkg.sv", "tb/fhr_ingest_driver.sv", "tb/fhr_egress_monitor.sv", "tb/fhr_response_monitor.sv",
+         "tb/fhr_tb.sv"]
+plusargs = ["+test=stall_reset +seed=13", "+test=order_short +seed=14", "+test=late_tail +seed=15",
+            "+test=sent_count +seed=16"]
