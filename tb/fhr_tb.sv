@@ -2039,6 +2039,10 @@ module fhr_tb;
     int other;
     int words;
     int log_size;
+    int cut_serial;
+    int next_serial;
+    int own_log_size;
+    int own_aborted;
     bit arrived;
     watchdog_ns = 30000.0;
     bring_up();
@@ -2053,10 +2057,13 @@ module fhr_tb;
     cfg_sync();
     cfg_read(32'h0400, discard_before);
 
-    // Queue the section in fragments of 8, 15, 15 and 8 beats, its window about 160 us ahead
+    // Queue the section in fragments of 8, 15, 15 and 8 beats, its window
+    // opening about 16 us ahead, after the port's reset has ended
     $display("[%t] 60-PRB section of entry %0d in fragments of 8 and 15 beats, one of entry %0d behind it",
              $realtime, 8 * port, 8 * other);
-    void'(build_section(entry_id(8 * port), 60, board.ref_time + 32'd20000, 0, fragments));
+    own_log_size = board.port_log[port].size();
+    own_aborted = board.frames_aborted[port];
+    cut_serial = build_section(entry_id(8 * port), 60, board.ref_time + 32'd2500, 0, fragments);
     refragment(fragments, 8, 15);
     words = 0;
     foreach (fragments[f]) begin
@@ -2093,6 +2100,26 @@ module fhr_tb;
     if (discard_after - discard_before != 32'(words - 32))
       board.fail($sformatf("DISCARD_COUNT rose by %0d over the reset of port %0d, expected %0d for word 32 and the %0d words after it",
                            discard_after - discard_before, port, words - 32, words - 33));
+
+    // Check the abort mark once the reset has ended. The cut section must be
+    // read up to the mark and sent as an aborted frame, and a new section of
+    // the same entry, which waits on the full ring until then, must follow.
+    wait (port_rst_n[port] === 1'b1);
+    #(500.0);
+    $display("[%t] port %0d out of reset, a new section of entry %0d queued", $realtime, port, 8 * port);
+    send_section(8 * port, 2, 32'h0300);
+    next_serial = last_serial;
+    wait_frames(port, own_log_size + 2, 12000.0, arrived);
+    if (!arrived)
+      board.fail($sformatf("port %0d sent %0d of the cut section %0d and the new section %0d after its reset", port,
+                           board.port_log[port].size() - own_log_size, cut_serial, next_serial));
+    else if (board.port_log[port][own_log_size] != cut_serial || board.port_log[port][own_log_size + 1] != next_serial)
+      board.fail($sformatf("port %0d sent sections %0d and %0d after its reset, expected the cut section %0d and then %0d",
+                           port, board.port_log[port][own_log_size], board.port_log[port][own_log_size + 1],
+                           cut_serial, next_serial));
+    if (board.frames_aborted[port] != own_aborted + 1)
+      board.fail($sformatf("port %0d sent %0d aborted frames after its reset, expected 1 for the cut section %0d",
+                           port, board.frames_aborted[port] - own_aborted, cut_serial));
     drain(5000.0);
   endtask
 
