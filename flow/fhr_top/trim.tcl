@@ -259,6 +259,66 @@ foreach name [dict keys $resized] {
   }
 }
 
+# Give every input port a buffer of its own
+# Timing-driven global placement can leave a buffer on a port, which the port
+# buffering then passes by and the placement's repair takes out again. Such a
+# port meets logic directly. Clock inputs keep their own tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set core_box [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set x [expr {min(max($pin_x, [$core_box xMin]), [$core_box xMax]) / double($micron)}]
+  set y [expr {min(max($pin_y, [$core_box yMin]), [$core_box yMax]) / double($micron)}]
+  set buffer [insert_buffer -net [get_nets $name] -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
+                -buffer_name port_buffer -net_name port_net]
+  set inst [$block findInst [get_full_name $buffer]]
+  lappend port_buffers $inst
+  foreach iterm [$inst getITerms] {
+    set buffer_net [$iterm getNet]
+    if {$buffer_net ne "NULL" && [$buffer_net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$buffer_net getName] 1
+    }
+  }
+  puts "trim: input port $name met logic directly, buffered by [$inst getName]"
+}
+
+# Legalize the new port buffers alone
+if {[llength $port_buffers]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $port_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "trim: [llength $port_buffers] input ports buffered"
+
 # Report the port input paths and hold before routing
 foreach scene $scenes {
   puts [format "trim: %s setup %.1f ps, hold %.1f ps (estimated on the joined nets)" $scene \
