@@ -3,19 +3,24 @@ Lucerne-FHR integration notes
 
 Lucerne-FHR is delivered as one hard block, ``fhr_top``, which contains eight
 hardened ``fhr_port`` partitions and sixteen ``fakeram7_256x256`` SRAMs. Its
-outline is 730.512 x 231.660 um in ASAP7, with the long axis east to west.
-You place it between the SerDes and MAC ring to the north and the DDR
+outline is 730.512 x 234.360 um in ASAP7 (run 36), with the long axis east to
+west. You place it between the SerDes and MAC ring to the north and the DDR
 subsystem to the south. The ports and their behaviour are given in the
 Lucerne-FHR interface specification. These notes give what you need to place,
-clock, power and time the block in the chip. Every figure names the run that
-made it, and the runs are listed in the project's run table.
+clock, power and time the block in the chip.
+
+The block that you receive is the layout of run 36 (release 1.4). It is built
+at the 1 GHz grade and timed at both grades, 1 GHz and 850 MHz, so one layout
+and one set of views serve either grade. Every figure names the run that made
+it, and the runs are listed in the project's run table.
 
 Pins
 ----
 
 Every signal pin is on M5 on the north and south edges and on M4 on the west
-and east edges. No pin is on the corners' first micron but ``scan_in[0]`` and
-``scan_in[1]``, which sit 0.8 um above the south-west corner on the west edge.
+and east edges. No pin is on the corners' first micron but ``scan_in[1]`` and
+``scan_in[0]``, which sit 0.8 and 0.9 um above the south-west corner on the
+west edge. The positions below are those of run 36.
 
 .. list-table::
    :header-rows: 1
@@ -29,33 +34,33 @@ and east edges. No pin is on the corners' first micron but ``scan_in[0]`` and
        egressN_tvalid, egressN_tready, egressN_clk
      - north
      - M5
-     - above partition N, 38.7 to 680.1, ports in MAC order from west (0) to
+     - above partition N, 46.2 to 691.6, ports in MAC order from west (0) to
        east (7)
    * - port_clk_25_N, port_clk_10_N, port_rst_n_N
      - north
      - M5
-     - beside the egress group of port N, 62.4 to 691.6
+     - at the west end of the egress group of port N, 46.7 to 679.6
    * - ingest_tdata, ingest_tkeep, ingest_tuser, ingest_tlast,
        ingest_tvalid, ingest_tready
      - south
      - M5
-     - 316.8 to 413.7
+     - 316.9 to 413.8
    * - resp_tdata, resp_tkeep, resp_tlast, resp_tvalid, resp_tready
      - south
      - M5
-     - 374.5 to 411.5
+     - 321.2 to 358.6
    * - core_clk, core_rst_n, time_clk, time_rst_n, time_ref_valid,
        time_ref_symbol
      - south
      - M5
-     - 378.1 to 400.3
+     - 329.8 to 368.1
    * - scan_clk, scan_en, test_mode, scan_in, scan_out
      - west and east
      - M4
-     - 0.8 to 135.8
+     - 0.8 to 184.7
 
-Each port's clocks and reset sit beside its egress pins, so the MAC of port N
-connects to one group of pins about 95 um wide. Chain ``c`` enters at
+Each port's clocks and reset sit among its egress pins, so the MAC of port N
+connects to one group of pins 16.4 um wide. Chain ``c`` enters at
 ``scan_in[c]`` and leaves at ``scan_out[c]``, chains 0 to 9 on the west edge
 and 10 to 17 on the east edge.
 
@@ -66,7 +71,8 @@ The clocks are asynchronous to each other, and you must not constrain paths
 between them at chip level. The block contains its own synchronizers. The
 insertion delays below are measured from the block's pin to the register clock
 pins at the slow corner with 5% OCV, on the latest register (make
-``clocks-top``, run 29).
+``clocks-top``, run 36). The tree's delays do not depend on the period, so
+they hold at both grades of core_clk.
 
 .. list-table::
    :header-rows: 1
@@ -77,41 +83,62 @@ pins at the slow corner with 5% OCV, on the latest register (make
      - Skew
      - Source in the chip
    * - core_clk
-     - 850 MHz
-     - 548.7 ps to the top's registers, 529.8 to 544.9 ps to the
+     - 1000 MHz in the 1 GHz grade, 850 MHz in the 850 MHz grade
+     - 566.8 ps to the top's registers, 533.7 to 562.4 ps to the
        partitions' registers
-     - 60.1 ps in the top, 19.8 ps in each partition, 15.0 ps across
+     - 65.4 ps in the top, 17.8 ps in each partition, 28.8 ps across
        partitions
      - chip PLL
    * - port_clk_25_N
      - 390.625 MHz
-     - 253.3 ps through the rate and test muxes
-     - 4.2 ps
+     - 234.0 to 234.7 ps through the rate and test muxes
+     - 6.0 ps
      - MAC of port N
    * - port_clk_10_N
      - 156.25 MHz
-     - 262.6 ps through the rate and test muxes
-     - 4.2 ps
+     - 227.2 to 227.8 ps through the rate and test muxes
+     - 6.0 ps
      - MAC of port N, running on a port that never uses 10G as well
    * - time_clk
      - 122.88 MHz
-     - 133.4 ps
-     - 2.1 ps
+     - 135.1 ps
+     - 1.8 ps
      - timing reference, sent with its data
    * - scan_clk
      - 100 MHz
-     - 742.5 ps to every register, in shift
-     - 62.3 ps over all registers (50.5 ps at the fast corner), the
-       partitions' means within 2.2 ps of each other
+     - 773.1 ps to the latest register, in shift
+     - 65.4 ps over all registers (55.6 ps at the fast corner), the
+       partitions' means within 9.2 ps of each other (16.3 ps at the fast
+       corner)
      - tester, in shift only
 
 The planned core_clk insertion delay is 595 ps, and the block's tree stays
 under it at every register.
 
 The MAC of port N must sample and drive the egress stream on ``egressN_clk``.
-This output is the port clock after the block's glitch-free rate mux, and it
-leaves the block 277.3 to 278.1 ps after the port_clk_25_N edge at 25G and
-287.1 to 287.4 ps after the port_clk_10_N edge at 10G (slow corner, run 29).
+This output is the port clock after the block's glitch-free rate mux. It
+leaves the block after the edge of the port clock in use by the delays in the
+table below, which include 5% OCV (make ``clocks-top``, run 36). Without OCV,
+the simulations with cell delays give 247 ps at the slow corner and 158 to
+159 ps at the fast corner at 25G (``make rate-switch-sdf`` and ``make
+rate-switch-sdf-fast``, run 36).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Port clock
+     - Slow corner
+     - Fast corner
+   * - 25G
+     - port_clk_25_N
+     - 259.4 to 259.9 ps
+     - 166.4 to 166.7 ps
+   * - 10G
+     - port_clk_10_N
+     - 252.5 to 253.1 ps
+     - 161.8 to 162.1 ps
+
 Never use ``port_clk_25_N`` or ``port_clk_10_N`` for the egress stream,
 because only ``egressN_clk`` shows the edge at which the rate changes. During
 a rate switch the clock pauses, and the switch adds no pulse shorter than the
@@ -121,7 +148,7 @@ Every buffer and the rate mux's OR cell along the port clock path fall
 slower than they rise, so ``egressN_clk`` is high longer than it is low in
 every cycle. The phases below come from simulations of the final netlists
 with the SDF of each corner, over seeds 1 to 8 (``make rate-switch-sdf`` and
-``make rate-switch-sdf-fast``, run 29), and are the same at every port within
+``make rate-switch-sdf-fast``, run 36), and are the same at every port within
 2 ps. Without cell delays each phase is 1280 ps at 25G. The low phase at 25G
 is under the 1.280 ns that the interface specification gives for the
 shortest pulse (see Known misses).
@@ -136,24 +163,24 @@ shortest pulse (see Known misses).
      - Duty-cycle distortion
    * - slow
      - 25G
-     - 1.297 to 1.298 ns
-     - 1.262 to 1.263 ns
-     - 34 to 36 ps
+     - 1.293 to 1.294 ns
+     - 1.266 to 1.267 ns
+     - 26 to 28 ps
    * - slow
      - 10G
-     - 3.215 to 3.216 ns
-     - 3.184 to 3.185 ns
-     - 30 to 32 ps
+     - 3.210 to 3.211 ns
+     - 3.189 to 3.190 ns
+     - 20 to 22 ps
    * - fast
      - 25G
-     - 1.288 to 1.289 ns
-     - 1.271 to 1.272 ns
-     - 16 to 18 ps
+     - 1.285 to 1.286 ns
+     - 1.274 to 1.275 ns
+     - 10 to 12 ps
    * - fast
      - 10G
-     - 3.206 to 3.207 ns
-     - 3.193 to 3.194 ns
-     - 12 to 14 ps
+     - 3.206 ns
+     - 3.194 ns
+     - 12 ps
 
 Port timing
 -----------
@@ -189,7 +216,8 @@ delay cancels out of them. The figures are the delays outside the block.
      - 50% of the port period, 1280 ps at 25G and 3200 ps at 10G
    * - core_rst_n, time_rst_n, port_rst_n_N
      - none (asynchronous)
-     - within one core period (1176 ps) of the pin, no hold check
+     - within one core period of the pin (1000 ps at 1 GHz, 1176 ps at
+       850 MHz), no hold check
    * - scan_in, scan_out, and every data port in shift
      - scan_clk, from the mean arrival at the top's registers
      - 4000 ps, no minimum
@@ -296,26 +324,43 @@ on top.
    :header-rows: 1
 
    * - Level
+     - core_clk
      - Power at the workload
-     - Static IR drop
+     - Static IR drop, VDD and VSS
      - Share of the limit
    * - fhr_top, with partitions and SRAMs
-     - 157.6 mW
-     - 0.38%
+     - 1 GHz
+     - 183.9 mW
+     - 0.471%, 0.545%
+     - 2%
+   * - fhr_top, with partitions and SRAMs
+     - 850 MHz
+     - 164.2 mW
+     - 0.407%, 0.467%
      - 2%
    * - fhr_port, each
-     - 5.83 mW
-     - 0.23%
+     - 1 GHz
+     - 6.89 mW
+     - 0.246%, 0.252%
+     - 1%
+   * - fhr_port, each
+     - 850 MHz
+     - 6.62 mW
+     - 0.217%, 0.225%
      - 1%
 
-Both figures come from the sign-off runs of run 33, with the SRAMs counted
-at 3.5 mW each. For your own power analysis, ``make activity`` writes the
-workload's activity on the final netlists of both levels as a SAIF
-(``build/activity/fhr_top_workload.saif``, scope ``fhr_tb/dut``). Read with
-the typical libraries, the SRAMs' own Liberty model and the extracted wires,
-it gives 102.9 mW for the top of release 1.2: 15.0 mW in the top's own cells,
-39.5 mW in the SRAMs and 5.8 to 6.4 mW in each partition (run 30, whose
-netlists equal those of run 33). Release 1.0 gave 105.5 mW (run 22).
+Every figure comes from the sign-off run of its level at that grade (run 36).
+The top counts each SRAM at 3.5 mW at 850 MHz and at 4.12 mW at 1 GHz, and
+each partition at the power of its own sign-off run.
+
+For your own power analysis, ``make activity`` writes the workload's activity
+on the final netlists of both levels as a SAIF
+(``build/activity/fhr_top_workload.saif``, scope ``fhr_tb/dut``). The workload
+runs core_clk at 850 MHz and carries 199.04 Gb/s on the netlists. Read in
+func25 with the typical libraries, the SRAMs' own Liberty model and the
+extracted wires, it gives 105.73 mW for the top: 15.52 mW in the top's own
+cells, 39.51 mW in the sixteen SRAMs and 6.07 to 6.71 mW in each partition
+(run 36).
 
 Using the partition abstract
 ----------------------------
@@ -332,9 +377,10 @@ level never needs the partition's files.
 
 A view leaves out the paths inside the partition. For timing across the
 hierarchy, read the partition netlist once and its SPEF once for every copy
-(``read_spef -path u_portN``). In run 33 the flat functional slacks were
-+31.7 ps setup (slow) and +8.6 ps hold (fast) against +38.3 ps and +15.7 ps
-through the views.
+(``read_spef -path u_portN``). At 1 GHz the flat functional slacks are
++11.3 ps setup at the slow corner and +8.9 ps hold at the fast corner
+(``make flat-top``, run 36), against +16.3 ps and +14.2 ps through the views
+in the top's sign-off run (run 36).
 
 Known misses
 ------------
@@ -353,9 +399,9 @@ Known misses
        they rise. See the duty-cycle table under Clocks. A rate switch adds
        no pulse shorter than the clock's own steady phases.
    * - outline
-     - 3.15:1 against about 4.5:1. Eight SRAM pairs with every gap and end
-       bay at most 12 um make a row of at most 736 um, which caps the
-       outline near 3.2:1 at any die area.
+     - 3.12:1 (run 36) against about 4.5:1. Eight SRAM pairs with every gap
+       and end bay at most 12 um make a row of at most 736 um, which caps
+       the outline near 3.2:1 at any die area.
 
 The following figures rest on models that are not final, and you should treat
 them as estimates:
@@ -363,7 +409,8 @@ them as estimates:
 * The SRAM timing (218 ps clock to output, 50 ps setup and hold) and the
   leads of the SRAM clocks that rest on it, from the typical-only SRAM model
   with a 10% derate on its delay.
-* The SRAM power of 3.5 mW each and the IR drop that depends on it.
+* The SRAM power of 3.5 mW each at 850 MHz and 4.12 mW at 1 GHz, and the IR
+  drop that depends on it.
 
 Hand-off views
 --------------
@@ -391,9 +438,9 @@ checks them with ``scripts/check_handoff.py``. None of them is committed.
        both grades, since a view's arcs do not depend on the core period
      - as the LEF, one corner a session
      - the top's sign-off timing on the partition views against flat timing
-       (``make flat-top``, run 33: setup +38.3 against +31.7 ps, hold +15.7
-       against +8.6 ps); the hand-off check: pins equal to the LEF's, the
-       corner's voltage, timing arcs, no two corners equal
+       (``make flat-top``, run 36 at 1 GHz: setup +16.3 against +11.3 ps,
+       hold +14.2 against +8.9 ps); the hand-off check: pins equal to the
+       LEF's, the corner's voltage, timing arcs, no two corners equal
    * - ``LEVEL.v``
      - the netlist step of ``make flat-top``
      - sign-off's LVS and equivalence against the RTL; the hand-off check:
