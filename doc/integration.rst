@@ -10,8 +10,8 @@ Lucerne-FHR interface specification. These notes give what you need to place,
 clock, power and time the block in the chip.
 
 The block that you receive is the layout of run 36 (release 1.4). It is built
-at the 1 GHz grade and timed at both grades, 1 GHz and 850 MHz, so one layout
-and one set of views serve either grade. Every figure names the run that made
+at the 1 GHz grade and signed off at both grades, 1 GHz and 850 MHz, so one
+layout and one set of views serve either grade. Every figure names the run that made
 it, and the runs are listed in the project's run table.
 
 Pins

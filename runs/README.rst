@@ -37,7 +37,10 @@ runs 31 and 32 were stopped by hand, and run 33, whose sign-off runs are
 with the partition's ECO. Run 34 is release 1.2's layouts of run 33 timed with
 the constraints of the 1 GHz grade of commit 0f159f5. Run 35 is both levels
 built at 1 GHz from the RTL of commit b799147 with the scripts of commit
-a53fd48, timed at 1 GHz in the table, and signed off at both grades.
+a53fd48, timed at 1 GHz in the table, and signed off at both grades. Run 36
+is ``make signoff`` on a clean checkout of commit d2f6bb3 (release 1.4), whose
+second half (the top's trim step, its sign-off runs and every own check) ran
+again on the same build with commit 23fd5c2.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +415,24 @@ a53fd48, timed at 1 GHz in the table, and signed off at both grades.
      - none left after detailed routing
      - 0
      - 50,752 logic cells, die 170,218 um2; SIGNOFF PASS at 1 GHz and 850 MHz
+   * - 36
+     - fhr_port
+     - sign-off at 1 GHz and 850 MHz
+     - +43.7 ps at 1 GHz
+     - 0
+     - +5.1 ps (shift, fast)
+     - none left after detailed routing
+     - 0
+     - 37,628 logic cells, die 10,310 um2; SIGNOFF PASS at 1 GHz and 850 MHz
+   * - 36
+     - fhr_top
+     - sign-off at 1 GHz and 850 MHz, with the port buffer of the trim step
+     - +16.3 ps at 1 GHz, +11.3 ps flat
+     - 0
+     - +14.2 ps (shift, fast)
+     - none left after detailed routing
+     - 0
+     - 52,752 logic cells, die 171,203 um2; SIGNOFF PASS at 1 GHz and 850 MHz
 
 Areas for the die goal
 ----------------------
@@ -472,3 +493,4 @@ Records
    30_release_1_2
    34_grade_1ghz_paths
    35_grade_1ghz
+   36_release_1_4
