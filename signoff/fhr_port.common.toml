@@ -27,7 +27,7 @@ reason = "Gray-coded pointers of the egress FIFO"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_time_sync.core_gray", "u_time_sync.core_valid"]
-reason = "core time as a Gray code that steps by at most one, with its valid bit"
+reason = "core time as a Gray code that steps by at most one while valid, with its valid bit, which stays low for 50 core cycles after each load so that the port domain sees it low through a rate-switch pause"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -33,11 +33,25 @@ module fhr_time_sync (
     end
   end
 
+  // The valid bit that crosses stays low until the time has been valid for
+  // HOLD_CYCLES core cycles after its last load. A port clock that is being
+  // switched into 10G pauses for up to 24.32 ns and then runs at 6.4 ns, so a
+  // low time of 24.32 + 3 x 6.4 = 43.52 ns always reaches the port domain on
+  // at least three edges, however short the loss of time was and wherever
+  // the pause falls. 50 cycles are 50 ns at 1 GHz and 58.8 ns at 850 MHz.
+  localparam int HOLD_CYCLES = 50;
+
+  logic [5:0] hold_count;
+
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !time_valid_q) begin
+      hold_count <= '0;
       core_valid <= 1'b0;
     end else begin
-      core_valid <= time_valid_q;
+      if (hold_count != 6'(HOLD_CYCLES)) begin
+        hold_count <= hold_count + 6'd1;
+      end
+      core_valid <= (hold_count == 6'(HOLD_CYCLES));
     end
   end
 
