@@ -152,6 +152,54 @@ module fhr_ethernet_load_checks (
 
 endmodule
 
+// Time in the port domain. A load of the time moves the Gray code by many
+// bits at once, so after every fall of core_time_valid the port domain must
+// see its time invalid before the port time moves by more than four ticks.
+module fhr_time_valid_checks (
+  input logic        core_clk,
+  input logic        core_time_valid,
+  input logic        port_clk,
+  input logic [31:0] port_time,
+  input logic        port_time_valid
+);
+
+  import fhr_scoreboard_pkg::*;
+
+  // Ticks that the time may advance in the port cycle after a rate-switch pause
+  localparam int MAX_STEP = 4;
+
+  bit          last_valid;
+  bit          waiting;
+  logic [31:0] fall_time;
+  realtime     fall_ns;
+
+  // note a fall while the port time is valid
+  always @(posedge core_clk) begin
+    if (last_valid && !core_time_valid && port_time_valid === 1'b1 && !waiting) begin
+      waiting = 1;
+      fall_time = port_time;
+      fall_ns = $realtime;
+    end
+    last_valid = core_time_valid;
+  end
+
+  // Judge at the falling edge, once the rising edge has moved the time, so
+  // that a failure is reported before the crossing's own assertion of the
+  // time step stops the simulation at the next rising edge.
+  always @(negedge port_clk) begin
+    if (port_time_valid !== 1'b1) begin
+      waiting = 0;
+    end else if (waiting) begin
+      if (board.judging)
+        a_loss_seen: assert (port_time - fall_time <= 32'(MAX_STEP))
+          else board.fail($sformatf("%m: core_time_valid fell at %0t, and the port time moved from %08h to %08h before its valid was seen low",
+                                    fall_ns, fall_time, port_time));
+      if (port_time - fall_time > 32'(MAX_STEP)) waiting = 0;
+    end
+  end
+
+endmodule
+
 bind fhr_late_count_sync fhr_late_count_checks u_late_count_checks (
   .port_clk(port_clk),
   .port_rst_n(port_rst_n),
@@ -195,4 +243,12 @@ bind fhr_port_core fhr_ethernet_load_checks u_ethernet_load_checks (
   .shift_valid(u_compressor.shift_valid),
   .round_valid(u_compressor.round_valid),
   .out_valid(u_compressor.out_valid)
+);
+
+bind fhr_port fhr_time_valid_checks u_time_valid_checks (
+  .core_clk(core_clock),
+  .core_time_valid(core_time_valid),
+  .port_clk(port_clock),
+  .port_time(port_time),
+  .port_time_valid(port_time_valid)
 );

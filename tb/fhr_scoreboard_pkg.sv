@@ -23,8 +23,12 @@ package fhr_scoreboard_pkg;
   localparam int STATUS_MALFORMED = 3;
   localparam int STATUS_ANY = -1;
 
-  // Ticks from a window's opening to the first beat of a frame that waited for it
+  // Ticks from a window's opening to the first beat of a frame that waited
+  // for it. At 10G the port cycles of the crossing and the egress take 2.5
+  // times as long, and frames start 4 or 5 ticks after the opening rather
+  // than 2.
   localparam int PUNCTUAL_TICKS = 4;
+  localparam int PUNCTUAL_TICKS_10G = 7;
 
   // Core cycles from an Ethernet write's acceptance to its first response word
   localparam int ETHERNET_ANSWER_CYCLES = 24;
@@ -901,8 +905,10 @@ package fhr_scoreboard_pkg;
     function void check_window(int port, fhr_section section);
       logic [31:0] lag;
       logic [31:0] overrun;
+      int margin;
+      margin = config_value[port].rate ? PUNCTUAL_TICKS_10G : PUNCTUAL_TICKS;
       overrun = frame_offer_ref[port] - section.closing;
-      if (time_before(section.closing + 32'(PUNCTUAL_TICKS), frame_offer_ref[port]))
+      if (time_before(section.closing + 32'(margin), frame_offer_ref[port]))
         fail($sformatf("port %0d offered %s at reference %08h, %0d ticks after its window closed at %08h", port,
                        section.name(), frame_offer_ref[port], overrun, section.closing));
       if (section.outcome == OUTCOME_NONE) return;
@@ -914,9 +920,9 @@ package fhr_scoreboard_pkg;
         punctual_checked++;
         if (verbose) note($sformatf("port %0d %s started %0d ticks after its window opened", port, section.name(),
                                     lag));
-        if (lag > PUNCTUAL_TICKS)
+        if (lag > margin)
           fail($sformatf("port %0d started %s %0d ticks after its window opened at %08h, at most %0d allowed", port,
-                         section.name(), lag, section.opening, PUNCTUAL_TICKS));
+                         section.name(), lag, section.opening, margin));
       end
     endfunction
 

@@ -45,6 +45,9 @@ module fhr_tb;
 
   // Egress
   logic egress_clk[8];
+  realtime egress_fall_ns[8];
+  realtime pause_fall_ns[8];
+  realtime pause_ns[8];
   logic [63:0] egress_tdata[8];
   logic [7:0] egress_tkeep[8];
   logic egress_tuser[8];
@@ -198,6 +201,16 @@ module fhr_tb;
       .tvalid(egress_tvalid[p]),
       .tready(egress_tready[p])
     );
+
+    // Note the last fall before each long low phase of the egress clock
+    always @(negedge egress_clk[p]) egress_fall_ns[p] = $realtime;
+
+    always @(posedge egress_clk[p]) begin
+      if ($realtime - egress_fall_ns[p] > 10.0) begin
+        pause_fall_ns[p] = egress_fall_ns[p];
+        pause_ns[p] = $realtime - egress_fall_ns[p];
+      end
+    end
 
     // Follow the reset pins for RATE_SELECT
     always @(negedge port_rst_n[p]) begin
@@ -2348,6 +2361,177 @@ module fhr_tb;
     drain(5000.0);
   endtask
 
+  // Re-lock of the reference in a switch into 10G
+
+  localparam real TIME_PERIOD_NS = 8.138;
+
+  // The last 25G fall comes about nine core cycles and three 25G cycles
+  // after the ingest takes a RATE_SELECT write (17 to 19.5 ns at 850 MHz,
+  // 15.4 to 18 ns at 1 GHz).
+  function automatic real switch_fall_ns();
+    return 9.0 * core_period + 7.7;
+  endfunction
+
+  // Raise the reference again, jump ticks away from where it would have been
+  task automatic relock_reference(int jump);
+    ref_count = ref_count + 32'(jump);
+    time_ref_symbol = ref_count + 32'd1;
+    time_ref_valid = 1'b1;
+    board.time_back_ns = $realtime;
+  endtask
+
+  // Write RATE_SELECT of the port to 10G with the ingest idle, and drop the
+  // reference for one time_clk cycle so that the edge that sees the loss
+  // comes drop_ns before the last 25G fall. The idle ingest takes a packet
+  // at the second core edge after it is queued.
+  task automatic switch_with_relock(int port, real drop_ns, int jump, output realtime loss_ns,
+                                    output realtime take_ns);
+    realtime queue_ns;
+    @(posedge time_clk);
+    loss_ns = $realtime + 3.0 * TIME_PERIOD_NS;
+    queue_ns = loss_ns + drop_ns - switch_fall_ns() - 2.0 * core_period;
+    fork
+      begin
+        repeat (2) @(posedge time_clk);
+        @(negedge time_clk);
+        time_ref_valid = 1'b0;
+        time_lost();
+        @(negedge time_clk);
+        relock_reference(jump);
+      end
+      begin
+        if (queue_ns > $realtime) #(queue_ns - $realtime);
+        cfg_write(port_register(port, 'h00), 32'h1);
+        do @(posedge core_clk);
+        while (!(ingest_tvalid && ingest_tready && ingest_tuser[0]));
+        take_ns = $realtime;
+      end
+    join
+  endtask
+
+  // Poll TIME_STATUS after a re-lock, then check CORE_TIME against the reference
+  task automatic check_time_back(int round);
+    logic [31:0] status;
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      #(50.0);
+      cfg_read(32'h0401, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 20);
+    if (status[0] !== 1'b1) board.fail($sformatf("TIME_STATUS never showed valid time after re-lock %0d", round));
+    board.time_state = STATE_RUNNING;
+    cfg_read(32'h0402, data);
+    if (!time_before(data, ref_count + 32'd1) || time_before(data, ref_count - 32'd64))
+      board.fail($sformatf("CORE_TIME %08h is far from the reference %08h after re-lock %0d", data, ref_count, round));
+  endtask
+
+  // Port p at 25G sends frames while RATE_SELECT is written to 10G and the
+  // reference is lost for one time_clk cycle around the last 25G fall, and
+  // locks again 200 to 3000 ticks away, forward and backward in turn. After
+  // a forward jump, one section of eAxC 1 closed while the reference was
+  // away and must be counted late, and the next must start as its window
+  // opens by the new reference. Each round ends back at 25G. The losses are
+  // aimed 2.5 to 28.5 ns before the fall, one in each of ROUNDS equal
+  // slots in random order, because the fall comes up to one core period
+  // earlier or 1.2 ns later than aimed.
+  task automatic test_relock_switch();
+    localparam int ROUNDS = 16;
+    int port;
+    int other;
+    int slots[ROUNDS];
+    int jump;
+    int serial;
+    real drop_ns;
+    real before_fall;
+    realtime loss_ns;
+    realtime take_ns;
+    realtime fall_seen;
+    real drop_range[2];
+    real pause_range[2];
+    real take_range[2];
+    logic [31:0] start;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    fhr_packet fragments[$];
+    watchdog_ns = 80000.0;
+    bring_up();
+    port = $urandom_range(7);
+    other = (port + 4) % 8;
+    configure_all((8'h1 << port) | (8'h1 << other), 1, 4'd9);
+
+    // Give eAxC 1 of the port a window from 100 to 50 ticks before T
+    cfg_write(port_register(port, 'h11), 32'd100);
+    cfg_write(port_register(port, 'h19), 32'd50);
+    cfg_write(32'(8 * port + 1), {15'h0, 1'b1, entry_id(8 * port + 1)});
+    cfg_sync();
+
+    foreach (slots[k]) slots[k] = k;
+    slots.shuffle();
+    drop_range = '{1000.0, 0.0};
+    pause_range = '{1000.0, 0.0};
+    take_range = '{1000.0, 0.0};
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      drop_ns = 2.5 + (real'(slots[round]) + real'($urandom_range(999)) / 1000.0) * 26.0 / real'(ROUNDS);
+      jump = $urandom_range(200, 3000);
+      if (round % 2 == 1) jump = -jump;
+      cfg_read(port_register(port, 'h30), late_before);
+
+      // Queue frames that cross the switch, and after a forward jump one late and one punctual section
+      start = board.ref_time;
+      send_section(8 * port, 8, 32'h4000);
+      send_section(8 * other, 24, 32'h4000);
+      if (jump > 0) begin
+        serial = build_section(entry_id(8 * port + 1), 1, start + 32'd200, 0, fragments);
+        board.must_drop[serial] = 1;
+        foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+        serial = build_section(entry_id(8 * port + 1), 1, start + 32'(jump) + 32'd200, 0, fragments);
+        board.punctual[serial] = 1;
+        foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+      end
+      wait_ingest_idle();
+      cfg_sync();
+      wait_port_busy(port);
+
+      // Switch with the loss placed before the last 25G fall
+      fall_seen = pause_fall_ns[port];
+      switch_with_relock(port, drop_ns, jump, loss_ns, take_ns);
+      while (pause_fall_ns[port] == fall_seen && $realtime < take_ns + 100.0) @(posedge core_clk);
+      if (pause_fall_ns[port] == fall_seen) begin
+        board.fail($sformatf("egress%0d_clk did not pause within 100 ns of the RATE_SELECT write", port));
+      end else begin
+        before_fall = pause_fall_ns[port] - loss_ns;
+        $display("[%t] round %0d: reference lost %0.2f ns before the last 25G fall (write taken %0.2f ns before it), pause %0.2f ns, locked again %0d ticks away at %08h",
+                 $realtime, round, before_fall, pause_fall_ns[port] - take_ns, pause_ns[port], jump, ref_count);
+        if (before_fall < drop_range[0]) drop_range[0] = before_fall;
+        if (before_fall > drop_range[1]) drop_range[1] = before_fall;
+        if (pause_ns[port] < pause_range[0]) pause_range[0] = pause_ns[port];
+        if (pause_ns[port] > pause_range[1]) pause_range[1] = pause_ns[port];
+        if (pause_fall_ns[port] - take_ns < take_range[0]) take_range[0] = pause_fall_ns[port] - take_ns;
+        if (pause_fall_ns[port] - take_ns > take_range[1]) take_range[1] = pause_fall_ns[port] - take_ns;
+      end
+      check_time_back(round);
+
+      // Check the late count once both ports are idle, then return to 25G
+      wait_port_idle(port);
+      wait_port_idle(other);
+      #(100.0);
+      cfg_read(port_register(port, 'h30), late_after);
+      if (late_after != late_before + 32'(jump > 0))
+        board.fail($sformatf("port %0d LATE_COUNT went from %0d to %0d over a re-lock %0d ticks away", port,
+                             late_before, late_after, jump));
+      cfg_write(port_register(port, 'h00), 32'h0);
+      cfg_sync();
+      #(100.0);
+    end
+    cfg_read_expect(port_register(port, 'h00), 32'h0);
+    drain(5000.0);
+    $display("losses %0.2f to %0.2f ns before the last 25G fall, writes taken %0.2f to %0.2f ns before it, pauses %0.2f to %0.2f ns",
+             drop_range[0], drop_range[1], take_range[0], take_range[1], pause_range[0], pause_range[1]);
+  endtask
+
   // Main
   initial begin
     real period;
@@ -2391,6 +2575,7 @@ module fhr_tb;
       "order_short": test_order_short();
       "late_tail": test_late_tail();
       "sent_count": test_sent_count();
+      "relock_switch": test_relock_switch();
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
