@@ -80,8 +80,11 @@ Architecture review
      - major
      - Only a free-running binary tick count crosses as a Gray code. The
        offset crosses by handshake and loads only while the time is invalid,
-       and the port sees valid time three cycles after the last load.
-     - test=time and the step assertions in the time crossings
+       and the port sees valid time 50 core cycles and three port cycles
+       after the last load, so it sees every loss of time through a
+       rate-switch pause.
+     - test=time, test=relock_switch and the step assertions in the time
+       crossings
    * - D7
      - The top applies a ring-pointer reset while the partition, which has not
        yet seen the disable, has granted two words of that ring. The words

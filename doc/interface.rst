@@ -636,8 +636,8 @@ a two-stage synchronizer, a two-stage decode to binary and the offset add. A
 count value appears in ``core_time`` three core_clk cycles after it leaves the
 synchronizer. ``core_time`` is valid from the offset load until
 ``time_ref_valid`` falls or the time domain is reset. Each partition passes
-core_time into its port domain as a Gray code and sees it as valid three port
-cycles after the last load.
+core_time into its port domain as a Gray code and sees it as valid 50 core_clk
+cycles and three port cycles after the last load.
 
 time_clk must run through every core and time reset and whenever time_rst_n is
 high. Hold time_rst_n low while the reference's clock is absent.
@@ -890,3 +890,7 @@ read from it, if any, has ended, and is then acknowledged by
 ``core_time_valid`` is low while core_rst_n or time_rst_n is low and until the
 timing unit loads an offset after the release. Once it falls, it stays low for
 at least two time_clk periods less two core_clk periods (13.9 ns at 850 MHz).
+The partition needs one core_clk cycle of it. Its port side counts the time as
+invalid from that cycle until core_time_valid has been high for 50 core_clk
+cycles (50 ns at 1 GHz), so a port clock that pauses for up to 24.32 ns in a
+switch into 10G still samples the loss on three of its 6.4 ns edges.

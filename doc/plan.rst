@@ -445,7 +445,10 @@ Only a free-running binary tick count crosses from the time domain, as a Gray
 code, so the value seen in the core can step by one at most. The offset to the
 reference crosses by handshake and is loaded only while the core time is
 invalid. Each partition passes ``core_time`` into its port domain as a Gray
-code again and sees it as valid three port cycles after the last load.
+code again. The valid bit beside it stays low for 50 core_clk cycles after the
+last load, longer than the 43.52 ns that a port clock in a switch into 10G
+needs for three edges, so the port domain sees every loss of time however
+short it is. The port sees the time valid three port cycles after that.
 
 Floorplan
 ---------
