@@ -50,6 +50,28 @@ write_def $results/3_2_global.def
 # Stitch each chain by location
 scan_stitch $block $scan_chains 5.4
 
+# Take off the buffers that placement left on the input ports
+# Timing-driven global placement can put a buffer on an input port, which the
+# port buffering then passes by and the tree step's repair takes out, so the
+# port meets logic directly.
+set port_rebuffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match rebuffer* $name]} {
+      lappend port_rebuffers $name
+    }
+  }
+}
+if {[llength $port_rebuffers]} {
+  remove_buffers {*}$port_rebuffers
+}
+puts "place: [llength $port_rebuffers] buffers taken off input ports"
+
 # Buffer the ports
 # Each input then loads the top's wire with one cell, and each output leaves
 # through a cell of known strength, as the partition's timing view assumes.
