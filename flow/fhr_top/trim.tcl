@@ -152,11 +152,14 @@ foreach scene $scenes {
 # Whether every hold path through a cell keeps the margin as the cell stands
 # The cell is timed in place here, not estimated, so the margin is smaller.
 set shrink_margin 10.0
-proc hold_holds {name} {
+proc hold_holds {name {margin {}}} {
   global scenes shrink_margin
+  if {$margin eq ""} {
+    set margin $shrink_margin
+  }
   foreach scene $scenes {
     set paths [find_timing_paths -through [get_pins $name/Y] -path_delay min -scene $scene]
-    if {[llength $paths] && [get_property [lindex $paths 0] slack] < $shrink_margin} {
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < $margin} {
       return 0
     }
   }
@@ -189,6 +192,55 @@ proc shrink_hold_cell {path} {
           dict set resized $name 1
           return $name
         }
+      }
+    }
+    replace_cell $name $master
+  }
+  return ""
+}
+
+# Give a logic cell of the path a faster threshold of the same footprint, if
+# any keeps hold, trying the cell with the most delay first
+# This comes last, where no hold cell of the path can go or shrink: the
+# response registers are clocked ahead of the mean, so resp_tready can miss
+# setup with every hold cell that shift needs still in place. A faster logic
+# cell changes no wire, and the flat timing of these top paths has read their
+# hold within 1 ps of this session, so the hold test keeps 5 ps in hand.
+set logic_flavours {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
+set speed_margin 5.0
+proc speed_logic_cell {path} {
+  global block logic_flavours resized speed_margin
+  set cells {}
+  set input_arrival {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set input_arrival [get_property $point arrival]
+    } elseif {$input_arrival ne ""} {
+      lappend cells [list [get_full_name $cell] [expr {[get_property $point arrival] - $input_arrival}]]
+      set input_arrival {}
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 1 $cells] {
+    set name [lindex $entry 0]
+    set master [[[$block findInst $name] getMaster] getName]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|HB)} $master]} {
+      continue
+    }
+    if {![regexp {^(.*)(_ASAP7_75t_(R|L|SL))$} $master -> stem flavour]} {
+      continue
+    }
+    foreach threshold [lrange $logic_flavours 0 [lsearch $logic_flavours $flavour]-1] {
+      if {[catch {replace_cell $name $stem$threshold}]} {
+        continue
+      }
+      if {[hold_holds $name $speed_margin]} {
+        dict set resized $name 1
+        return $name
       }
     }
     replace_cell $name $master
@@ -233,7 +285,7 @@ for {set round 1} {$round <= 8} {incr round} {
       incr taken
       break
     }
-    if {!$gone && [shrink_hold_cell [lindex $current 0]] ne ""} {
+    if {!$gone && ([shrink_hold_cell [lindex $current 0]] ne "" || [speed_logic_cell [lindex $current 0]] ne "")} {
       incr taken
     }
   }
@@ -247,9 +299,9 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 puts "trim: hold cells out: [lsort $removed]"
-puts "trim: hold cells made smaller or faster: [lsort [dict keys $resized]]"
+puts "trim: cells made smaller or faster: [lsort [dict keys $resized]]"
 
-# Place the smaller cells, and route the nets of each changed cell again
+# Route the nets of each changed cell again
 foreach name [dict keys $resized] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -324,7 +376,7 @@ foreach scene $scenes {
   puts [format "trim: %s setup %.1f ps, hold %.1f ps (estimated on the joined nets)" $scene \
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
-puts "trim: [llength $removed] hold cells taken out and [dict size $resized] made smaller or faster in all"
+puts "trim: [llength $removed] hold cells taken out and [dict size $resized] cells made smaller or faster in all"
 
 # Route the joined nets again
 # A smaller hold cell keeps its origin and fits inside the old one, so no
