@@ -40,7 +40,8 @@ built at 1 GHz from the RTL of commit b799147 with the scripts of commit
 a53fd48, timed at 1 GHz in the table, and signed off at both grades. Run 36
 is ``make signoff`` on a clean checkout of commit d2f6bb3 (release 1.4), whose
 second half (the top's trim step, its sign-off runs and every own check) ran
-again on the same build with commit 23fd5c2.
+again on the same build with commit 23fd5c2. Run 37 is ``make signoff`` on a
+clean checkout of commit 2734717 (release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -433,6 +434,25 @@ again on the same build with commit 23fd5c2.
      - none left after detailed routing
      - 0
      - 52,752 logic cells, die 171,203 um2; SIGNOFF PASS at 1 GHz and 850 MHz
+   * - 37
+     - fhr_port
+     - sign-off at 1 GHz and 850 MHz
+     - +49.5 ps at 1 GHz
+     - 0
+     - +7.9 ps (shift, fast)
+     - none left after detailed routing
+     - 0
+     - 36,179 logic cells, die 10,310 um2; SIGNOFF PASS at 1 GHz and 850 MHz
+   * - 37
+     - fhr_top
+     - sign-off at 1 GHz and 850 MHz, after the trim step with faster
+       thresholds on logic cells
+     - +16.1 ps at 1 GHz, +12.2 ps flat
+     - 0
+     - +8.9 ps (shift, fast)
+     - none left after detailed routing
+     - 0
+     - 52,128 logic cells, die 171,203 um2; SIGNOFF PASS at 1 GHz and 850 MHz
 
 Areas for the die goal
 ----------------------
@@ -494,3 +514,4 @@ Records
    34_grade_1ghz_paths
    35_grade_1ghz
    36_release_1_4
+   37_release_1_5
