@@ -6,8 +6,8 @@ eight 25/10GbE fronthaul ports. It is built in ASAP7 as two hardened levels.
 ``fhr_port`` is the port partition and is placed eight times (``u_port0`` to
 ``u_port7``). ``fhr_top`` is the shared top. It contains the ingest, the
 configuration unit, the timing unit, the eight ring columns and their sixteen
-``fakeram7_256x256`` SRAMs. Synthesis counts 29,319 cells in each partition
-and 26,239 in the top's own logic, about 261,000 in all (run 36), against the
+``fakeram7_256x256`` SRAMs. Synthesis counts 29,341 cells in each partition
+and 26,239 in the top's own logic, about 261,000 in all (run 37), against the
 requirements' estimates of 23,000 and 15,000 (see `Sizes`_).
 
 What can be seen at the ports and registers is given in the Lucerne-FHR
@@ -508,22 +508,22 @@ was 108.5 um wide, the partition row 918 um long against an SRAM row of
 512-bit read buses then ran sideways over the SRAMs on M6, and the top's first
 global route overflowed (run 08). The core is therefore drawn at 1.5 height to
 width, which fits the pair pitch of 89.86 um (run 11). At ``RE_PER_CYCLE = 2``
-the partition of run 36 synthesizes to 29,319 cells with 5,719 um2 of cell
+the partition of run 37 synthesizes to 29,341 cells with 5,721 um2 of cell
 area with scan. Its core is 80.136 x 123.120 um, a die of 82.296 x 125.280 um
-(10,310 um2), at 57.96% utilization. The outline is 730.512 x 234.360 um
+(10,310 um2), at 57.97% utilization. The outline is 730.512 x 234.360 um
 (3.12:1, 171,203 um2), with every pair centred under its partition and every
-channel between macros at 11.68 um or less (run 36). The SRAM row is 4.1 um
+channel between macros at 11.68 um or less (run 37). The SRAM row is 4.1 um
 shorter than the partition row and centred under it, so its end bays are the
-side band and about 2.05 um. The side bands are 9.50 and 9.72 um (run 36),
+side band and about 2.05 um. The side bands are 9.50 and 9.72 um (run 37),
 because the 10 um bands of runs 20 to 22 gave end bays of 12.10 and 12.11 um,
-0.11 um over the channel limit. The end bays of run 36 are 11.66 and
+0.11 um over the channel limit. The end bays of run 37 are 11.66 and
 11.68 um.
 
 This misses the requirements' outline of about 4.5:1. The bound is set by
 the 12 um channels along the SRAM row and not by the die area, as the
 following derivation from the built sizes shows.
 
-.. list-table:: Outline bound at the built sizes of run 36
+.. list-table:: Outline bound at the built sizes of run 37
    :header-rows: 1
    :widths: 30 70
 
@@ -563,7 +563,7 @@ The 4.5:1 outline and the 12 um channels therefore conflict at any die area.
 The 919 x 204 um outline would also be 6.7% over the die-area goal of
 176,000 um2, but a larger goal would not remove the conflict. The floorplan
 keeps the channel limit and the die-area goal, and the outline is listed as
-a miss. The 3.12:1 of run 36 lies close to the 3.15:1 that the built channels
+a miss. The 3.12:1 of run 37 lies close to the 3.15:1 that the built channels
 allow. Note that the first estimate above reached 4.5:1 only because its
 760 um outline left bays of 24 um at the ends of its 712 um SRAM row.
 
@@ -583,8 +583,8 @@ the end bays then.
      - Estimate
    * - partition ``fhr_port``
      - 8
-     - 29,319
-     - 10,433
+     - 29,341
+     - 10,439
      - 23,000
    * - top's own logic, flat
      - 1
@@ -618,7 +618,7 @@ the end bays then.
      -
 
 The partition's count comes from ``make synth-port`` and the top's from
-``make synth-top``, less the eight partitions and sixteen SRAMs (run 36). The
+``make synth-top``, less the eight partitions and sixteen SRAMs (run 37). The
 unit rows come from ``make sizes-top-units`` on the RTL of runs 18 and 19,
 which synthesizes each unit alone with the top's script and clock, and were
 not measured again. They add up to 27,361 cells, 5.7% over the 25,889 of the
@@ -647,7 +647,7 @@ M7 free, and the 512-bit buses from the ingest band and to the partitions run
 over them on those layers.
 
 The partition's core-side boundary has 688 pins on M5 along its 82.30 um
-south edge (run 36). The ring ports take the centre 56 um, right over the ring
+south edge (run 37). The ring ports take the centre 56 um, right over the ring
 channel, so that the read buses rise straight from the channel to the pins;
 spread over the whole edge they overflowed the row gap's M6 in the top's
 global route (run 12). Inside a partition
@@ -944,7 +944,7 @@ channels and die area keep their figures.
 The partition's width is fixed at 82.30 um by the 12 um channels, so a larger
 partition grows in height only, and the top carries that height. Each percent
 of partition area costs the top about 915 um2, and the top's 4,797 um2 of
-headroom under the die-area goal allows about 5% in the partition (run 36).
+headroom under the die-area goal allows about 5% in the partition (run 37).
 
 Protocol models
 ---------------
