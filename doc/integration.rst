@@ -59,8 +59,8 @@ west edge. The positions below are those of run 37.
      - M4
      - 0.8 to 215.7
 
-Each port's clocks and reset sit among its egress pins, so the MAC of port N
-connects to one group of pins 23.9 um wide. Chain ``c`` enters at
+Each port's clocks and reset sit just west of its egress pins, so the MAC of
+port N connects to one group of pins 23.9 um wide. Chain ``c`` enters at
 ``scan_in[c]`` and leaves at ``scan_out[c]``, chains 0 to 9 on the west edge
 and 10 to 17 on the east edge.
 
