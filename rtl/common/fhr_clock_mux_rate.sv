@@ -6,7 +6,8 @@ module fhr_clock_mux_rate (
   input  logic rst_n,
   input  logic core_rst_n,
   input  logic select_slow,
-  output logic clk_out
+  output logic clk_out,
+  output logic restart
 );
 
   // Fast cycles of a partition reset after which the slow clock has stopped
@@ -29,6 +30,10 @@ module fhr_clock_mux_rate (
   logic slow_acknowledge;
   logic fast_clk_gated;
   logic slow_clk_gated;
+  logic [1:0] fast_enable_seen;
+  logic [1:0] slow_enable_seen;
+  logic fast_restart;
+  logic slow_restart;
 
   // The resets reach the mux only through synchronizers, and no flop here has
   // an asynchronous reset, so a port running at 25G keeps its clock through a
@@ -143,6 +148,30 @@ module fhr_clock_mux_rate (
     .A(fast_clk_gated),
     .B(slow_clk_gated),
     .Y(clk_out)
+  );
+
+  // Restart mark
+  // An enable that rises at an edge of its clock lets the next edge through,
+  // so each half marks the first two output edges after its enable rises:
+  // the first two edges after every pause of the output, whether a rate
+  // switch or a reset stopped it. Each half's mark changes only at edges of
+  // its own clock while the output runs that clock or is stopped, and stays
+  // low while the other half drives the output.
+  always_ff @(posedge clk_fast) begin
+    fast_enable_seen <= {fast_enable_seen[0], fast_enable};
+  end
+
+  always_ff @(posedge clk_slow) begin
+    slow_enable_seen <= {slow_enable_seen[0], slow_enable};
+  end
+
+  assign fast_restart = fast_enable & ~fast_enable_seen[1];
+  assign slow_restart = slow_enable & ~slow_enable_seen[1];
+
+  OR2x2_ASAP7_75t_R u_restart_merge (
+    .A(fast_restart),
+    .B(slow_restart),
+    .Y(restart)
   );
 
 endmodule

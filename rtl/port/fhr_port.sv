@@ -48,6 +48,8 @@ module fhr_port #(
 
   logic        core_clock;
   logic        rate_clock;
+  logic        rate_restart;
+  logic        port_restart;
   logic        port_clock;
   logic        core_reset_n;
   logic        port_reset_core_n;
@@ -109,8 +111,14 @@ module fhr_port #(
     .rst_n(port_rst_n),
     .core_rst_n(core_rst_n),
     .select_slow(rate_select),
-    .clk_out(rate_clock)
+    .clk_out(rate_clock),
+    .restart(rate_restart)
   );
+
+  // The rate mux marks the first two port edges after each pause of its
+  // output. Scan shift clocks the port domain from scan_clk, so test_mode
+  // holds the mark low there.
+  assign port_restart = rate_restart & ~test_mode;
 
   fhr_clock_mux_test u_port_clock_mux (
     .clk_func(rate_clock),
@@ -237,6 +245,7 @@ module fhr_port #(
     .time_valid_q(time_valid_q),
     .port_clk(port_clock),
     .port_rst_n(port_side_reset_n),
+    .port_restart(port_restart),
     .port_time(port_time),
     .port_time_valid(port_time_valid)
   );

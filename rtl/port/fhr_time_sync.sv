@@ -7,14 +7,15 @@ module fhr_time_sync (
   input  logic        time_valid_q,
   input  logic        port_clk,
   input  logic        port_rst_n,
+  input  logic        port_restart,
   output logic [31:0] port_time,
   output logic        port_time_valid
 );
 
-  // A switch from 25G to 10G stops the port clock for up to about 24 ns, so
-  // the time may advance by up to four ticks in the port cycle after it.
-  // Outside such a pause it steps by zero or one.
-  localparam int MAX_STEP = 4;
+  // The time counts as invalid from every pause of the port clock until it
+  // has been sampled again, so while it stays valid it steps by zero or one
+  // in each port cycle.
+  localparam int MAX_STEP = 1;
 
   logic [31:0] core_gray;
   logic        core_valid;
@@ -80,15 +81,20 @@ module fhr_time_sync (
 
   // A load moves many Gray bits at once, so the time counts as valid only
   // after the synchronized valid has been high for three port cycles.
+  // While the port clock is stopped nothing is sampled, so on the first two
+  // edges after a pause both synchronizer stages still hold what they took
+  // before it. port_restart marks those two edges: the time counts as invalid
+  // on them, and the history starts again from the first sample taken after
+  // the pause, so a loss of time inside the pause is never missed.
   always_ff @(posedge port_clk) begin
-    if (!port_rst_n || !port_valid_seen) begin
+    if (!port_rst_n || !port_valid_seen || port_restart) begin
       valid_history <= '0;
     end else begin
       valid_history <= {valid_history[1:0], 1'b1};
     end
   end
 
-  assign port_time_valid = valid_history[2];
+  assign port_time_valid = valid_history[2] & ~port_restart;
 
   // check the step of the port time while it stays valid
   property time_steps_forward;

@@ -18,7 +18,8 @@ def main():
     body = (
         "\n\n  logic unused_reset;\n\n"
         "  assign unused_reset = rst_n;\n"
-        "  assign clk_out = select_slow ? clk_slow : clk_fast;\n\n"
+        "  assign clk_out = select_slow ? clk_slow : clk_fast;\n"
+        "  assign restart = 1'b0;\n\n"
         "endmodule\n"
     )
     with open(target, "w") as handle:
