@@ -62,13 +62,17 @@ if {$mode eq "shift"} {
 # Rate mux output
 # Each rate mode times one half of the glitch-free mux, so the arc of the
 # other half into the merging OR gate is cut. The mux itself keeps the two
-# halves from driving the output together.
+# halves from driving the output together. The restart mark merges the same
+# halves: each half's mark is low while the other half drives the output, so
+# its arc is cut in the same mode.
 if {$mode eq "func25"} {
   set_disable_timing -from B -to Y [get_cells u_rate_mux.u_merge]
+  set_disable_timing -from B -to Y [get_cells u_rate_mux.u_restart_merge]
   create_generated_clock -name $port_clock -source [get_ports $port_master] \
     -master_clock $port_master -divide_by 1 [get_pins u_rate_mux.u_merge/Y]
 } elseif {$mode eq "func10"} {
   set_disable_timing -from A -to Y [get_cells u_rate_mux.u_merge]
+  set_disable_timing -from A -to Y [get_cells u_rate_mux.u_restart_merge]
   create_generated_clock -name $port_clock -source [get_ports $port_master] \
     -master_clock $port_master -divide_by 1 [get_pins u_rate_mux.u_merge/Y]
 }

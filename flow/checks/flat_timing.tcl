@@ -88,16 +88,18 @@ set_propagated_clock [all_clocks]
 # Partition exceptions in each copy
 # The top's constraints see a partition through its timing view, which holds
 # the partition's own exceptions. Flat, each copy needs them again, as the
-# partition's constraints give them: the rate mux arc of the unused rate,
+# partition's constraints give them: the rate mux arcs of the unused rate,
 # and the crossings bounded to one core period of the grade with no hold check.
 set crossing_bound [get_property [get_clocks core_clk] period]
 foreach copy $copies {
   switch $mode {
     func25 {
       set_disable_timing -from B -to Y [get_cells $copy/u_rate_mux.u_merge]
+      set_disable_timing -from B -to Y [get_cells $copy/u_rate_mux.u_restart_merge]
     }
     func10 {
       set_disable_timing -from A -to Y [get_cells $copy/u_rate_mux.u_merge]
+      set_disable_timing -from A -to Y [get_cells $copy/u_rate_mux.u_restart_merge]
     }
   }
   set sync_inputs [get_pins "$copy/*.stage\[0\]*/D"]
