@@ -1,12 +1,13 @@
 # fhr_top hold padding trim on the routed layout
 
-# The hold repairs of the tree, shift and ECO steps each pad the port input
-# paths against the estimates of their own step, and together they leave
-# ingest_tdata and resp_tready with tens of picoseconds of hold slack at the
-# fast corner while the same paths miss setup at 1 GHz. This step takes out
-# hold cells on the port input paths that miss setup, one cell a path in each
-# round, only where every hold path through the cell keeps its margin in
-# func25 and shift at both corners, and routes the nets that they joined.
+# The hold repairs of the tree, shift and ECO steps each pad paths against
+# the estimates of their own step, and together they can leave a path with
+# tens of picoseconds of hold slack at the fast corner while it misses setup
+# at 1 GHz: ingest_tdata and resp_tready from the ports, and register paths
+# in the ingest. This step takes out hold cells on the paths that miss
+# setup, one cell a path in each round, only where every hold path through
+# the cell keeps its margin in func25 and shift at both corners, and routes
+# the nets that they joined.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(TOP_BUILD)
@@ -71,21 +72,14 @@ remove_fillers
 set setup_aim 15.0
 set hold_margin 15.0
 
-# Port input paths under the setup aim
-# Flat timing reads these paths up to about 7 ps worse than the top over its
-# views, because the mean clock arrival moves once the partitions' registers
-# count, so the aim leaves that much in hand.
-proc input_paths {} {
+# Paths under the setup aim
+# Flat timing reads the port input paths up to about 7 ps worse than the top
+# over its views, because the mean clock arrival moves once the partitions'
+# registers count, so the aim leaves that much in hand.
+proc setup_paths {} {
   global setup_aim
-  set found {}
-  foreach path [find_timing_paths -path_delay max -scene func25_slow -slack_max $setup_aim \
-                  -group_path_count 10000 -endpoint_path_count 1] {
-    set start [get_full_name [get_property $path startpoint]]
-    if {[llength [get_ports -quiet $start]]} {
-      lappend found $path
-    }
-  }
-  return $found
+  find_timing_paths -path_delay max -scene func25_slow -slack_max $setup_aim \
+    -group_path_count 10000 -endpoint_path_count 1
 }
 
 # Hold cells on a path, with their delay on it
@@ -255,7 +249,7 @@ set removed {}
 set resized [dict create]
 set touched_nets [dict create]
 for {set round 1} {$round <= 8} {incr round} {
-  set paths [input_paths]
+  set paths [setup_paths]
   if {![llength $paths]} {
     break
   }
@@ -371,7 +365,7 @@ if {[llength $port_buffers]} {
 }
 puts "trim: [llength $port_buffers] input ports buffered"
 
-# Report the port input paths and hold before routing
+# Report setup and hold before routing
 foreach scene $scenes {
   puts [format "trim: %s setup %.1f ps, hold %.1f ps (estimated on the joined nets)" $scene \
     [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
