@@ -49,7 +49,7 @@ $(TOP_ECO_DEF): $(TOP_FILLED_DEF) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/keep_enable.tc
 	  | tee $(TOP_LOGS)/eco.log | grep -E "^eco:|ERROR|DRT-0199"
 	@test -s $@
 
-# Hold padding trimmed off the port input paths that miss setup, on the
+# Hold padding trimmed off the paths that miss setup, on the
 # extracted wires in func25 and shift at both corners
 $(TOP_ROUTED_DEF): $(TOP_ECO_DEF) $(TOP_FLOW)/trim.tcl $(TOP_SDC)
 	@rm -f $(TOP_BUILD)/5_5_trim.spef $@
