@@ -174,4 +174,18 @@ module fhr_clock_mux_rate (
     .Y(restart)
   );
 
+  // check that a half's mark stays low while the other half drives the output
+  property fast_mark_apart;
+    @(posedge clk_slow) disable iff (!rst_n || !core_rst_n)
+      slow_enable |-> !fast_restart;
+  endproperty
+
+  property slow_mark_apart;
+    @(posedge clk_fast) disable iff (!rst_n || !core_rst_n)
+      fast_enable |-> !slow_restart;
+  endproperty
+
+  assert property (fast_mark_apart);
+  assert property (slow_mark_apart);
+
 endmodule
