@@ -45,6 +45,18 @@ from = ["u_core.u_regs.rate_select", "u_rate_mux.grant_slow", "u_rate_mux.slow_a
 reason = "rate select into the fast half of the glitch-free mux, its grant into the slow half, and the slow half's acknowledge back"
 
 [[crossing]]
+scheme = "static"
+from = ["u_rate_mux.slow_enable", "u_rate_mux.slow_enable_seen*"]
+modes = ["func25"]
+reason = "the slow half's restart mark into the time crossing and the gate, low while the fast half drives the port clock, so static in func25; the mux's fast_mark_apart and slow_mark_apart assertions check it in every simulation of the RTL"
+
+[[crossing]]
+scheme = "static"
+from = ["u_rate_mux.fast_enable", "u_rate_mux.fast_enable_seen*"]
+modes = ["func10"]
+reason = "the fast half's restart mark into the time crossing and the gate, low while the slow half drives the port clock, so static in func10; the mux's fast_mark_apart and slow_mark_apart assertions check it in every simulation of the RTL"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_fifo.g_row*"]
 reason = "FIFO rows are read only after the write pointer has crossed its synchronizer"
