@@ -54,6 +54,7 @@ module fhr_tb;
   logic egress_tlast[8];
   logic egress_tvalid[8];
   logic egress_tready[8];
+  bit mac_ready_now[8];
 
   // Test
   logic test_mode = 1'b0;
@@ -211,6 +212,11 @@ module fhr_tb;
         pause_ns[p] = $realtime - egress_fall_ns[p];
       end
     end
+
+    // Raise the MAC's ready at once when a run asks for it. The monitor
+    // changes ready only at rising edges, so a beat held over a pause can
+    // otherwise not be taken on the first edge after it.
+    always @(posedge mac_ready_now[p]) u_egress.tready = 1'b1;
 
     // Follow the reset pins for RATE_SELECT
     always @(negedge port_rst_n[p]) begin
@@ -2532,6 +2538,236 @@ module fhr_tb;
              drop_range[0], drop_range[1], take_range[0], take_range[1], pause_range[0], pause_range[1]);
   endtask
 
+  // Held beat over a re-lock in a switch into 10G
+
+  // Find the pause of the egress clock in a switch into 10G and let the MAC
+  // take its held beat on the planned edge after it. Give the edge on which
+  // the port finished its frame, and the last 25G fall and first 10G rise.
+  task automatic take_after_pause(int port, int edge_planned, int frames_before, output int edge_taken,
+                                  output realtime fall_ns, output realtime rise_ns);
+    realtime start;
+    longint edges;
+    edge_taken = 0;
+    fall_ns = 0.0;
+    rise_ns = 0.0;
+    start = $realtime;
+
+    // Wait for the clock to stay low longer than a whole 25G period. A fall
+    // at this very step may not have reached egress_fall_ns yet.
+    while (!(egress_clk[port] === 1'b0 && $realtime - egress_fall_ns[port] > 3.0) && $realtime < start + 400.0)
+      @(posedge core_clk);
+    if (egress_clk[port] !== 1'b0 || $realtime - egress_fall_ns[port] <= 3.0) begin
+      board.fail($sformatf("egress%0d_clk did not pause within 400 ns", port));
+      board.egress_ready_percent[port] = 100;
+      return;
+    end
+    fall_ns = egress_fall_ns[port];
+    if (edge_planned == 1) mac_ready_now[port] = 1'b1;
+    if (edge_planned <= 2) board.egress_ready_percent[port] = 100;
+    edges = board.egress_edges[port];
+
+    // Follow the first three 10G edges
+    for (int k = 1; k <= 3; k++) begin
+      while (board.egress_edges[port] < edges + k && $realtime < fall_ns + 100.0) @(posedge core_clk);
+      if (board.egress_edges[port] < edges + k) begin
+        board.fail($sformatf("egress%0d_clk gave %0d edges in 100 ns after its pause", port,
+                             board.egress_edges[port] - edges));
+        mac_ready_now[port] = 1'b0;
+        board.egress_ready_percent[port] = 100;
+        return;
+      end
+      if (edge_taken == 0 && board.port_log[port].size() > frames_before) edge_taken = k;
+      if (k == 1) begin
+        rise_ns = pause_fall_ns[port] + pause_ns[port];
+        mac_ready_now[port] = 1'b0;
+        board.egress_ready_percent[port] = 100;
+      end
+    end
+  endtask
+
+  // Port p at 25G sends A (eAxC 4, 20 PRBs) and the MAC holds its last beat.
+  // B (eAxC 1, 3 PRBs, open from 400 ticks before T to T) is written 200
+  // ticks before its close and waits at the gate behind that beat. Then
+  // RATE_SELECT is written to 10G, the reference is lost for one time_clk
+  // cycle inside the pause and locks again 400 to 3000 ticks away, and the
+  // MAC takes the held beat on the first, second or third 10G edge. After a
+  // forward jump B is past its close, so it must be dropped and counted late
+  // once. After a backward jump it must wait for its new opening and then be
+  // sent. Every kind is taken twice, on a random port each round.
+  task automatic test_relock_pause();
+    localparam int ROUNDS = 12;
+    localparam int A_PRBS = 20;
+    localparam int B_PRBS = 3;
+    int kinds[ROUNDS];
+    int port;
+    bit forward;
+    int jump;
+    int edge_planned;
+    int edge_taken;
+    int serial;
+    int log_size;
+    int wait_ticks;
+    int forward_rounds;
+    int backward_rounds;
+    int taken_on[4];
+    bit arrived;
+    real loss_aim;
+    real loss_range[2];
+    real back_range[2];
+    real pause_range[2];
+    realtime loss_ns;
+    realtime take_ns;
+    realtime fall_ns;
+    realtime rise_ns;
+    logic [31:0] symbol;
+    logic [31:0] opening;
+    logic [31:0] offer_ref;
+    logic [31:0] late_before;
+    logic [31:0] late_after;
+    logic [31:0] sent_before;
+    logic [31:0] sent_after;
+    string verdict;
+    fhr_packet fragments[$];
+    watchdog_ns = 300000.0;
+    bring_up();
+
+    // Give eAxC 4 of every port a wide window and eAxC 1 one from 400 ticks before T to T
+    for (int p = 0; p < 8; p++) begin
+      cfg_write(port_register(p, 'h14), 32'h8000);
+      cfg_write(port_register(p, 'h1C), 32'h0);
+      cfg_write(port_register(p, 'h11), 32'd400);
+      cfg_write(port_register(p, 'h19), 32'h0);
+      cfg_write(32'(8 * p + 1), {15'h0, 1'b1, entry_id(8 * p + 1)});
+      cfg_write(32'(8 * p + 4), {15'h0, 1'b1, entry_id(8 * p + 4)});
+    end
+    cfg_sync();
+
+    // Aim the edge that sees the loss about five core cycles before the last
+    // 25G fall. core_time_valid then falls within 2 ns of that fall and rises
+    // before the first 10G edge, so the port domain first sees the loss
+    // after the pause.
+    loss_aim = 5.0 * core_period + 0.4;
+    foreach (kinds[k]) kinds[k] = k % 6;
+    kinds.shuffle();
+    forward_rounds = 0;
+    backward_rounds = 0;
+    taken_on = '{0, 0, 0, 0};
+    loss_range = '{1000.0, -1000.0};
+    back_range = '{1000.0, -1000.0};
+    pause_range = '{1000.0, -1000.0};
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      port = $urandom_range(7);
+      forward = kinds[round] < 3;
+      edge_planned = kinds[round] % 3 + 1;
+      jump = $urandom_range(400, 3000);
+      if (!forward) jump = -jump;
+      cfg_read(port_register(port, 'h30), late_before);
+      cfg_read(port_register(port, 'h21), sent_before);
+      log_size = board.port_log[port].size();
+
+      // Send A and hold its last beat
+      board.egress_ready_percent[port] = 100;
+      board.egress_hold_at[port] = (frame_length(A_PRBS, 9) + 7) / 8 - 1;
+      send_section(8 * port + 4, A_PRBS, 32'h4000);
+      while (board.egress_hold_at[port] != 0 && board.port_log[port].size() == log_size) @(posedge core_clk);
+      if (board.port_log[port].size() != log_size) board.fail($sformatf("port %0d sent A whole, past the hold", port));
+
+      // Write B in its window, 200 ticks before its close, and let it reach the gate
+      symbol = board.ref_time + 32'd200;
+      opening = symbol - 32'd400;
+      serial = build_section(entry_id(8 * port + 1), B_PRBS, symbol, 0, fragments);
+      if (forward) board.must_drop[serial] = 1;
+      else board.punctual[serial] = 1;
+      foreach (fragments[f]) ingest_queue.push_back(fragments[f]);
+      wait_ingest_idle();
+      #(300.0);
+
+      // Switch with the loss and re-lock in the pause, and release the held beat
+      fork
+        switch_with_relock(port, loss_aim, jump, loss_ns, take_ns);
+        take_after_pause(port, edge_planned, log_size, edge_taken, fall_ns, rise_ns);
+      join
+      if (edge_taken != edge_planned)
+        board.fail($sformatf("port %0d finished A on 10G edge %0d after the pause, planned on edge %0d", port,
+                             edge_taken, edge_planned));
+
+      // Check the aim. A loss that the port domain samples before the pause
+      // does not test the time held over it.
+      if (fall_ns > 0.0 && (fall_ns - loss_ns < loss_aim - 3.0 || fall_ns - loss_ns > loss_aim + 1.5))
+        board.fail($sformatf("port %0d: the edge that saw the loss came %0.2f ns before the last 25G fall, aimed at %0.2f ns",
+                             port, fall_ns - loss_ns, loss_aim));
+      check_time_back(round);
+
+      // Wait for B's new opening after a backward jump, or past the drop after a forward one
+      if (forward) begin
+        #(1000.0);
+      end else begin
+        wait_ticks = int'(opening - board.ref_time);
+        wait_frames(port, log_size + 2, (wait_ticks > 0 ? real'(wait_ticks) * TIME_PERIOD_NS : 0.0) + 2000.0,
+                    arrived);
+        #(200.0);
+      end
+
+      // Check where B left by the new time
+      offer_ref = board.frame_offer_ref[port];
+      if (board.port_log[port].size() > log_size + 1) begin
+        if (board.port_log[port][log_size + 1] != serial)
+          board.fail($sformatf("port %0d sent section %0d where B (section %0d) was due", port,
+                               board.port_log[port][log_size + 1], serial));
+        else if (forward)
+          board.fail($sformatf("port %0d sent B at reference %08h, %0d ticks after its close at %08h, after a jump of %0d ticks",
+                               port, offer_ref, int'(offer_ref - symbol), symbol, jump));
+        else if (time_before(offer_ref, opening))
+          board.fail($sformatf("port %0d sent B at reference %08h, %0d ticks before its new opening at %08h, after a jump of %0d ticks",
+                               port, offer_ref, int'(opening - offer_ref), opening, jump));
+        else if (time_before(symbol + 32'(PUNCTUAL_TICKS_10G), offer_ref))
+          board.fail($sformatf("port %0d sent B at reference %08h, %0d ticks after its close at %08h", port,
+                               offer_ref, int'(offer_ref - symbol), symbol));
+        verdict = $sformatf("B sent %0d ticks after its opening", int'(offer_ref - opening));
+      end else begin
+        if (!forward)
+          board.fail($sformatf("port %0d never sent B, whose window opened at %08h after a jump of %0d ticks", port,
+                               opening, jump));
+        verdict = "B dropped";
+      end
+
+      // Check LATE_COUNT and SECTIONS_SENT[1]
+      cfg_read(port_register(port, 'h30), late_after);
+      cfg_read(port_register(port, 'h21), sent_after);
+      if (late_after - late_before != 32'(forward))
+        board.fail($sformatf("port %0d LATE_COUNT went from %0d to %0d over B after a jump of %0d ticks", port,
+                             late_before, late_after, jump));
+      if (sent_after - sent_before != 32'(!forward))
+        board.fail($sformatf("port %0d SECTIONS_SENT[1] went from %0d to %0d over B after a jump of %0d ticks", port,
+                             sent_before, sent_after, jump));
+
+      $display("[%t] round %0d: port %0d, jump %0d ticks, A finished on 10G edge %0d (planned %0d), loss edge %0.2f ns before the last 25G fall, return edge %0.2f ns before the first 10G rise, pause %0.2f ns, %s, LATE_COUNT +%0d",
+               $realtime, round, port, jump, edge_taken, edge_planned, fall_ns - loss_ns,
+               rise_ns - loss_ns - TIME_PERIOD_NS, rise_ns - fall_ns, verdict, late_after - late_before);
+      if (forward) forward_rounds++;
+      else backward_rounds++;
+      if (edge_taken >= 1 && edge_taken <= 3) taken_on[edge_taken]++;
+      if (fall_ns - loss_ns < loss_range[0]) loss_range[0] = fall_ns - loss_ns;
+      if (fall_ns - loss_ns > loss_range[1]) loss_range[1] = fall_ns - loss_ns;
+      if (rise_ns - loss_ns - TIME_PERIOD_NS < back_range[0]) back_range[0] = rise_ns - loss_ns - TIME_PERIOD_NS;
+      if (rise_ns - loss_ns - TIME_PERIOD_NS > back_range[1]) back_range[1] = rise_ns - loss_ns - TIME_PERIOD_NS;
+      if (rise_ns - fall_ns < pause_range[0]) pause_range[0] = rise_ns - fall_ns;
+      if (rise_ns - fall_ns > pause_range[1]) pause_range[1] = rise_ns - fall_ns;
+
+      // Return to 25G
+      wait_port_idle(port);
+      cfg_write(port_register(port, 'h00), 32'h0);
+      cfg_sync();
+      #(200.0);
+    end
+    drain(5000.0);
+    $display("%0d forward and %0d backward rounds, held beat taken on 10G edge 1, 2 and 3 in %0d, %0d and %0d",
+             forward_rounds, backward_rounds, taken_on[1], taken_on[2], taken_on[3]);
+    $display("loss edges %0.2f to %0.2f ns before the last 25G fall, return edges %0.2f to %0.2f ns before the first 10G rise, pauses %0.2f to %0.2f ns",
+             loss_range[0], loss_range[1], back_range[0], back_range[1], pause_range[0], pause_range[1]);
+  endtask
+
   // Main
   initial begin
     real period;
@@ -2576,6 +2812,7 @@ module fhr_tb;
       "late_tail": test_late_tail();
       "sent_count": test_sent_count();
       "relock_switch": test_relock_switch();
+      "relock_pause": test_relock_pause();
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
