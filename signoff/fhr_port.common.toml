@@ -91,8 +91,8 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # The design's runs stop at twelve, so the runs of the four mended faults of
-# release 1.4 and the run of the time crossing's re-lock in a rate-switch
-# pause form a second bench of the same testbench
+# release 1.4 and the two runs of the time crossing's re-lock in a
+# rate-switch pause form a second bench of the same testbench
 [[extra_bench]]
 top = "fhr_tb"
 files = ["rtl/top/fhr_config.sv", "rtl/top/fhr_ingest.sv", "rtl/top/fhr_ring_column.sv", "rtl/top/fhr_sram_pair.sv",
@@ -100,4 +100,4 @@ files = ["rtl/top/fhr_config.sv", "rtl/top/fhr_ingest.sv", "rtl/top/fhr_ring_col
          "tb/fhr_scoreboard_pkg.sv", "tb/fhr_ingest_driver.sv", "tb/fhr_egress_monitor.sv", "tb/fhr_response_monitor.sv",
          "tb/fhr_tb.sv"]
 plusargs = ["+test=stall_reset +seed=13", "+test=order_short +seed=14", "+test=late_tail +seed=15",
-            "+test=sent_count +seed=16", "+test=relock_switch +seed=17"]
+            "+test=sent_count +seed=16", "+test=relock_switch +seed=17", "+test=relock_pause +seed=18"]

@@ -100,11 +100,11 @@ from = ["u_port*.ring_free_first", "u_port*.ring_rd_addr", "u_port*.cfg_rvalid",
 reason = "core_clk paths out of the partitions: in the functional modes test_mode holds each partition's registers on core_clk, and the slack check times these paths through the partitions' views"
 
 # The design's runs stop at twelve, so the runs of the four mended faults of
-# release 1.4 and the run of the time crossing's re-lock in a rate-switch
-# pause form a second bench of the same testbench
+# release 1.4 and the two runs of the time crossing's re-lock in a
+# rate-switch pause form a second bench of the same testbench
 [[extra_bench]]
 top = "fhr_tb"
 files = ["tb/fhr_frame_pkg.sv", "tb/fhr_scoreboard_pkg.sv", "tb/fhr_ingest_driver.sv", "tb/fhr_egress_monitor.sv",
          "tb/fhr_response_monitor.sv", "tb/fhr_tb.sv"]
 plusargs = ["+test=stall_reset +seed=13", "+test=order_short +seed=14", "+test=late_tail +seed=15",
-            "+test=sent_count +seed=16", "+test=relock_switch +seed=17"]
+            "+test=sent_count +seed=16", "+test=relock_switch +seed=17", "+test=relock_pause +seed=18"]
