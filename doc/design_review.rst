@@ -82,9 +82,11 @@ Architecture review
        offset crosses by handshake and loads only while the time is invalid,
        and the port sees valid time 50 core cycles and three port cycles
        after the last load, so it sees every loss of time through a
-       rate-switch pause.
-     - test=time, test=relock_switch and the step assertions in the time
-       crossings
+       rate-switch pause. The port counts its time as invalid on the first
+       two edges after every pause of its clock, which the rate mux marks,
+       so it never acts on a time sampled before the pause.
+     - test=time, test=relock_switch, test=relock_pause and the step
+       assertions in the time crossings
    * - D7
      - The top applies a ring-pointer reset while the partition, which has not
        yet seen the disable, has granted two words of that ring. The words

@@ -637,11 +637,11 @@ count value appears in ``core_time`` three core_clk cycles after it leaves the
 synchronizer. ``core_time`` is valid from the offset load until
 ``time_ref_valid`` falls or the time domain is reset. Each partition passes
 core_time into its port domain as a Gray code and sees it as valid 50 core_clk
-cycles and three port cycles after the last load. A port clock that pauses in
-a rate switch holds in its synchronizer what it sampled before the pause, so
-on its first three edges after the pause the port still acts on that time. A
-loss of time or a new load inside the pause takes effect from the fourth
-edge.
+cycles and three port cycles after the last load. After every pause of a port
+clock, in a rate switch or a reset at 10G, the port counts its time as
+invalid on the first five edges, and from then on only once it has sampled
+the time valid on three edges after the pause. A loss of time or a new load
+inside the pause therefore takes effect before any section is judged.
 
 time_clk must run through every core and time reset and whenever time_rst_n is
 high. Hold time_rst_n low while the reference's clock is absent.

@@ -448,7 +448,12 @@ invalid. Each partition passes ``core_time`` into its port domain as a Gray
 code again. The valid bit beside it stays low for 50 core_clk cycles after the
 last load, longer than the 43.52 ns that a port clock in a switch into 10G
 needs for three edges, so the port domain sees every loss of time however
-short it is. The port sees the time valid three port cycles after that.
+short it is. The port sees the time valid three port cycles after that. A
+stopped port clock samples nothing, so its synchronizer still holds the
+time from before a pause on the first two edges after it. The rate mux
+therefore marks those two edges from flops of the clock that restarts, and
+the port counts its time as invalid on them and starts its three valid
+cycles again from the first sample taken after the pause.
 
 Floorplan
 ---------
