@@ -41,7 +41,10 @@ a53fd48, timed at 1 GHz in the table, and signed off at both grades. Run 36
 is ``make signoff`` on a clean checkout of commit d2f6bb3 (release 1.4), whose
 second half (the top's trim step, its sign-off runs and every own check) ran
 again on the same build with commit 23fd5c2. Run 37 is ``make signoff`` on a
-clean checkout of commit 2734717 (release 1.5).
+clean checkout of commit 2734717 (release 1.5). Run 38 is ``make signoff`` on
+a clean checkout of commit 18a7162 (release 1.6); its first row is the top
+of the same RTL with the trim step of commit af982f3, built in the working
+build, whose partition equals run 38's.
 
 .. list-table::
    :header-rows: 1
@@ -453,6 +456,34 @@ clean checkout of commit 2734717 (release 1.5).
      - none left after detailed routing
      - 0
      - 52,128 logic cells, die 171,203 um2; SIGNOFF PASS at 1 GHz and 850 MHz
+   * - 38
+     - fhr_top
+     - trim step of run 37, sign-off's slack check at 1 GHz
+     - -31.4 ps (7 ingest endpoints)
+     - -96.2 ps
+     - +6.2 ps (shift, fast)
+     - none left after detailed routing
+     - 0
+     - die 171,400 um2; slack check FAIL
+   * - 38
+     - fhr_port
+     - sign-off at 1 GHz and 850 MHz
+     - +98.0 ps at 1 GHz
+     - 0
+     - +9.1 ps (fast)
+     - none left after detailed routing
+     - 0
+     - 36,688 logic cells, die 10,332 um2; SIGNOFF PASS at 1 GHz and 850 MHz
+   * - 38
+     - fhr_top
+     - sign-off at 1 GHz and 850 MHz, after the trim step on every path
+       under its aim
+     - +27.6 ps at 1 GHz, +15.2 ps flat
+     - 0
+     - +6.2 ps (shift, fast)
+     - none left after detailed routing
+     - 0
+     - 50,294 logic cells, die 171,400 um2; SIGNOFF PASS at 1 GHz and 850 MHz
 
 Areas for the die goal
 ----------------------
@@ -515,3 +546,4 @@ Records
    35_grade_1ghz
    36_release_1_4
    37_release_1_5
+   38_release_1_6
