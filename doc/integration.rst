@@ -3,13 +3,13 @@ Lucerne-FHR integration notes
 
 Lucerne-FHR is delivered as one hard block, ``fhr_top``, which contains eight
 hardened ``fhr_port`` partitions and sixteen ``fakeram7_256x256`` SRAMs. Its
-outline is 730.512 x 234.360 um in ASAP7 (run 37), with the long axis east to
+outline is 730.512 x 234.630 um in ASAP7 (run 38), with the long axis east to
 west. You place it between the SerDes and MAC ring to the north and the DDR
 subsystem to the south. The ports and their behaviour are given in the
 Lucerne-FHR interface specification. These notes give what you need to place,
 clock, power and time the block in the chip.
 
-The block that you receive is the layout of run 37 (release 1.5). It is built
+The block that you receive is the layout of run 38 (release 1.6). It is built
 at the 1 GHz grade and signed off at both grades, 1 GHz and 850 MHz, so one
 layout and one set of views serve either grade. Every figure names the run that made
 it, and the runs are listed in the project's run table.
@@ -20,7 +20,7 @@ Pins
 Every signal pin is on M5 on the north and south edges and on M4 on the west
 and east edges. No pin is on the corners' first micron but ``scan_in[1]`` and
 ``scan_in[0]``, which sit 0.8 and 0.9 um above the south-west corner on the
-west edge. The positions below are those of run 37.
+west edge. The positions below are those of run 38.
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +34,12 @@ west edge. The positions below are those of run 37.
        egressN_tvalid, egressN_tready, egressN_clk
      - north
      - M5
-     - above partition N, 41.1 to 691.6, ports in MAC order from west (0) to
+     - above partition N, 41.7 to 691.6, ports in MAC order from west (0) to
        east (7)
    * - port_clk_25_N, port_clk_10_N, port_rst_n_N
      - north
      - M5
-     - at the west end of the egress group of port N, 38.7 to 668.3
+     - at the west end of the egress group of port N, 38.7 to 671.5
    * - ingest_tdata, ingest_tkeep, ingest_tuser, ingest_tlast,
        ingest_tvalid, ingest_tready
      - south
@@ -48,21 +48,22 @@ west edge. The positions below are those of run 37.
    * - resp_tdata, resp_tkeep, resp_tlast, resp_tvalid, resp_tready
      - south
      - M5
-     - 321.5 to 357.9
+     - 320.2 to 357.0
    * - core_clk, core_rst_n, time_clk, time_rst_n, time_ref_valid,
        time_ref_symbol
      - south
      - M5
-     - 329.6 to 365.1
+     - 329.4 to 363.7
    * - scan_clk, scan_en, test_mode, scan_in, scan_out
      - west and east
      - M4
-     - 0.8 to 215.7
+     - 0.8 to 225.0
 
-Each port's clocks and reset sit just west of its egress pins, so the MAC of
-port N connects to one group of pins 23.9 um wide. Chain ``c`` enters at
-``scan_in[c]`` and leaves at ``scan_out[c]``, chains 0 to 9 on the west edge
-and 10 to 17 on the east edge.
+Each port's two clocks sit just west of its egress pins and its reset among
+the westmost of them, so the MAC of port N connects to one group of pins
+23.9 um wide. Chain ``c`` enters at ``scan_in[c]`` and leaves at
+``scan_out[c]``, chains 0 to 9 on the west edge and 10 to 17 on the east
+edge.
 
 Clocks
 ------
@@ -71,7 +72,7 @@ The clocks are asynchronous to each other, and you must not constrain paths
 between them at chip level. The block contains its own synchronizers. The
 insertion delays below are measured from the block's pin to the register clock
 pins at the slow corner with 5% OCV, on the latest register (make
-``clocks-top``, run 37). The tree's delays do not depend on the period, so
+``clocks-top``, run 38). The tree's delays do not depend on the period, so
 they hold at both grades of core_clk.
 
 .. list-table::
@@ -84,33 +85,33 @@ they hold at both grades of core_clk.
      - Source in the chip
    * - core_clk
      - 1000 MHz in the 1 GHz grade, 850 MHz in the 850 MHz grade
-     - 553.5 ps to the top's registers, 528.2 to 553.3 ps to the
+     - 551.6 ps to the top's registers, 536.4 to 546.3 ps to the
        partitions' registers
-     - 48.1 ps in the top, 22.4 ps in each partition, 25.1 ps across
+     - 48.2 ps in the top, 23.0 ps in each partition, 9.8 ps across
        partitions
      - chip PLL
    * - port_clk_25_N
      - 390.625 MHz
-     - 206.8 to 208.0 ps through the rate and test muxes
-     - 5.2 ps at the slow corner and 6.9 ps at the fast corner, over each
+     - 180.9 to 181.5 ps through the rate and test muxes
+     - 7.7 ps at the slow corner and 6.4 ps at the fast corner, over each
        partition's 445 port-domain registers, in func25, late arrivals
      - MAC of port N
    * - port_clk_10_N
      - 156.25 MHz
-     - 205.7 to 206.1 ps through the rate and test muxes
-     - 5.2 ps at the slow corner and 6.9 ps at the fast corner, over each
+     - 179.4 to 179.9 ps through the rate and test muxes
+     - 7.7 ps at the slow corner and 6.4 ps at the fast corner, over each
        partition's 445 port-domain registers, in func10, late arrivals
      - MAC of port N, running on a port that never uses 10G as well
    * - time_clk
      - 122.88 MHz
-     - 138.4 ps
-     - 2.3 ps
+     - 137.3 ps
+     - 3.7 ps
      - timing reference, sent with its data
    * - scan_clk
      - 100 MHz
-     - 755.3 ps to the latest register, in shift
-     - 58.6 ps over all registers (48.4 ps at the fast corner), the
-       partitions' means within 10.4 ps of each other (14.8 ps at the fast
+     - 757.6 ps to the latest register, in shift
+     - 48.2 ps over all registers (49.4 ps at the fast corner), the
+       partitions' means within 3.1 ps of each other (9.4 ps at the fast
        corner)
      - tester, in shift only
 
@@ -120,10 +121,10 @@ under it at every register.
 The MAC of port N must sample and drive the egress stream on ``egressN_clk``.
 This output is the port clock after the block's glitch-free rate mux. It
 leaves the block after the edge of the port clock in use by the delays in the
-table below, which include 5% OCV (make ``clocks-top``, run 37). Without OCV,
-the simulations with cell delays give 219 to 220 ps at the slow corner and
-135 ps at the fast corner at 25G (``make rate-switch-sdf`` and ``make
-rate-switch-sdf-fast``, run 37).
+table below, which include 5% OCV (make ``clocks-top``, run 38). Without OCV,
+the simulations with cell delays give 193 ps at the slow corner and 119 to
+120 ps at the fast corner at 25G (``make rate-switch-sdf`` and ``make
+rate-switch-sdf-fast``, run 38).
 
 .. list-table::
    :header-rows: 1
@@ -134,12 +135,12 @@ rate-switch-sdf-fast``, run 37).
      - Fast corner
    * - 25G
      - port_clk_25_N
-     - 230.8 to 232.0 ps
-     - 142.2 to 142.8 ps
+     - 203.8 to 204.5 ps
+     - 125.9 to 126.3 ps
    * - 10G
      - port_clk_10_N
-     - 229.7 to 230.1 ps
-     - 141.5 to 141.7 ps
+     - 202.3 to 202.9 ps
+     - 124.7 to 125.1 ps
 
 Never use ``port_clk_25_N`` or ``port_clk_10_N`` for the egress stream,
 because only ``egressN_clk`` shows the edge at which the rate changes. During
@@ -150,7 +151,7 @@ Every buffer and the rate mux's OR cell along the port clock path fall
 slower than they rise, so ``egressN_clk`` is high longer than it is low in
 every cycle. The phases below come from simulations of the final netlists
 with the SDF of each corner, over seeds 1 to 8 (``make rate-switch-sdf`` and
-``make rate-switch-sdf-fast``, run 37), and are the same at every port within
+``make rate-switch-sdf-fast``, run 38), and are the same at every port within
 2 ps. Without cell delays each phase is 1280 ps at 25G. The low phase at 25G
 is under the 1.280 ns that the interface specification gives for the
 shortest pulse (see Known misses).
@@ -165,24 +166,24 @@ shortest pulse (see Known misses).
      - Duty-cycle distortion
    * - slow
      - 25G
-     - 1.289 to 1.290 ns
-     - 1.270 to 1.271 ns
-     - 18 to 20 ps
+     - 1.288 ns
+     - 1.272 ns
+     - 16 ps
    * - slow
-     - 10G
-     - 3.204 to 3.205 ns
-     - 3.195 to 3.196 ns
-     - 8 to 10 ps
-   * - fast
-     - 25G
-     - 1.286 to 1.287 ns
-     - 1.273 to 1.274 ns
-     - 12 to 14 ps
-   * - fast
      - 10G
      - 3.205 to 3.206 ns
      - 3.194 to 3.195 ns
      - 10 to 12 ps
+   * - fast
+     - 25G
+     - 1.284 to 1.285 ns
+     - 1.275 to 1.276 ns
+     - 8 to 10 ps
+   * - fast
+     - 10G
+     - 3.203 to 3.205 ns
+     - 3.195 to 3.197 ns
+     - 6 to 10 ps
 
 Port timing
 -----------
@@ -332,26 +333,26 @@ on top.
      - Share of the limit
    * - fhr_top, with partitions and SRAMs
      - 1 GHz
-     - 182.6 mW
-     - 0.559%, 0.539%
+     - 183.0 mW
+     - 0.574%, 0.563%
      - 2%
    * - fhr_top, with partitions and SRAMs
      - 850 MHz
-     - 163.0 mW
-     - 0.478%, 0.468%
+     - 163.3 mW
+     - 0.490%, 0.507%
      - 2%
    * - fhr_port, each
      - 1 GHz
-     - 6.76 mW
-     - 0.285%, 0.399%
+     - 6.83 mW
+     - 0.330%, 0.277%
      - 1%
    * - fhr_port, each
      - 850 MHz
-     - 6.50 mW
-     - 0.245%, 0.339%
+     - 6.56 mW
+     - 0.284%, 0.239%
      - 1%
 
-Every figure comes from the sign-off run of its level at that grade (run 37).
+Every figure comes from the sign-off run of its level at that grade (run 38).
 The top counts each SRAM at 3.5 mW at 850 MHz and at 4.12 mW at 1 GHz, and
 each partition at the power of its own sign-off run.
 
@@ -360,9 +361,9 @@ on the final netlists of both levels as a SAIF
 (``build/activity/fhr_top_workload.saif``, scope ``fhr_tb/dut``). The workload
 runs core_clk at 850 MHz and carries 199.04 Gb/s on the netlists. Read in
 func25 with the typical libraries, the SRAMs' own Liberty model and the
-extracted wires, it gives 104.49 mW for the top: 15.26 mW in the top's own
-cells, 39.50 mW in the sixteen SRAMs and 5.95 to 6.58 mW in each partition
-(run 37).
+extracted wires, it gives 104.86 mW for the top: 15.11 mW in the top's own
+cells, 39.49 mW in the sixteen SRAMs and 6.02 to 6.64 mW in each partition
+(run 38).
 
 Using the partition abstract
 ----------------------------
@@ -380,9 +381,9 @@ level never needs the partition's files.
 A view leaves out the paths inside the partition. For timing across the
 hierarchy, read the partition netlist once and its SPEF once for every copy
 (``read_spef -path u_portN``). At 1 GHz the flat functional slacks are
-+12.2 ps setup at the slow corner and +9.3 ps hold at the fast corner
-(``make flat-top``, run 37), against +16.1 ps and +14.5 ps through the views
-in the top's sign-off run (run 37).
++15.2 ps setup at the slow corner and +9.2 ps hold at the fast corner
+(``make flat-top``, run 38), against +27.6 ps and +15.1 ps through the views
+in the top's sign-off run (run 38).
 
 Known misses
 ------------
@@ -401,7 +402,7 @@ Known misses
        they rise. See the duty-cycle table under Clocks. A rate switch adds
        no pulse shorter than the clock's own steady phases.
    * - outline
-     - 3.12:1 (run 37) against about 4.5:1. Eight SRAM pairs with every gap
+     - 3.11:1 (run 38) against about 4.5:1. Eight SRAM pairs with every gap
        and end bay at most 12 um make a row of at most 736 um, which caps
        the outline near 3.2:1 at any die area.
 
@@ -440,8 +441,8 @@ checks them with ``scripts/check_handoff.py``. None of them is committed.
        both grades, since a view's arcs do not depend on the core period
      - as the LEF, one corner a session
      - the top's sign-off timing on the partition views against flat timing
-       (``make flat-top``, run 37 at 1 GHz: setup +16.1 against +12.2 ps,
-       hold +14.5 against +9.3 ps); the hand-off check: pins equal to the
+       (``make flat-top``, run 38 at 1 GHz: setup +27.6 against +15.2 ps,
+       hold +15.1 against +9.2 ps); the hand-off check: pins equal to the
        LEF's, the corner's voltage, timing arcs, no two corners equal
    * - ``LEVEL.v``
      - the netlist step of ``make flat-top``

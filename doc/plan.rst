@@ -6,8 +6,8 @@ eight 25/10GbE fronthaul ports. It is built in ASAP7 as two hardened levels.
 ``fhr_port`` is the port partition and is placed eight times (``u_port0`` to
 ``u_port7``). ``fhr_top`` is the shared top. It contains the ingest, the
 configuration unit, the timing unit, the eight ring columns and their sixteen
-``fakeram7_256x256`` SRAMs. Synthesis counts 29,341 cells in each partition
-and 26,239 in the top's own logic, about 261,000 in all (run 37), against the
+``fakeram7_256x256`` SRAMs. Synthesis counts 29,455 cells in each partition
+and 26,239 in the top's own logic, about 262,000 in all (run 38), against the
 requirements' estimates of 23,000 and 15,000 (see `Sizes`_).
 
 What can be seen at the ports and registers is given in the Lucerne-FHR
@@ -451,9 +451,11 @@ needs for three edges, so the port domain sees every loss of time however
 short it is. The port sees the time valid three port cycles after that. A
 stopped port clock samples nothing, so its synchronizer still holds the
 time from before a pause on the first two edges after it. The rate mux
-therefore marks those two edges from flops of the clock that restarts, and
-the port counts its time as invalid on them and starts its three valid
-cycles again from the first sample taken after the pause.
+therefore marks those two edges from flops of the clock that restarts. After
+every pause the port counts its time as invalid on the first five edges, the
+two marked ones and three more, and after them only once it has sampled the
+time valid on three edges since the pause. A loss of time or a new load
+inside the pause thus takes effect before any section is judged.
 
 Floorplan
 ---------
@@ -513,22 +515,22 @@ was 108.5 um wide, the partition row 918 um long against an SRAM row of
 512-bit read buses then ran sideways over the SRAMs on M6, and the top's first
 global route overflowed (run 08). The core is therefore drawn at 1.5 height to
 width, which fits the pair pitch of 89.86 um (run 11). At ``RE_PER_CYCLE = 2``
-the partition of run 37 synthesizes to 29,341 cells with 5,721 um2 of cell
-area with scan. Its core is 80.136 x 123.120 um, a die of 82.296 x 125.280 um
-(10,310 um2), at 57.97% utilization. The outline is 730.512 x 234.360 um
-(3.12:1, 171,203 um2), with every pair centred under its partition and every
-channel between macros at 11.68 um or less (run 37). The SRAM row is 4.1 um
+the partition of run 38 synthesizes to 29,455 cells with 5,731 um2 of cell
+area with scan. Its core is 80.136 x 123.390 um, a die of 82.296 x 125.550 um
+(10,332 um2), at 57.95% utilization. The outline is 730.512 x 234.630 um
+(3.11:1, 171,400 um2), with every pair centred under its partition and every
+channel between macros at 11.68 um or less (run 38). The SRAM row is 4.1 um
 shorter than the partition row and centred under it, so its end bays are the
-side band and about 2.05 um. The side bands are 9.50 and 9.72 um (run 37),
+side band and about 2.05 um. The side bands are 9.50 and 9.72 um (run 38),
 because the 10 um bands of runs 20 to 22 gave end bays of 12.10 and 12.11 um,
-0.11 um over the channel limit. The end bays of run 37 are 11.66 and
+0.11 um over the channel limit. The end bays of run 38 are 11.66 and
 11.68 um.
 
 This misses the requirements' outline of about 4.5:1. The bound is set by
 the 12 um channels along the SRAM row and not by the die area, as the
 following derivation from the built sizes shows.
 
-.. list-table:: Outline bound at the built sizes of run 37
+.. list-table:: Outline bound at the built sizes of run 38
    :header-rows: 1
    :widths: 30 70
 
@@ -543,15 +545,15 @@ following derivation from the built sizes shows.
      - 10.8 um south band + 84 um SRAM + 11.04 um row gap + 3.24 um north
        band = 109.08 um, plus the partition
    * - partition
-     - 10,310 um2 of die at 58%. In a 736 um row with the built 7.56 um
+     - 10,332 um2 of die at 58%. In a 736 um row with the built 7.56 um
        channels and 10 um side bands it is at most 82.9 um wide and so at
-       least 124.4 um tall
+       least 124.7 um tall
    * - widest outline
-     - 736 x 233.5 um, 3.15:1. Partitions of 92 um with no channel or side
-       band would give 736 x 221.1 um, 3.33:1
+     - 736 x 233.7 um, 3.15:1. Partitions of 92 um with no channel or side
+       band would give 736 x 221.4 um, 3.32:1
    * - 4.5:1 at the built sizes
-     - partitions of 108.3 x 95.2 um with 7.56 um channels in an outline of
-       919 x 204 um (187,800 um2)
+     - partitions of 108.4 x 95.3 um with 7.56 um channels in an outline of
+       920 x 204 um (188,000 um2)
    * - openings at 4.5:1
      - the built SRAM row of 707.2 um leaves end bays of about 106 um. With
        each pair centred under its partition (115.9 um pitch) the gaps
@@ -562,13 +564,13 @@ SRAM row or between its pairs. Turning the macros by 90 degrees would
 lengthen the row, but it puts their M4 pins across the M4 routing direction,
 so the macros keep their native orientation. Within 736 um, 4.5:1 allows a
 height of at most 163.6 um, which leaves 54.5 um for the partition. A
-partition of 10,310 um2 would then be 189 um wide, twice the 92 um that each
+partition of 10,332 um2 would then be 190 um wide, twice the 92 um that each
 partition has in the row.
 The 4.5:1 outline and the 12 um channels therefore conflict at any die area.
-The 919 x 204 um outline would also be 6.7% over the die-area goal of
+The 920 x 204 um outline would also be 6.8% over the die-area goal of
 176,000 um2, but a larger goal would not remove the conflict. The floorplan
 keeps the channel limit and the die-area goal, and the outline is listed as
-a miss. The 3.12:1 of run 37 lies close to the 3.15:1 that the built channels
+a miss. The 3.11:1 of run 38 lies close to the 3.15:1 that the built channels
 allow. Note that the first estimate above reached 4.5:1 only because its
 760 um outline left bays of 24 um at the ends of its 712 um SRAM row.
 
@@ -588,8 +590,8 @@ the end bays then.
      - Estimate
    * - partition ``fhr_port``
      - 8
-     - 29,341
-     - 10,439
+     - 29,455
+     - 10,443
      - 23,000
    * - top's own logic, flat
      - 1
@@ -623,7 +625,7 @@ the end bays then.
      -
 
 The partition's count comes from ``make synth-port`` and the top's from
-``make synth-top``, less the eight partitions and sixteen SRAMs (run 37). The
+``make synth-top``, less the eight partitions and sixteen SRAMs (run 38). The
 unit rows come from ``make sizes-top-units`` on the RTL of runs 18 and 19,
 which synthesizes each unit alone with the top's script and clock, and were
 not measured again. They add up to 27,361 cells, 5.7% over the 25,889 of the
@@ -652,7 +654,7 @@ M7 free, and the 512-bit buses from the ingest band and to the partitions run
 over them on those layers.
 
 The partition's core-side boundary has 688 pins on M5 along its 82.30 um
-south edge (run 37). The ring ports take the centre 56 um, right over the ring
+south edge (run 38). The ring ports take the centre 56 um, right over the ring
 channel, so that the read buses rise straight from the channel to the pins;
 spread over the whole edge they overflowed the row gap's M6 in the top's
 global route (run 12). Inside a partition
@@ -948,8 +950,8 @@ channels and die area keep their figures.
 
 The partition's width is fixed at 82.30 um by the 12 um channels, so a larger
 partition grows in height only, and the top carries that height. Each percent
-of partition area costs the top about 915 um2, and the top's 4,797 um2 of
-headroom under the die-area goal allows about 5% in the partition (run 37).
+of partition area costs the top about 917 um2, and the top's 4,600 um2 of
+headroom under the die-area goal allows about 5% in the partition (run 38).
 
 Protocol models
 ---------------
