@@ -33,6 +33,7 @@ include formal/formal.mk
 help:
 	@echo "make ci          the landing checks"
 	@echo "make bench       every testbench run in the simulator"
+	@echo "make bench-re4   every testbench run with the ports at RE_PER_CYCLE 4"
 	@echo "make model       the ring protocol models"
 	@echo "make place-port  the partition through detailed placement"
 	@echo "make place-top   the top through detailed placement"
@@ -182,7 +183,7 @@ handoff-bad:
 
 # The landing checks, three at a time
 CI_CHECKS := function-1ghz-top function-1ghz-port coverage gate-port gate-port-bad check-floorplan check-floorplan-bad \
-  equivalence-port early-port early-top-synth
+  equivalence-port early-port early-top-synth bench-re4 bench-re4-bad
 
 ci:
 	$(MAKE) lock reference-model

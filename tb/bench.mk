@@ -52,3 +52,53 @@ bench: $(BENCH_BIN)
 
 bench-one: $(BENCH_BIN)
 	./$(BENCH_BIN) $(RUN) $(BENCH_PERIOD)
+
+# The bench at RE_PER_CYCLE 4
+# The top places its ports with the partition's default parameters, and the
+# layout is built at the default of 2. This bench builds a copy of
+# fhr_port.sv whose default is 4 and runs every line of runs.txt on it, so
+# that the compressor, section reader and read buffer are run at the other
+# value that the plan allows.
+BENCH_RE4_DIR := build/bench_re4
+BENCH_RE4_PORT := $(BENCH_RE4_DIR)/rtl/fhr_port.sv
+BENCH_RE4_RTL = $(patsubst rtl/port/fhr_port.sv,$(BENCH_RE4_PORT),$(BENCH_RTL))
+
+# The copy must differ from the RTL in the default alone
+$(BENCH_RE4_PORT): rtl/port/fhr_port.sv
+	@mkdir -p $(@D)
+	sed 's/^\(  parameter int RE_PER_CYCLE = \)2$$/\14/' $< > $@.new
+	@if [ "$$(diff $< $@.new | grep -c '^[<>]')" -ne 2 ] || ! grep -q '^  parameter int RE_PER_CYCLE = 4$$' $@.new; then \
+	  echo "bench-re4: the default of RE_PER_CYCLE in $< is not the single line that this bench sets to 4"; \
+	  rm -f $@.new; exit 1; fi
+	mv $@.new $@
+
+.PHONY: bench-re4 bench-re4-bad
+
+bench-re4: $(BENCH_RE4_PORT)
+	@echo "bench-re4: every run of $(BENCH_RUNS) with RE_PER_CYCLE 4"
+	$(MAKE) -f tb/bench.mk bench BENCH_DIR=$(BENCH_RE4_DIR) BENCH_RTL="$(BENCH_RE4_RTL)"
+
+# A compressor whose count of REs in a beat is one bit too narrow must fail
+# the vectors run at RE_PER_CYCLE 4, on the length of a frame.
+BENCH_RE4_BAD_DIR := build/bench_re4_bad
+BENCH_RE4_BAD := tests/cases/compressor_count_bits.patch
+BENCH_RE4_BAD_FILE := rtl/port/fhr_compressor.sv
+BENCH_RE4_BAD_RUN := +test=vectors +seed=12
+
+bench-re4-bad: $(BENCH_RE4_PORT)
+	@rm -rf $(BENCH_RE4_BAD_DIR); mkdir -p $(BENCH_RE4_BAD_DIR)/rtl
+	@echo "bench-re4-bad: RE_PER_CYCLE 4 with $(BENCH_RE4_BAD), expected to fail"
+	@patch -s -p1 -o - $(BENCH_RE4_BAD_FILE) < $(BENCH_RE4_BAD) > $(BENCH_RE4_BAD_DIR)/rtl/$(notdir $(BENCH_RE4_BAD_FILE)) \
+	  || { echo "bench-re4-bad: $(BENCH_RE4_BAD) does not apply"; exit 1; }
+	@cmp -s $(BENCH_RE4_BAD_DIR)/rtl/$(notdir $(BENCH_RE4_BAD_FILE)) $(BENCH_RE4_BAD_FILE) \
+	  && { echo "bench-re4-bad: the patch changed nothing"; exit 1; } || true
+	$(MAKE) -f tb/bench.mk bench-build BENCH_DIR=$(BENCH_RE4_BAD_DIR) \
+	  BENCH_RTL="$(patsubst $(BENCH_RE4_BAD_FILE),$(BENCH_RE4_BAD_DIR)/rtl/$(notdir $(BENCH_RE4_BAD_FILE)),$(BENCH_RE4_RTL))"
+	@log=$(BENCH_RE4_BAD_DIR)/vectors.log; \
+	./$(BENCH_RE4_BAD_DIR)/obj/Vfhr_tb $(BENCH_RE4_BAD_RUN) $(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+	grep -m 3 -e 'check failed' -e '%Error' $$log; grep -e 'BENCH PASS' -e 'BENCH FAIL' $$log; \
+	if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "bench-re4-bad: the planted compressor passed"; exit 1; fi; \
+	grep -q 'check failed: port [0-7] section [0-9]* .*: frame of [0-9]* bytes, expected [0-9]*' $$log || \
+	  { echo "bench-re4-bad: failed, but not on the length of a frame"; exit 1; }; \
+	echo "bench-re4-bad: the planted compressor failed on the length of a frame"
