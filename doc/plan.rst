@@ -327,10 +327,13 @@ holds only with the header's share of a 273-PRB frame, so the plan states 8.
 
 The value is 2. At 2 the partition synthesizes to 28,382 cells against 30,522
 at 4 (``make synth-port``), the nearer to 23,000, and the workload reaches
-199.22 Gb/s against the 190 Gb/s goal. The interface specification states
-line rate for widths of 8 bits and more, and the bench's narrow run checks it
-at 8. At 4 bits the formula gives 14.7 Gb/s a port, and a run at that width
-measured 14.98 and 14.76 Gb/s on ports 0 and 7.
+199.22 Gb/s against the 190 Gb/s goal. The layout is built at 2, and the
+landing checks run the testbench's eighteen runs with the ports at 4 as well
+(``make bench-re4``; all pass at commit 10431b1, workload 198.68 Gb/s at 850
+MHz). The interface specification states line rate for widths of 8 bits and
+more, and the bench's narrow run checks it at 8. At 4 bits the formula gives
+14.7 Gb/s a port, and a run at that width measured 14.98 and 14.76 Gb/s on
+ports 0 and 7.
 
 At ``RE_PER_CYCLE = 2`` and ``W = 8`` the compressor produces 4.17 bytes a
 cycle, 28.3 Gb/s, against the 25 Gb/s bus. At ``W = 9`` a port needs 1.6 REs a
